@@ -1,0 +1,268 @@
+=============================
+Mouflon-TRK block specification
+=============================
+
+Mouflon-TRK tracks up to 16 LEO OFDM signals at once. It takes complex
+samples from the decimation filter, turns stored symbols into spectra, and
+runs carrier and delay loops on the pilot bins of each channel, while an
+acquisition search looks for new signals in the sync symbol. Reports of
+pseudorange, Doppler and carrier phase leave over a 32-bit packet port, which
+also brings configuration in. What is seen at the ports and registers is in
+the interface specification, and this document covers
+how the block works inside.
+
+The block is built in sky130 with the sky130_fd_sc_hd cells and the kit's
+SRAM macros, as one flat level named ``mouflon_trk``.
+
+Rates
+=====
+
+``clk_dsp`` runs at 81.92 MHz (12.207 ns). The filter gives one sample every
+8 cycles (10.24 Msps). A symbol is 288 samples, a 32-sample cyclic prefix
+followed by 256 useful samples, so one symbol period lasts 2,304 cycles. A
+frame of F symbols starts with its sync symbol, and F is at least 5.
+
+Every symbol period yields one channel window and one acquisition
+hypothesis, and every frame yields one sync window. The transform engine
+works through a queue of 256-point transforms, each of 8 stages of 128
+butterflies at one butterfly a cycle.
+
+.. list-table:: Engine jobs
+   :header-rows: 1
+
+   * - job
+     - stage 0 inputs
+     - result
+     - issue slots
+   * - channel forward
+     - symbol buffer through the rotator, carrier and Doppler rate removed
+     - readout through the rotator (fractional timing removed) to the pilot tracker
+     - 1,024, then 128 of readout
+   * - sync forward
+     - sync window through the rotator, the frame's rate hypothesis removed
+     - ``u_sync``, written by a half-rate last stage, one bin a cycle
+     - 1,152
+   * - hypothesis inverse
+     - correlator lanes, sync bin times the conjugate of the shifted replica
+     - readout to the peak search
+     - 1,024, then 128 of readout
+
+A frame needs 2F x 1,024 + 1,152 cycles of engine time against 2,304 F
+available, so the engine keeps up for F of 5 or more (11,392 of 11,520
+cycles at F = 5).
+
+Engine queue rules
+------------------
+
+The sequencer starts the next job when the engine can take it, by these
+rules, in order:
+
+1. A channel job is followed by a hypothesis job if one is due. Otherwise
+   the next job waits until the channel's readout has left the rotator,
+   because sync and channel jobs feed stage 0 through the rotator too.
+2. A hypothesis job that directly follows a sync job starts no earlier than
+   24 slots after the sync job's last issue slot, so that the correlator's
+   first ``u_sync`` read comes after the last sync write.
+3. Otherwise the order is sync, then channel, then hypothesis, oldest first.
+
+A hypothesis becomes due once per symbol period while acquisition is enabled
+and a sync spectrum exists.
+
+Time base and windows
+=====================
+
+Capture registers the sample pins and counts samples. The sample that
+arrives with ``smp_mark`` is sample 0 of a frame and of symbol period 0 of
+that frame. Symbol period j covers samples 288 j to 288 j + 287 counted from
+lock, and ``tb_period`` counts periods from lock. A mark at the expected
+place keeps the time base; a mark elsewhere restarts it, and windows in
+progress are dropped. Without a mark the time base runs on.
+
+Channel c has an integer timing t_c of 0 to 287 samples, the position of
+its symbol start inside the receiver's symbol period. Its window in period
+j holds the useful samples 288 j + t_c + 32 + n for n = 0 to 255, so it ends
+within period j + 1. The sequencer asks capture for the window of period
+j + 1 during period j. The sync window of a frame holds frame samples
+``SYNC_OFFSET`` + n for n = 0 to 255.
+
+Windows may overlap by up to 255 samples, and then capture writes the
+sample into every open window. Capture keeps four window slots and takes
+the lowest free one at a window's first sample. With no free slot the window
+is dropped and counted. Sample n of slot s is written to ``u_sb0`` at word
+128 s + n for n below 128, and to ``u_sb1`` at word 128 s + n - 128
+otherwise. The rotator frees a slot once stage 0 has read it.
+
+Update slots and pull-in
+------------------------
+
+The channel served in period j is taken from the slot map at update slot
+j mod 16. An update slot that is not valid, or whose channel is not active,
+gives no channel window, and the engine is idle in its place. Because the
+slot map is configured, a frame of 8 or 16 symbols can still give every
+channel symbols with pilots: the host assigns each channel a slot whose
+symbol carries pilots.
+
+A newly activated channel runs pull-in. It takes the window of every
+symbol period, displacing the slot map's channel, which gets a coasted
+update in its place. Pull-in ends when the frequency error falls below the
+configured bound, or after at most 16 updates, when a channel that has not
+converged is dropped. A new pull-in starts only 16 periods after the last
+one ended, so every displaced channel has had a real update first.
+
+Arithmetic
+==========
+
+Samples, bins and products are complex pairs of 16-bit two's-complement
+numbers, packed as I in bits 31:16 and Q in bits 15:0.
+
+Rounding is round half up: a right shift by s adds 2^(s-1) first.
+Saturation limits a result to -32,768 and 32,767.
+
+Tables
+------
+
+The twiddle and phasor tables hold, for a table of N points and a
+twiddle width TW (``TWIDDLE_WIDTH``, 16 in this revision),
+
+  C(p) = sign(cos x) floor(|cos x| (2^(TW-1) - 1) + 0.5)
+
+  S(p) = sign(sin x) floor(|sin x| (2^(TW-1) - 1) + 0.5)
+
+with x = 2 pi p / N. The twiddle table has N = 256 and p = 0 to 127; the
+phasor table has N = 1,024. Both are symmetric under quarter-turn folding,
+so the RTL stores a quarter wave.
+
+Rotator
+-------
+
+A channel's carrier is held as a 32-bit phase in cycles times 2^32, a
+32-bit frequency in cycles per sample times 2^32, and a 32-bit rate in
+cycles per sample squared times 2^32, all wrapping. For a window with start
+values phi_0, f_0 and r, sample n gets
+
+  phi(n + 1) = phi(n) + f(n),  f(n + 1) = f(n) + r
+
+modulo 2^32. Lane 0 takes samples 0 to 127 and starts from phi_0 and f_0.
+Lane 1 takes samples 128 to 255 and starts from phi(128) = phi_0 + 128 f_0
++ 8,128 r and f(128) = f_0 + 128 r.
+
+The phasor index is p = (phi + 2^21) >> 22, modulo 1,024. Carrier removal
+multiplies the sample by C(p) - j S(p):
+
+  I' = sat(round((I C + Q S) >> (TW - 1)))
+
+  Q' = sat(round((Q C - I S) >> (TW - 1)))
+
+A sync job uses phi_0 = 0, f_0 = 0 and the frame's rate hypothesis.
+
+During a channel readout, bin m (with m_s = m for m below 128 and m - 256
+otherwise) is turned by the timing ramp. With the fractional timing tau in
+samples times 2^16 (``job_tau``, unsigned), its phase is
+theta = (m_s tau) << 8 modulo 2^32, its index is p = (theta + 2^21) >> 22,
+and the bin is multiplied by C(p) + j S(p):
+
+  I' = sat(round((I C - Q S) >> (TW - 1)))
+
+  Q' = sat(round((Q C + I S) >> (TW - 1)))
+
+Transform
+---------
+
+The transform is radix 2, decimation in frequency, with every stage halving
+its outputs, so a forward result is X(m) / 256 of the DFT. Stage s (0 to 7)
+has span h = 128 >> s. Butterfly b (0 to 127) of stage s joins elements
+i = ((b >> (7 - s)) << (8 - s)) + (b mod h) and i + h, with twiddle index
+k = (b mod h) << s:
+
+  A' = (A + B + 1) >> 1 for each component
+
+  D = A - B (17 bits a component)
+
+  B' = sat(round((D W) >> TW)) for each component
+
+where W = C(k) - j S(k) for a forward job and C(k) + j S(k) for the
+inverse. The product uses D_I W_I - D_Q W_Q and D_I W_Q + D_Q W_I, and the
+shift by TW combines the table scale with the stage's halving. After stage
+7, element position q holds bin bitrev8(q).
+
+Element i lives in bank parity(i) at word {half, i[7:1]}, where parity is
+the exclusive OR of the bits of i and half alternates between successive
+jobs, so both elements of every butterfly sit in different banks. Readout
+word w (0 to 127) gives bins k = bitrev7(w) and k + 128 in one cycle.
+
+Correlator
+----------
+
+Hypothesis (q, s) uses sync sequence q (0 or 1) of the replica and bin
+shift s (signed, -128 to 127). Lane 0 forms product n and lane 1 product
+n + 128, for n = 0 to 127:
+
+  P(n) = S(n) conj(R(q, (n - s) mod 256))
+
+  P_I = sat(round((S_I R_I + S_Q R_Q) >> 15)),
+  P_Q = sat(round((S_Q R_I - S_I R_Q) >> 15))
+
+where S is the sync spectrum in ``u_sync`` and R(q, m) is replica word
+256 q + m.
+
+The inverse transform of P is read out in readout order. Each output gets
+the magnitude estimate max(|I|, |Q|) + (min(|I|, |Q|) >> 1), 17 bits. The
+peak is the largest magnitude, and among equal magnitudes the lowest
+position wins. The noise sum is the sum of all 256 magnitudes. A hypothesis
+detects when peak x 65,536 > ``ACQ_THRESHOLD`` x noise sum.
+
+Search order
+------------
+
+Hypotheses step the shift from ``SHIFT_MIN`` through ``SHIFT_COUNT`` values,
+then move to the next sequence enabled in ``SEQ_MASK``, and then wrap. The
+rate hypothesis for a sync job is ``RATE_START`` + i x ``RATE_STEP`` for
+rate index i, which steps by one at every sync job and wraps at
+``RATE_COUNT``. After a detection at (q, s) with peak position p, the next
+two hypotheses are (q, s - 1) and (q, s + 1), each recording its magnitude at
+p, and the detection report then goes out. The search resumes after the
+detecting hypothesis.
+
+Unit interfaces
+===============
+
+Units other than the sequencer and the port run on gated clocks. A unit's
+gate is enabled by its ``busy`` output or by the activity that can send it
+work (see the top level), so a unit holds ``busy`` while it has anything in
+flight. Requests into a gated unit are either held until accepted or are
+pulses sent only while ``engine_active`` is high.
+
+Memory wrapper
+--------------
+
+``trk_sram`` registers each request at the macro pins. A request presented
+in cycle c reaches the macro in cycle c + 1, and its read data is valid from
+cycle c + 3 (``SRAM_READ_LATENCY``) until the next read on that port returns.
+A write presented in cycle c is seen by a read presented in cycle c + 1 or
+later on the other port. A read and a write of the same word presented in
+the same cycle give undefined read data, and the schedule never does that.
+
+Stage-0 sources
+---------------
+
+The engine asks for stage-0 inputs with ``s0_req`` and ``s0_index`` (n), once
+a cycle for n = 0 to 127 in order. The active source (rotator for channel and
+sync jobs, correlator for hypotheses) gives elements n and n + 128 on
+``s0_a`` and ``s0_b`` exactly ``SRC_LATENCY`` (12) cycles after the request.
+
+Readout
+-------
+
+``ro_valid`` marks 128 consecutive cycles of readout, with ``ro_kind`` the
+job's kind, ``ro_k`` the bin index k and ``ro_lo``, ``ro_hi`` bins k and
+k + 128. Channel readouts pass through the rotator's timing ramp and reach
+the tracker on ``bin_valid``, ``bin_k``, ``bin_lo`` and ``bin_hi`` in the same
+order. Hypothesis readouts go to the correlator's peak search.
+
+Jobs
+----
+
+``job_start`` is a one-cycle pulse with the job's kind, window slot,
+channel, period and rotator start values, sent when ``job_ready`` is high.
+``engine_active`` is high from that cycle until every unit has finished
+with the job.
