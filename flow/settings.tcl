@@ -1,0 +1,78 @@
+# Flow settings, by stage
+
+# kit
+set site unithd
+set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance 14
+set signal_layers met1-met4
+set clock_layers met3-met4
+
+# inputs that the constraints bound by set_max_delay alone
+set asynchronous_inputs {rst_dsp_n rst_sys_n}
+
+# synthesis netlist
+set netlist build/synth/mouflon_trk.v
+
+# floorplan: outline
+set target_utilization 0.42
+set macro_halo 10.0
+set revision_b_share 0.1
+
+# The rows keep two row heights and twelve sites from every die edge, so that the rails along the
+# notch edges stay inside the die.
+set core_margin_x 5.52
+set core_margin_y 5.44
+
+# floorplan: macros, west to east in each row, with their orientation. The banks stand upright with
+# their read edges facing each other across the gap between them. The buffers turn their read edges
+# south, and the west leg turns its busy edges north.
+set edge_channel 35.0
+set north_row_gap 70.0
+set west_leg_gap 40.0
+set west_leg_row_gap 40.0
+set north_row {
+  {u_bank0 MXR90}
+  {u_bank1 R90}
+  {u_sb0 MX}
+  {u_sb1 MX}
+}
+set west_row_a {
+  {u_replica R0}
+  {u_sync R0}
+}
+set west_row_b {
+  {u_pilot_map R0}
+  {u_chan_state MX}
+}
+
+# floorplan: pins
+set pin_layer_horizontal met3
+set pin_layer_vertical met2
+set clock_pins {clk_dsp clk_sys}
+set clock_pin_spacing 40.0
+set north_pins {rst_dsp_n rst_sys_n scan_en scan_mode scan_in[*] scan_out[*] irq}
+set north_pin_span 400.0
+set packet_pins {pkt_in_valid pkt_in_ready pkt_in_data[*] pkt_in_last pkt_out_valid pkt_out_ready pkt_out_data[*] pkt_out_last}
+set sample_pin_pitch 8.0
+set notch_pin_setback 0.3
+set pin_length 1.0
+
+# power grid
+set rail_width 0.48
+set met4_stripe_width 1.6
+set met4_stripe_pitch 27.14
+set met5_strap_width 1.6
+set met5_strap_pitch 27.56
+set met5_strap_spacing 1.8
+set feed_length 3.2
+
+# placement
+set place_density 0.55
+set logic_band_limit 0.60
+set driver_distance_limit 25.0
+
+# files of each stage
+set floorplan_db build/floorplan/floorplan.odb
+set scan_db build/scan/scan.odb
+set grid_db build/grid/grid.odb
+set place_db build/place/place.odb
