@@ -50,7 +50,7 @@ floorplan check would then fail on utilization.
      - 113.1 um
 
 The bounding box is 1.41:1 rather than the plan's 1.51:1 because synthesis gives 0.60 mm2 of cells
-against the plan's 0.50 mm2. TWIDDLE_WIDTH, which is still 16, is the setting that brings the area
+against the plan's 0.50 mm2. TWIDDLE_WIDTH is the setting that brings the area
 back before the outline is frozen.
 
 For revision B the notch's top edge moves north by a tenth of the free area over W/2, 113.1 um at

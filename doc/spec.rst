@@ -122,7 +122,7 @@ Tables
 ------
 
 The twiddle and phasor tables hold, for a table of N points and a
-twiddle width TW (``TWIDDLE_WIDTH``, 16 in this revision),
+twiddle width TW (``TWIDDLE_WIDTH``, 12 in this revision, see Twiddle width below),
 
   C(p) = sign(cos x) floor(|cos x| (2^(TW-1) - 1) + 0.5)
 
@@ -131,6 +131,32 @@ twiddle width TW (``TWIDDLE_WIDTH``, 16 in this revision),
 with x = 2 pi p / N. The twiddle table has N = 256 and p = 0 to 127; the
 phasor table has N = 1,024. Both are symmetric under quarter-turn folding,
 so the RTL stores a quarter wave.
+
+Twiddle width
+-------------
+
+The width was chosen from trial synthesis and placement of the full RTL, to
+bring the placed cell count nearest the planned 38,000. Every width from 12
+to 18 leaves the count well above it, so the smallest, 12, was taken.
+
+.. list-table:: Trial counts (slow corner, timing-driven placement)
+   :header-rows: 1
+
+   * - TWIDDLE_WIDTH
+     - cells after synthesis
+     - cells after placement
+   * - 16
+     - 47,367
+     - 60,094
+   * - 12
+     - 43,992
+     - 56,244
+
+Taps are not counted. Most of the gap to the plan comes from the flops. At a
+width of 12 the synthesized netlist holds 10,370 of them, of which the packet
+port has 2,968 (its four 16-word stores) and the pilot tracker 2,806, against
+1,285 in the correlator and 1,083 in the rotator. A 12-bit table keeps the quantization noise of
+a twiddle near -66 dB, well below the noise of the samples.
 
 Rotator
 -------
@@ -266,3 +292,139 @@ Jobs
 channel, period and rotator start values, sent when ``job_ready`` is high.
 ``engine_active`` is high from that cycle until every unit has finished
 with the job.
+
+.. include:: engine.rst
+
+.. include:: frontend.rst
+
+.. include:: acquisition.rst
+
+.. include:: tracker.rst
+
+.. include:: port.rst
+
+Memories
+========
+
+Every SRAM is a sky130 macro of the kit behind ``trk_sram``, which holds its
+chip selects inactive while ``scan_en`` is high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - owner
+     - port 0 (read-write)
+     - port 1 (read)
+   * - u_sb0, u_sb1
+     - 32 x 512
+     - capture, rotator
+     - capture writes
+     - rotator reads
+   * - u_bank0, u_bank1
+     - 32 x 256
+     - engine
+     - butterfly and stage-0 writes
+     - butterfly and readout reads
+   * - u_sync
+     - 32 x 256
+     - correlator
+     - sync spectrum writes, lane 0 reads
+     - lane 1 reads
+   * - u_replica
+     - 32 x 512
+     - correlator
+     - configuration writes, lane 0 reads
+     - lane 1 reads
+   * - u_pilot_map
+     - 8 x 1,024
+     - pilot tracker
+     - configuration writes
+     - bitmap scan and pilot lookups
+   * - u_chan_state
+     - 32 x 256
+     - pilot tracker
+     - loop state and configuration
+     - unused
+
+Read data appears after the falling clock edge, so every read port is
+registered by flops at its dout pins, and every request is registered at
+the macro's input pins. The address and mask pins allow only 0.04 ns of
+slew, which no cell meets through a wire, so each is driven by an inverter of
+drive 16 placed at the pin. The macros have a typical Liberty view only, so
+their timing carries a 10% derate and every figure that rests on it is an
+estimate.
+
+Clocks, resets and crossings
+============================
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - functional mode
+     - scan shift
+     - clocks
+   * - clk_dsp
+     - 81.92 MHz
+     - 20 MHz
+     - capture, rotator, engine, correlator, tracker, sequencer, the port's
+       register side, all SRAMs
+   * - clk_sys
+     - 50 MHz, asynchronous to clk_dsp
+     - 20 MHz
+     - packet streams, the FIFOs' clk_sys ends and irq
+
+Each domain has its own reset, ``rst_dsp_n`` and ``rst_sys_n``, asserted
+asynchronously and released through a two-flop synchronizer. The two FIFOs
+carry Gray-coded pointers across. Both ends of each FIFO and their pointer
+synchronizers are reset from the AND of both reset pins, released in each
+domain by its own synchronizer, so both pointers clear together. The
+clk_sys input framer and output buffer are reset by ``rst_sys_n`` alone, so
+that a reset of clk_dsp neither breaks the framing of a packet still
+arriving nor cuts off a report already on ``pkt_out``. The packet port
+section gives each reset's effect and minimum length.
+
+Each unit but the sequencer and the port runs on its own clock gate, a
+``sky130_fd_sc_hd__sdlclkp`` cell behind ``trk_clock_gate`` with its test
+enable on ``scan_en``.
+
+.. list-table:: Clock gate enables
+   :header-rows: 1
+
+   * - unit
+     - enabled while
+   * - capture
+     - RUN is set, or capture is busy
+   * - rotator, engine
+     - the sequencer has a job queued or running, or the unit is busy
+   * - correlator
+     - as the engine, or a replica write waits
+   * - pilot tracker
+     - as the engine, or an NCO request, a coast request or a pilot map or
+       channel-state write waits
+
+Test
+====
+
+The design has full scan with 8 chains, stitched in layout. Chains 0 to 6
+hold clk_dsp flops and chain 7 holds clk_sys flops, so no chain crosses a
+domain, and no chain ends on a synchronizer's first stage. ``scan_mode``
+makes the reset synchronizers pass the pin's reset straight through.
+
+.. list-table:: Timing modes
+   :header-rows: 1
+
+   * - mode
+     - scan_en
+     - scan_mode
+     - clocks
+   * - func
+     - 0
+     - 0
+     - clk_dsp 12.207 ns, clk_sys 20 ns
+   * - shift
+     - 1
+     - 1
+     - both 50 ns

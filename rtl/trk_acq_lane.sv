@@ -21,7 +21,7 @@ module trk_acq_lane (
 
   // multiply, first stage
   // The replica is split into a signed high byte and an unsigned low byte, so
-  // that this stage sums pairs of 16 x 8 products and the next one joins the halves.
+  // that this stage forms 16 x 8 products and the next one sums and joins them.
   logic signed [7:0] replica_i_high;
   logic signed [8:0] replica_i_low;
   logic signed [7:0] replica_q_high;
@@ -41,33 +41,25 @@ module trk_acq_lane (
   logic signed [23:0] iq_high;
   logic signed [23:0] iq_low;
 
-  assign ii_high = sync_i * replica_i_high;
-  assign ii_low = sync_i * replica_i_low;
-  assign qq_high = sync_q * replica_q_high;
-  assign qq_low = sync_q * replica_q_low;
-  assign qi_high = sync_q * replica_i_high;
-  assign qi_low = sync_q * replica_i_low;
-  assign iq_high = sync_i * replica_q_high;
-  assign iq_low = sync_i * replica_q_low;
-
-  logic signed [24:0] real_high;
-  logic signed [24:0] real_low;
-  logic signed [24:0] imaginary_high;
-  logic signed [24:0] imaginary_low;
-
+  // The products are registered alone: a 16 x 9 product and its sum did not
+  // fit one cycle at the slow corner, while the second stage has room for all four terms.
   always_ff @(posedge clk) begin
-    real_high <= 25'(ii_high) + 25'(qq_high);
-    real_low <= 25'(ii_low) + 25'(qq_low);
-    imaginary_high <= 25'(qi_high) - 25'(iq_high);
-    imaginary_low <= 25'(qi_low) - 25'(iq_low);
+    ii_high <= sync_i * replica_i_high;
+    ii_low <= sync_i * replica_i_low;
+    qq_high <= sync_q * replica_q_high;
+    qq_low <= sync_q * replica_q_low;
+    qi_high <= sync_q * replica_i_high;
+    qi_low <= sync_q * replica_i_low;
+    iq_high <= sync_i * replica_q_high;
+    iq_low <= sync_i * replica_q_low;
   end
 
   // multiply, second stage, with the rounding half
   logic signed [32:0] sum_i;
   logic signed [32:0] sum_q;
 
-  assign sum_i = (33'(real_high) <<< 8) + 33'(real_low) + 33'sd16384;
-  assign sum_q = (33'(imaginary_high) <<< 8) + 33'(imaginary_low) + 33'sd16384;
+  assign sum_i = ((33'(ii_high) + 33'(qq_high)) <<< 8) + 33'(ii_low) + 33'(qq_low) + 33'sd16384;
+  assign sum_q = ((33'(qi_high) - 33'(iq_high)) <<< 8) + 33'(qi_low) - 33'(iq_low) + 33'sd16384;
 
   logic [17:0] scaled_i;
   logic [17:0] scaled_q;

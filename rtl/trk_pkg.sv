@@ -2,7 +2,7 @@
 package trk_pkg;
 
   // arithmetic
-  localparam int TWIDDLE_WIDTH = 16;
+  localparam int TWIDDLE_WIDTH = 12;
   localparam int SAMPLE_WIDTH = 16;
   localparam int PHASOR_INDEX_BITS = 10;
 
