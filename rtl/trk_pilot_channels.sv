@@ -1,0 +1,119 @@
+// Per-channel flags kept in flops, and the pull-in control. ACTIVE, PULLIN
+// and the integer timing are copied from every write to CONTROL and TIMING
+// on the state memory's port. One channel at a time runs pull-in, and the
+// next one starts only once a job has come 18 periods after the last
+// pull-in ended. A host write that clears ACTIVE of the channel in pull-in
+// ends it as if at the latest job's period.
+module trk_pilot_channels (
+  input  logic clk,
+  input  logic rst_n,
+
+  input  logic write_valid,
+  input  logic write_host,
+  input  logic [7:0] write_addr,
+  input  logic [1:0] write_flags,
+  input  logic [8:0] write_timing,
+
+  input  logic job_start,
+  input  logic [31:0] job_period,
+
+  input  logic pullin_step,
+  input  logic pullin_end,
+  input  logic [31:0] pullin_end_period,
+
+  output logic [15:0] chan_active,
+  output logic [143:0] chan_offset,
+  output logic pullin_valid,
+  output logic [3:0] pullin_chan,
+  output logic [4:0] pullin_count,
+  output logic busy
+);
+
+  localparam int PULLIN_GAP = 18;
+
+  // copies of ACTIVE, PULLIN and t
+  logic [15:0] pullin_wanted;
+  logic [3:0] write_chan;
+  logic control_write;
+  logic timing_write;
+
+  assign write_chan = write_addr[7:4];
+  assign control_write = write_valid & (write_addr[3:0] == 4'd0);
+  assign timing_write = write_valid & (write_addr[3:0] == 4'd5);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      chan_active <= '0;
+      pullin_wanted <= '0;
+      chan_offset <= '0;
+    end else begin
+      if (control_write) begin
+        chan_active[write_chan] <= write_flags[0];
+        pullin_wanted[write_chan] <= write_flags[0] & write_flags[1];
+      end
+      if (timing_write) begin
+        chan_offset[9 * write_chan +: 9] <= write_timing;
+      end
+    end
+  end
+
+  // lowest channel that waits for pull-in
+  logic [3:0] next_chan;
+
+  always_comb begin
+    next_chan = 4'd0;
+    for (int c = 15; c >= 0; c--) begin
+      if (pullin_wanted[c]) begin
+        next_chan = 4'(c);
+      end
+    end
+  end
+
+  // pull-in state
+  logic gap_wait;
+  logic [31:0] gap_start;
+  logic [31:0] gap_elapsed;
+  logic start;
+  logic abort;
+  logic [31:0] latest_period;
+
+  assign gap_elapsed = job_period - gap_start;
+  assign start = ~pullin_valid & ~gap_wait & (|pullin_wanted);
+  assign abort = pullin_valid & control_write & write_host & (write_chan == pullin_chan) & ~write_flags[0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pullin_valid <= 1'b0;
+      pullin_chan <= '0;
+      pullin_count <= '0;
+      gap_wait <= 1'b0;
+      gap_start <= '0;
+      latest_period <= '0;
+    end else begin
+      if (job_start) begin
+        latest_period <= job_period;
+      end
+      if (pullin_end) begin
+        pullin_valid <= 1'b0;
+        gap_wait <= 1'b1;
+        gap_start <= pullin_end_period;
+      end else if (abort) begin
+        pullin_valid <= 1'b0;
+        gap_wait <= 1'b1;
+        gap_start <= latest_period;
+      end else if (start) begin
+        pullin_valid <= 1'b1;
+        pullin_chan <= next_chan;
+        pullin_count <= '0;
+      end else if (pullin_step) begin
+        pullin_count <= pullin_count + 5'd1;
+      end
+      if (gap_wait && job_start && !pullin_end && gap_elapsed >= 32'(PULLIN_GAP)) begin
+        gap_wait <= 1'b0;
+      end
+    end
+  end
+
+  assign busy = start;
+
+endmodule
