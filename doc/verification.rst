@@ -1,0 +1,262 @@
+Verification
+============
+
+The top-level testbench ``tb_mouflon_trk`` drives the block through its
+ports only and checks what comes out of them. It was written from the
+specification, the interface specification and the unit sections, by an
+engineer who did not write the RTL. Each run is chosen by ``+test=NAME``, and
+the sign-off command runs the five runs listed in ``design.json``, each with
+``+period_ns`` for clk_dsp. A run prints ``BENCH PASS`` as its last line only
+when every check passed, and ``BENCH FAIL`` with the first failure otherwise.
+
+Testbench
+---------
+
+clk_dsp runs at ``+period_ns`` (12.207 ns by default) and clk_sys at 20 ns,
+started 7.31 ns later so that the two clocks slide past each other. Both
+reset pins fall before the first clock edge, so every flop starts in reset
+whatever its state at time 0, and each run then releases them. Every run has
+a watchdog that ends it with ``BENCH FAIL`` when it overruns its time.
+
+.. list-table:: Testbench parts
+   :header-rows: 1
+
+   * - module
+     - job
+   * - tb_sample_source
+     - one sample every 8 clk_dsp cycles from a vector file, 4.3 ns after the
+       edge, with ``smp_mark`` at each frame start, and a mark off the frame
+       on request
+   * - tb_packet_source
+     - configuration words on ``pkt_in`` with random idle cycles and random
+       data while idle, inputs changing 2 ns after the clk_sys edge. It
+       counts every word taken while either reset pin is low as an error
+   * - tb_report_sink
+     - random back-pressure on ``pkt_out``. It checks that a word stays on
+       the stream until it is taken, that ``pkt_out_valid`` is low in the
+       clk_sys reset, and that every report carries COUNT words with
+       ``pkt_out_last`` on the last
+   * - tb_test_NAME
+     - the sequence and checks of each run
+   * - tb_mouflon_trk
+     - clocks, resets, the block as ``dut``, register and packet tasks, and
+       the comparison of channel reports with the model
+
+The expected values come from the reference model. The script
+``tests/cases/bench/generate.py`` builds each case's signals with the
+model's signal generator, runs the whole-block model on them and writes the
+parameters, the configuration packets, the sample stream and the expected
+reports into ``tests/cases/bench``. The files are regenerated after any
+change of the model with ``python3 tests/cases/bench/generate.py``, which
+also prints how many sync windows of each case complete during a channel
+transform. ``+verbose`` makes a run print every word taken on either
+stream.
+
+Channel update reports are matched to the model's by channel and period, and
+compared word for word where the model fixes every word. Detection reports
+are compared word for word in order. Reports of different kinds interleave
+in an order that the specification leaves free, so each kind is compared on
+its own. Where a run disturbs a channel on purpose, or the model cannot
+place an event to the cycle, the run checks what the specification
+guarantees instead, as the table of runs says.
+
+Runs
+----
+
+The run times are processor seconds in the simulator on the RTL as it stood
+at the last run, 9.1 s for the five runs together on a quiet machine. The
+same runs took 13.8 s while the machine was loaded by other work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 40 8
+
+   * - run
+     - drives
+     - checks
+     - time
+   * - workload
+     - 16 channels handed over exactly, every slot valid, acquisition
+       enabled with a search that never detects. First 45 periods at F = 5
+       with SYNC_OFFSET 40, then after a reset 52 periods at F = 16 with
+       SYNC_OFFSET 130 and a slot map that gives every channel a symbol
+       with pilots. Channel timings lie across the whole symbol, and slots
+       1 and 2 (t = 287 and 0) make windows that overlap by 255 samples.
+       Back-pressure on ``pkt_out`` 30% of cycles
+     - Every report is compared with the model word for word. Every
+       channel updates every 16 periods, and at F = 16 no update is
+       coasted. UPDATES and HYPOTHESES read at the same point of two frames
+       give ``FIGURE symbol_cycles`` and ``FIGURE hypothesis_cycles``, which
+       must be at most 2,304, and the worse of the two cases is printed.
+       WINDOW_DROPS, REPORT_DROPS and PACKET_ERRORS stay 0.
+     - 2.1 s
+   * - registers
+     - reads of the whole map after reset, writes of four patterns to every
+       read-write register, writes to read-only and unused addresses, a
+       five-register packet, every packet error, 40 memory packets as fast
+       as the stream goes, the interrupt, and a stalled host
+     - Reset values, read-back under each register's field mask and ID are
+       checked, and unused addresses read 0. PACKET_ERRORS counts each bad
+       packet once (opcodes 0, 3, 7 and 15, reads of targets 1 to 3, COUNT
+       0, last early, on the header or late, a read with a data word, a
+       20-word packet), and none of them changes a register. ``irq``
+       follows a waiting report only with IRQ_EN set. A stalled host keeps
+       two responses, and REPORT_DROPS counts the next two.
+     - 0.2 s
+   * - resets
+     - started from a random state (``+verilator+rand+reset+2`` with seed
+       7). Each reset alone and both together, held for the minimum 40 ns,
+       at 110 offsets 3.7 ns apart across a four-register write packet
+       crossing in, while one read response waits on ``pkt_out`` and a
+       second crosses the output FIFO. Both pins are released in either
+       order. A read is offered in the first cycle after each reset. Then
+       a clk_dsp reset of a block that runs on samples, and a mark off the
+       frame
+     - No word is taken on ``pkt_in`` while either pin is low, and
+       ``pkt_in_ready`` is back within 110 ns. The four registers read all
+       old, all new or, after a clk_dsp reset, all zero values. A response
+       on ``pkt_out`` is finished through a clk_dsp reset and cut by a
+       clk_sys reset, and no report leaves in part. PACKET_ERRORS stays 0,
+       so no stale word is taken for a packet. ``irq`` falls as the clk_dsp
+       reset clears IRQ_EN. STATUS and PERIOD clear, the time base locks
+       again at the first mark after RUN, and a mark off the frame restarts
+       it.
+     - 1.0 s
+   * - acquisition
+     - three satellites whose sync symbols fall in the sync window, 0, 9 and
+       19 kHz from a bin centre (shifts 1, -2 and 3) on both sync sequences,
+       a search over shifts -3 to 4 and both sequences with three rate
+       hypotheses, and a tracking channel outside the search. After the
+       first detection of each, the host's hand-over (Doppler interpolated
+       from the peak and its two neighbour shifts, timing from the peak
+       position) is sent at the sample where the model applies it, with a
+       fourth hand-over where no signal is
+     - Every detection report (peak, position, noise sum, both neighbours,
+       rate index, period) and every channel report is compared with the
+       model word for word. Each detection lies within one bin of a
+       satellite's shift and within one sample of its symbol position.
+       Pull-in takes consecutive periods and at most 16 updates. Channels 0
+       to 2 end within 500 Hz of the true Doppler, and channel 3 is dropped
+       at its 16th pull-in update. Outside pull-in every channel updates
+       every 16 periods, and DETECTIONS matches the reports.
+     - 3.0 s
+   * - tracking
+     - 160 periods at F = 5, SYNC_OFFSET 250. Channels 0 to 3 have 47 to
+       240 kHz of Doppler and rates of 1 to 3 LSB. Channels 4 and 5 are
+       handed over 0.75 sample to either side of the symbol boundary, so
+       that the delay loop pulls them across it. A period of full-scale
+       corner samples falls in the windows of channels 8 and 9. CONTROL of
+       8 channels is rewritten with other pattern indices at 32 points
+       across their updates in flight, and pattern 2 is rewritten with 256
+       pilots while channels scan it.
+     - Channels 0 to 5, 8 and 9 are compared with the model word for word
+       up to the rewrite, both boundary crossings included. Every channel
+       updates every 16 periods. The report after a CONTROL write shows the
+       written pattern's pilot count, and the update in flight shows the
+       old or the new one. No report has more than 32 pilots, and the
+       coasted flag is set exactly when there are none.
+     - 2.9 s
+
+The model places the sequencer's and the tracker's events at estimated
+cycles, so the runs keep host writes clear of the period boundaries: the
+hand-overs land about 110 samples into a period, and configuration before
+the first sample goes in while RUN is clear.
+
+Review findings
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - finding
+     - how it is covered
+     - run
+   * - R1
+     - every channel's reports come exactly 16 periods apart, at F = 5 and
+       at F = 16, and the cycles per update and per hypothesis over whole
+       frames are at most 2,304 (both measure 2,304.0)
+     - workload, acquisition, tracking
+   * - R2
+     - timings across the whole symbol, windows overlapping by 255 samples,
+       and two timings pulled across the symbol boundary in both directions,
+       compared with the model, with no window dropped
+     - workload, tracking
+   * - R3
+     - hand-over at 0, 9 and 19 kHz from a bin centre from the detection and
+       its neighbours, pull-in, and Doppler within 500 Hz at the end
+     - acquisition
+   * - R4
+     - Doppler up to 240 kHz with rates of up to 3 LSB, every report
+       compared with the model, which computes each sample's phase from its
+       own time
+     - tracking
+   * - R5
+     - indirectly: every report depends on transforms that start while the
+       previous one reads out, and the engine's own assertions run in every
+       run
+     - all
+   * - R6
+     - resets alone and together, at 40 ns, swept across a packet and two
+       reports crossing, from a random start state. No transfer is taken in
+       reset and no stale word is taken for a packet
+     - resets
+   * - R7
+     - packets land whole or not at all, a report on ``pkt_out`` finishes
+       through a clk_dsp reset, no report leaves in part
+     - resets
+   * - R8
+     - CONTROL written at 32 points across updates in flight, and a pattern
+       rewritten during its scans
+     - tracking
+   * - R9
+     - a period of full-scale corner samples turning through every octant.
+       The model saturates 141 values in this case, and the reports match
+       it word for word
+     - tracking
+   * - R10 to R13
+     - placement, electrical and timing findings, not visible to a
+       testbench
+     - none
+   * - second review, cases 1 and 3
+     - sync windows that complete while a channel transform runs: 8 and 3 in
+       the workload's cases, 16 in tracking and 6 in acquisition, as the
+       generator counts them from the model's job list
+     - workload, tracking, acquisition
+   * - second review, case 2
+     - pull-in ended by convergence (three channels) and by its 16-update
+       limit (one channel)
+     - acquisition
+   * - second review, cases 4 and 5
+     - a read response on ``pkt_out`` finished through each clk_dsp reset of
+       the sweep, and cut by each clk_sys reset
+     - resets
+   * - second review, case 6
+     - F = 16 with a slot map that gives every channel a symbol with pilots,
+       and no coasted update
+     - workload
+
+Not covered
+-----------
+
+* A configuration write in every cycle of a channel's read-modify-write
+  window. The tracking run places 32 writes 12 samples (96 cycles) apart,
+  with 3-cycle offsets between them, across the window, so the window is
+  sampled and not swept cycle by cycle.
+* The contents of the memories cannot be read through the port. Replica,
+  pilot map and channel state writes are checked through their use only,
+  and a memory packet cut by a clk_dsp reset, which the specification
+  allows to be left in part, is not checked at all.
+* The exact cycle of any event inside the block. The model follows jobs at
+  job granularity, so the bench compares results and orders, never
+  latencies other than those the interface specification states.
+* Metastability and wire delays at the crossings. The simulation has none,
+  so the crossings rest on their structure and constraints.
+* Scan: ``scan_en`` and ``scan_mode`` are held low and ``scan_out`` is not
+  checked.
+* REPORT_DROPS under a host that stalls during tracking. The drop rule is
+  checked with read responses only.
+* A report path whose arbitration order matters: the runs never present
+  three sources at once on purpose, so round-robin order is not checked.
+* ``smp_valid`` at intervals other than 8 cycles, and runs at clk_dsp
+  periods other than 12.207 ns.
