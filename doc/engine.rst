@@ -215,7 +215,10 @@ The NCO start values of the oldest queued channel window are fetched ahead of
 its job: ``nco_req_valid`` with ``nco_req_chan`` and ``nco_req_period`` is
 held until ``nco_rsp_valid``, and the values are held for the job. A request
 already made when the queue is cleared still waits for its response, which is
-then dropped.
+then dropped. The tracker keeps a channel in flight from its answer until the
+job's write-back, so a dropped answer, whether it arrives after the clear or
+was already held, is handed back with a one-cycle ``nco_cancel`` pulse and its
+channel on ``nco_cancel_chan``.
 
 .. list-table:: Job values in the ``job_start`` cycle
    :header-rows: 1

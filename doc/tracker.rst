@@ -650,9 +650,11 @@ tracker never takes up a request in the cycle of an earlier answer, so the
 sequencer may present its next request in the cycle after
 ``nco_rsp_valid``.
 
-The sequencer starts the job for (c, p) after the answer. An answer that is
-not followed by its job leaves channel c in flight, and the channel's next
-NCO request and configuration writes then wait indefinitely.
+The sequencer starts the job for (c, p) after the answer. When it drops an
+answer instead, because ``RUN`` fell or the time base lost lock, it pulses
+``nco_cancel`` with ``nco_cancel_chan`` = c, and channel c leaves flight in
+the next cycle, so its next NCO request and held configuration writes go
+ahead.
 
 Reports
 -------

@@ -208,6 +208,9 @@ class Block:
         self.queue = []
         self.credits = 0
         self.spectrum_seen = False
+        if self.nco_held is not None:
+            # the held answer is handed back, and its channel leaves flight
+            self.end_flight(self.nco_held[0].channel)
         self.nco_held = None
         for slot in range(capture.WINDOW_SLOTS):
             self.slots.release(slot)
@@ -393,7 +396,8 @@ class Block:
     def nco_answer(self, window, values):
         self.nco_pending = None
         if window not in self.queue:
-            # the queue was cleared: the answer is dropped and the channel stays in flight
+            # the queue was cleared: the answer is handed back, and its channel leaves flight
+            self.end_flight(window.channel)
             self.fetch_nco()
             return
         self.nco_held = (window, values)

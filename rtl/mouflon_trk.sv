@@ -145,6 +145,8 @@ module mouflon_trk
   logic [3:0] nco_req_chan;
   logic [31:0] nco_req_period;
   logic nco_rsp_valid;
+  logic nco_cancel;
+  logic [3:0] nco_cancel_chan;
   logic [31:0] nco_phase;
   logic [31:0] nco_freq;
   logic [31:0] nco_rate;
@@ -246,7 +248,7 @@ module mouflon_trk
   assign en_rotator = engine_active | rotator_busy;
   assign en_fft = engine_active | fft_busy;
   assign en_acq = engine_active | acq_busy | (cfgw_valid & (cfgw_target == TARGET_REPLICA));
-  assign en_pilot = engine_active | pilot_busy | nco_req_valid | coast_valid
+  assign en_pilot = engine_active | pilot_busy | nco_req_valid | nco_cancel | coast_valid
                   | (cfgw_valid & (cfgw_target == TARGET_PILOT_MAP))
                   | (cfgw_valid & (cfgw_target == TARGET_CHAN_STATE));
 
@@ -358,6 +360,8 @@ module mouflon_trk
     .nco_req_chan(nco_req_chan),
     .nco_req_period(nco_req_period),
     .nco_rsp_valid(nco_rsp_valid),
+    .nco_cancel(nco_cancel),
+    .nco_cancel_chan(nco_cancel_chan),
     .nco_phase(nco_phase),
     .nco_freq(nco_freq),
     .nco_rate(nco_rate),
@@ -544,6 +548,8 @@ module mouflon_trk
     .nco_req_chan(nco_req_chan),
     .nco_req_period(nco_req_period),
     .nco_rsp_valid(nco_rsp_valid),
+    .nco_cancel(nco_cancel),
+    .nco_cancel_chan(nco_cancel_chan),
     .nco_phase(nco_phase),
     .nco_freq(nco_freq),
     .nco_rate(nco_rate),

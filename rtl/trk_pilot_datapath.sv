@@ -19,6 +19,8 @@ module trk_pilot_datapath (
   input  logic [3:0] nco_req_chan,
   input  logic [8:0] nco_req_period,
   output logic nco_rsp_valid,
+  input  logic nco_cancel,
+  input  logic [3:0] nco_cancel_chan,
   output logic [31:0] nco_phase,
   output logic [31:0] nco_freq,
   output logic [31:0] nco_rate,
@@ -389,6 +391,11 @@ module trk_pilot_datapath (
       pullin_step <= 1'b0;
       pullin_end <= 1'b0;
       step <= step + 5'd1;
+
+      // an answer whose job the sequencer dropped
+      if (nco_cancel) begin
+        in_flight[nco_cancel_chan] <= 1'b0;
+      end
 
       // arctangents of Z, U and V in turn
       if (atan_done && atan_stage != 3'd0 && atan_stage != 3'd4) begin

@@ -62,6 +62,6 @@ module trk_pilot_report (
   end
 
   // a report starts only after the last one was taken
-  assert property (@(posedge clk) start |-> !rpt_valid);
+  assert property (@(posedge clk) disable iff (!rst_n) start |-> !rpt_valid);
 
 endmodule

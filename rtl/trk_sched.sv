@@ -45,6 +45,8 @@ module trk_sched
   output logic [3:0] nco_req_chan,
   output logic [31:0] nco_req_period,
   input  logic nco_rsp_valid,
+  output logic nco_cancel,
+  output logic [3:0] nco_cancel_chan,
   input  logic [31:0] nco_phase,
   input  logic [31:0] nco_freq,
   input  logic [31:0] nco_rate,
@@ -284,6 +286,19 @@ module trk_sched
   end
 
   assign nco_req_valid = nco_state == NCO_REQUEST;
+
+  // The tracker holds a channel in flight from its answer until the job's
+  // write-back, so an answer that will never get its job is handed back.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      nco_cancel <= 1'b0;
+      nco_cancel_chan <= '0;
+    end else begin
+      nco_cancel <= ((nco_state == NCO_REQUEST) & nco_rsp_valid & (nco_discard | ~running))
+                  | ((nco_state == NCO_HELD) & ~running & ~channel_start);
+      nco_cancel_chan <= nco_req_chan;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (nco_req_valid && nco_rsp_valid) begin
