@@ -110,3 +110,6 @@ ci: place check-floorplan check-floorplan-bad equivalence early
 
 clean:
 	rm -rf build/kit build/synth build/floorplan build/scan build/grid build/place build/equivalence build/check
+
+# landing checks
+include checks.mk

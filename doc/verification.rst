@@ -218,20 +218,20 @@ Review findings
      - placement, electrical and timing findings, not visible to a
        testbench
      - none
-   * - second review, cases 1 and 3
+   * - cases S1 and S3
      - sync windows that complete while a channel transform runs: 8 and 3 in
        the workload's cases, 16 in tracking and 6 in acquisition, as the
        generator counts them from the model's job list
      - workload, tracking, acquisition
-   * - second review, case 2
+   * - case S2
      - pull-in ended by convergence (three channels) and by its 16-update
        limit (one channel)
      - acquisition
-   * - second review, cases 4 and 5
+   * - cases S4 and S5
      - a read response on ``pkt_out`` finished through each clk_dsp reset of
        the sweep, and cut by each clk_sys reset
      - resets
-   * - second review, case 6
+   * - case S6
      - F = 16 with a slot map that gives every channel a symbol with pilots,
        and no coasted update
      - workload

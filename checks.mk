@@ -1,0 +1,28 @@
+# Landing checks, run by `make check`
+
+# Mutants join the function checks once the bench passes on the RTL.
+FUNCTION_CHECKS ?= lock,design,bench,mutants
+
+CHECK_TARGETS := model-tests function place check-floorplan check-floorplan-bad equivalence early
+
+model-tests:
+	python3 -m pytest -q tests/model
+
+function:
+	signoff run signoff/mouflon_trk.toml --only $(FUNCTION_CHECKS) --out build/check/function
+
+# Every target runs, and one that cannot run counts as failed.
+check:
+	@mkdir -p build/check
+	@passed=0; failed=0; \
+	for target in $(CHECK_TARGETS); do \
+	  if $(MAKE) --no-print-directory $$target > build/check/$$target.log 2>&1; then \
+	    passed=$$((passed + 1)); echo "pass  $$target"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL  $$target, see build/check/$$target.log"; tail -n 20 build/check/$$target.log; \
+	  fi; \
+	done; \
+	echo "check: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+.PHONY: check model-tests function
