@@ -47,12 +47,16 @@ module trk_pilot_channels (
       pullin_wanted <= '0;
       chan_offset <= '0;
     end else begin
-      if (control_write) begin
-        chan_active[write_chan] <= write_flags[0];
-        pullin_wanted[write_chan] <= write_flags[0] & write_flags[1];
-      end
-      if (timing_write) begin
-        chan_offset[9 * write_chan +: 9] <= write_timing;
+      // Each channel is its own constant slice: synthesis read a part-select
+      // with a variable base here as writing nothing.
+      for (int c = 0; c < 16; c++) begin
+        if (control_write && write_chan == 4'(c)) begin
+          chan_active[c] <= write_flags[0];
+          pullin_wanted[c] <= write_flags[0] & write_flags[1];
+        end
+        if (timing_write && write_chan == 4'(c)) begin
+          chan_offset[9 * c +: 9] <= write_timing;
+        end
       end
     end
   end
