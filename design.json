@@ -62,6 +62,7 @@
       "tb/tb_test_workload.sv",
       "tb/tb_test_acquisition.sv",
       "tb/tb_test_tracking.sv",
+      "tb/tb_test_loops.sv",
       "tb/tb_mouflon_trk.sv"
     ],
     "inc": [],
@@ -72,7 +73,8 @@
       "+test=registers",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
       "+test=acquisition",
-      "+test=tracking"
+      "+test=tracking",
+      "+test=loops"
     ]
   },
   "spec": "doc/spec.rst",

@@ -5,7 +5,7 @@ The top-level testbench ``tb_mouflon_trk`` drives the block through its
 ports only and checks what comes out of them. It was written from the
 specification, the interface specification and the unit sections, by an
 engineer who did not write the RTL. Each run is chosen by ``+test=NAME``, and
-the sign-off command runs the five runs listed in ``design.json``, each with
+the sign-off command runs the six runs listed in ``design.json``, each with
 ``+period_ns`` for clk_dsp. A run prints ``BENCH PASS`` as its last line only
 when every check passed, and ``BENCH FAIL`` with the first failure otherwise.
 
@@ -26,7 +26,8 @@ a watchdog that ends it with ``BENCH FAIL`` when it overruns its time.
    * - tb_sample_source
      - one sample every 8 clk_dsp cycles from a vector file, 4.3 ns after the
        edge, with ``smp_mark`` at each frame start, and a mark off the frame
-       on request
+       on request. It can replay the file in a loop, which keeps the marks
+       in place when the file holds whole frames
    * - tb_packet_source
      - configuration words on ``pkt_in`` with random idle cycles and random
        data while idle, inputs changing 2 ns after the clk_sys edge. It
@@ -63,9 +64,11 @@ guarantees instead, as the table of runs says.
 Runs
 ----
 
-The run times are processor seconds in the simulator on the RTL as it stood
-at the last run, 9.1 s for the five runs together on a quiet machine. The
-same runs took 13.8 s while the machine was loaded by other work.
+The run times are the simulator's wall-clock seconds as the sign-off command
+measured them on the RTL as it stood at the last run, 11.3 s for the six runs
+together (``rtl_simulation_s``). The same runs took 18.2 s while the machine
+was loaded by other work. The limit is 40 s, and we keep well clear of it
+because the load moves the figure that much.
 
 .. list-table::
    :header-rows: 1
@@ -93,13 +96,16 @@ same runs took 13.8 s while the machine was loaded by other work.
    * - registers
      - reads of the whole map after reset, writes of four patterns to every
        read-write register, writes to read-only and unused addresses, a
-       five-register packet, every packet error, 40 memory packets as fast
-       as the stream goes, the interrupt, and a stalled host
+       five-register packet, every packet error, 2,040 one-word bad packets
+       back to back, 40 memory packets as fast as the stream goes, the
+       interrupt, and a stalled host
      - Reset values, read-back under each register's field mask and ID are
        checked, and unused addresses read 0. PACKET_ERRORS counts each bad
        packet once (opcodes 0, 3, 7 and 15, reads of targets 1 to 3, COUNT
        0, last early, on the header or late, a read with a data word, a
-       20-word packet), and none of them changes a register. ``irq``
+       20-word packet), and none of them changes a register. The one-word
+       packets carry PACKET_ERRORS from 16 to 2,056, across its bit 11.
+       ``irq``
        follows a waiting report only with IRQ_EN set. A stalled host keeps
        two responses, and REPORT_DROPS counts the next two.
      - 0.2 s
@@ -121,7 +127,7 @@ same runs took 13.8 s while the machine was loaded by other work.
        reset clears IRQ_EN. STATUS and PERIOD clear, the time base locks
        again at the first mark after RUN, and a mark off the frame restarts
        it.
-     - 1.0 s
+     - 0.7 s
    * - acquisition
      - three satellites whose sync symbols fall in the sync window, 0, 9 and
        19 kHz from a bin centre (shifts 1, -2 and 3) on both sync sequences,
@@ -139,7 +145,7 @@ same runs took 13.8 s while the machine was loaded by other work.
        to 2 end within 500 Hz of the true Doppler, and channel 3 is dropped
        at its 16th pull-in update. Outside pull-in every channel updates
        every 16 periods, and DETECTIONS matches the reports.
-     - 3.0 s
+     - 2.7 s
    * - tracking
      - 160 periods at F = 5, SYNC_OFFSET 250. Channels 0 to 3 have 47 to
        240 kHz of Doppler and rates of 1 to 3 LSB. Channels 4 and 5 are
@@ -155,7 +161,27 @@ same runs took 13.8 s while the machine was loaded by other work.
        written pattern's pilot count, and the update in flight shows the
        old or the new one. No report has more than 32 pilots, and the
        coasted flag is set exactly when there are none.
-     - 2.9 s
+     - 2.6 s
+   * - loops
+     - 45 periods at F = 5 with 16 channels, carrier aiding (AIDING
+       3,670), the DLL integrator (KDI 4), a lock amplitude and a search
+       over sync sequence 1 alone. Channels 0 and 8 send nothing but
+       pilots, strong enough that the arctangent scales its sums down by 1
+       or 2 bits, and the window of channel 9 in period 25 holds only
+       zeros. A clk_dsp reset falls in the middle of a scan in period 20,
+       after which the host loads the case again and it is replayed from
+       its first sample. Then RUN is cleared for 320 cycles and set again
+       12 times, once in steady traffic and then once a frame around the
+       end of channel 3's window: six times while the sequencer waits for
+       the tracker's NCO answer, four times while it holds the answer for
+       the job, and once with no request open
+     - Every report before the reset and every report of the replay is
+       compared with the model word for word. Between the reset and the new
+       hand-over no channel report leaves, and CTRL and STATUS read 0.
+       After the last time RUN is set, every channel updates at least twice,
+       16 periods apart, with no report dropped or in pull-in, and
+       WINDOW_DROPS, REPORT_DROPS and PACKET_ERRORS stay 0.
+     - 3.0 s
 
 The model places the sequencer's and the tracker's events at estimated
 cycles, so the runs keep host writes clear of the period boundaries: the
@@ -235,6 +261,82 @@ Review findings
      - F = 16 with a slot map that gives every channel a symbol with pilots,
        and no coasted update
      - workload
+   * - RUN in mid-traffic
+     - RUN cleared while the sequencer waits for an NCO answer and while it
+       holds one, so that the answer is handed back with ``nco_cancel``.
+       Without that pulse the channel stays in flight and the run fails with
+       no update from any channel after RUN is set again (seen once on a
+       copy of the sequencer with the pulse removed)
+     - loops
+   * - reset in a scan
+     - a clk_dsp reset in the middle of a scan, followed by a new hand-over
+       that gives the model's reports word for word
+     - loops
+
+Coverage and mutants
+--------------------
+
+The six runs reach 99.5% of the RTL's lines and 99.4% of its branches
+(``signoff run signoff/mouflon_trk.toml --only coverage``). What is left
+is listed under Not covered below, together with case defaults that no
+input reaches and the scan-mode arm of the reset synchronizer.
+
+The mutant check catches 26 of the 30 mutants drawn over all modules (87%,
+the bar is 85%) and 18 of the 20 drawn in control logic (90%). Before the
+loops run and the long packet count it caught 25 and 16. Mutant 8 (bit 0
+of the arctangent's scale held at 0) and mutant 111 (carrier aiding) are
+caught by the loops run, and mutant 98 (bit 11 of the PACKET_ERRORS
+increment) by the registers run. The survivors below change no output
+under any input, so no test can catch them. The check leaves them as
+survivors because its proof or its memory pin analysis did not finish on
+a design of this size.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - mutant
+     - change
+     - why no output changes
+   * - 4, 9
+     - the correlator's clock gate enable held at 1, through its
+       configuration write term or through ``busy``
+     - The correlator's clock then runs in every cycle. Every register of
+       the correlator changes only on a job, a stage-0 request, a readout,
+       a sync write, a configuration write, a report or a change of
+       ACQ_EN, and each of these opens the gate already. The one register
+       loaded in every cycle, the sync job's rate, is used only in the
+       cycle of a sync job's start. The gate opens as the window enters the
+       sequencer's queue, at least one edge before that, and stays open
+       until the job has started, so the rate holds the same value either
+       way. Only power changes.
+   * - 11
+     - ``entry_valid`` held at 1 in the pilot buffer's ``shift_in``
+     - ``pair_half`` changes only with an entry, and the entries of a scan
+       come in one unbroken run of 256. A new scan starts only with the
+       next channel job, at least 1,024 cycles later, and a reset clears
+       ``pair_half``. So ``pair_half`` is never high without
+       ``entry_valid``, which a throwaway check over all six runs confirmed.
+   * - 25
+     - the scan's ``map_addr`` without reset
+     - The address reaches only the pilot map's read port, which is read
+       only while ``map_en`` is high. ``map_en`` is reset, and the address
+       is loaded at every edge of the tracker's clock together with it, so
+       the address is right whenever a read is made. Only the memory's idle
+       address pins change between a reset and the next edge.
+   * - 99
+     - the pilot buffer's ``done`` without reset
+     - ``done`` is part of the tracker's ``busy``, so while it is high the
+       tracker's clock runs, also in reset, and at its first edge ``done``
+       takes the reset value of ``add_last``. The reset synchronizer holds
+       the reset for at least two clk_dsp edges after any pulse on the pin.
+   * - 109
+     - ``add_last`` taken out of the pilot buffer's ``busy``
+     - ``add_last`` is high two cycles after the last readout word, and the
+       sequencer's ``engine_active`` stays high for 32 cycles after the
+       engine goes idle, so the tracker's clock runs then anyway. A
+       throwaway check over all six runs found ``add_last`` high 445
+       times, never without ``engine_active``.
 
 Not covered
 -----------
@@ -260,3 +362,13 @@ Not covered
   three sources at once on purpose, so round-robin order is not checked.
 * ``smp_valid`` at intervals other than 8 cycles, and runs at clk_dsp
   periods other than 12.207 ns.
+* RUN low for less than its minimum of 256 cycles, which the specification
+  forbids.
+* Windows dropped for want of a capture slot, which no run provokes, a lock
+  count that reaches 15 (15 good updates in a row, 240 periods), FRAME_LEN
+  0 in a channel's CONTROL, and ACTIVE cleared for the channel in pull-in.
+* Where RUN is cleared relative to the sequencer's state. The loops run
+  places its points by sample count, and they were seen to fall in the
+  states that the table of runs names when the run was written. The
+  sequencer's discard branch and the tracker's ``nco_cancel`` input are
+  reached in coverage, which shows that they still do.

@@ -149,6 +149,7 @@ module tb_mouflon_trk;
   tb_test_workload u_test_workload ();
   tb_test_acquisition u_test_acquisition ();
   tb_test_tracking u_test_tracking ();
+  tb_test_loops u_test_loops ();
 
   // ------------------------------------------------------------------
   // checks
@@ -346,7 +347,9 @@ module tb_mouflon_trk;
   localparam int PARAM_DETECTIONS = 14;
   localparam int PARAM_LATE_SAMPLE = 15;
   localparam int PARAM_NO_COASTS = 16;
-  localparam int PARAM_CHANNEL = 18;
+  localparam int PARAM_RESET_SAMPLE = 18;
+  localparam int PARAM_RESET_PERIOD = 19;
+  localparam int PARAM_CHANNEL = 20;
   localparam int PARAM_WORDS = PARAM_CHANNEL + 3 * 16;
 
   logic [31:0] params [PARAM_WORDS];
@@ -469,6 +472,7 @@ module tb_mouflon_trk;
       "workload": u_test_workload.run();
       "acquisition": u_test_acquisition.run();
       "tracking": u_test_tracking.run();
+      "loops": u_test_loops.run();
       default: fail($sformatf("unknown run %s", test));
     endcase
     finish();

@@ -15,6 +15,7 @@ module tb_sample_source #(
   int index;
   int phase;
   bit running;
+  bit repeating;
   longint sent;
   real output_delay;
 
@@ -26,6 +27,7 @@ module tb_sample_source #(
     index = 0;
     phase = 0;
     running = 1'b0;
+    repeating = 1'b0;
     sent = 0;
     output_delay = 4.3;
     extra_mark_at = -1;
@@ -34,13 +36,14 @@ module tb_sample_source #(
     mark = 1'b0;
   end
 
-  // Loads a stream, which stops at its last word.
+  // Loads a stream, which stops at its last word unless repeating is set.
   function automatic void load(string file, int words);
     for (int i = 0; i < DEPTH; i++) begin
       stream[i] = 33'd0;
     end
     $readmemh(file, stream, 0, words - 1);
     length = words;
+    repeating = 1'b0;
     index = 0;
     phase = 0;
     sent = 0;
@@ -65,6 +68,9 @@ module tb_sample_source #(
       mark = stream[index][32] || (sent == extra_mark_at);
       sent++;
       index++;
+      if (repeating && index == length) begin
+        index = 0;
+      end
       -> sample_sent;
     end else if (valid) begin
       #(output_delay);

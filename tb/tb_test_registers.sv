@@ -156,6 +156,14 @@ module tb_test_registers;
     send_raw(words, 19);
     expected_errors++;
     expect_errors("a write of 20 words");
+    // one-word packets, each a bad opcode or a write that ends on its header, carry the count past 2,047
+    tb_mouflon_trk.u_packets.gap_percent = 0;
+    for (int i = 0; i < 2040; i++) begin
+      tb_mouflon_trk.u_packets.push(header((i % 2 == 0) ? 4'd0 : OPCODE_WRITE, 4'd1, TARGET_REGISTERS, REG_FRAME), 1'b1);
+    end
+    expected_errors += 2040;
+    expect_errors("2,040 one-word packets");
+    tb_mouflon_trk.u_packets.gap_percent = 25;
     tb_mouflon_trk.expect_register(REG_FRAME, frame_value, "FRAME after the dropped packets");
     tb_mouflon_trk.expect_register(REG_SLOT_VALID, 32'd0, "SLOT_VALID after the dropped packets");
     tb_mouflon_trk.check(!tb_mouflon_trk.u_reports.take(REPORT_READ, report), "a dropped read was answered");

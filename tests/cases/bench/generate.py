@@ -42,6 +42,8 @@ PARAM_NAMES = [
     "late_sample",      # sample before which the late words must have landed
     "no_coasts",        # 1 if every update of the case has pilots
     "seed",             # seed of the case's signals
+    "reset_sample",     # sample at which the run resets the clk_dsp domain
+    "reset_period",     # last period whose reports come out before that reset
 ]
 
 # ----------------------------------------------------------------------
@@ -92,14 +94,18 @@ def expect_words(entries):
 # signals
 
 class PilotEmitter(signals.Emitter):
-    """An emitter whose pilots take the VALUE of each bin in the pilot map."""
+    """An emitter whose pilots take the VALUE of each bin in the pilot map. With pilots_only it sends
+    nothing but its pilots, so that all of its power lands in the pilot bins."""
 
-    def __init__(self, pilot_map, **kwargs):
+    def __init__(self, pilot_map, pilots_only=False, **kwargs):
         super().__init__(**kwargs)
         self.pilot_map = pilot_map
+        self.pilots_only = pilots_only
 
     def symbol_bins(self, index, rng):
         bins = super().symbol_bins(index, rng)
+        if self.pilots_only:
+            bins = np.zeros(256, dtype=complex)
         symbol = index % self.frame_len
         pattern = self.pattern_of(symbol)
         if symbol != 0 and pattern is not None:
@@ -145,7 +151,7 @@ class Satellite:
     """One emitter and the hand-over values of the channel that tracks it."""
 
     def __init__(self, pilot_map, frame_len, t, tau, frame_start, hertz, rate_word, phase, amplitude, seed,
-                 patterns=PATTERNS_BY_TYPE):
+                 patterns=PATTERNS_BY_TYPE, pilots_only=False):
         self.t = t
         self.tau = tau
         self.frame_start = frame_start
@@ -154,7 +160,8 @@ class Satellite:
         self.frequency = signals.hertz_word(hertz) / 2 ** 32
         self.patterns = patterns
         delay = SYMBOL * frame_start + t + tau / 65536
-        self.emitter = PilotEmitter(pilot_map, frame_len=frame_len, delay=delay, frequency=self.frequency,
+        self.emitter = PilotEmitter(pilot_map, pilots_only, frame_len=frame_len, delay=delay,
+                                    frequency=self.frequency,
                                     rate=self.rate, phase=phase, amplitude=amplitude, seed=seed,
                                     pilot_patterns={q: [] for q in range(4)},
                                     symbol_pattern=symbol_patterns(frame_len, patterns))
@@ -529,11 +536,69 @@ def acquisition_case(name, periods, seed):
     }, name, channel_params)
 
 
+def loops_case(name, periods, seed, reset_after):
+    """16 channels with carrier aiding, the DLL integrator and a lock amplitude, two of them sending only
+    strong pilots so that the arctangent scales its sums, one window of zeros, and a search over one
+    sync sequence. The run resets the clk_dsp domain in the scan of the first channel job after period
+    reset_after and then replays the case."""
+    frame_len = 5
+    sync_offset = 100
+    rng = np.random.default_rng(seed)
+    pilot_map = default_pilot_map()
+    timings = [40, 287, 0, 143, 250, 31, 32, 200, 100, 60, 270, 12, 180, 220, 90, 286]
+    # channel: amplitude, pilots only
+    strong = {0: (20000.0, True), 8: (12000.0, True)}
+    satellites = []
+    for channel in range(16):
+        amplitude, pilots_only = strong.get(channel, (800.0, False))
+        satellites.append(Satellite(
+            pilot_map, frame_len, timings[channel], int(rng.integers(0, 65536)),
+            int(rng.integers(0, frame_len)), float(rng.uniform(-30e3, 30e3)), int(rng.integers(-2, 3)),
+            float(rng.uniform(0, 1)), amplitude, seed + channel, pilots_only=pilots_only))
+    length = SYMBOL * periods
+    stream = signals.sample_stream([s.emitter for s in satellites], length, frame_len=frame_len, noise=300.0,
+                                   seed=seed)
+
+    # the window of channel 9 in period 25 holds only zeros, so its pilot sums are 0
+    zero_first = SYMBOL * 25 + timings[9] + capture.PREFIX_SAMPLES
+    for n in range(zero_first, zero_first + capture.WINDOW_SAMPLES):
+        stream[n] = (0, 0, stream[n][2])
+
+    replica = signals.replica_words([signals.sync_sequence(0), signals.sync_sequence(1)])
+    slots = list(range(16))
+    channels = {channel: satellites[channel].hand_over(channel) for channel in range(16)}
+    registers = register_values(frame_len, sync_offset, 0xFFFF, slots, acq_shift=packets.acq_shift(-4, 8, 2),
+                                rate_count=1, threshold=0xFFFF, gains=4 << 20, aiding=3670, lock=16 << 16)
+    registers.append((packets.CTRL, packets.ctrl(run=True, acq_en=True)))
+    config = configuration(registers, pilot_map, replica, channels)
+    block = predict(registers, stream, pilot_map, replica, channels)
+
+    # the reset lands in the middle of the scan of a channel job, which runs for about 300 cycles from its start
+    job = next(j for j in block.results.jobs
+               if j.kind == system.JOB_CHANNEL and j.start >= 8 * SYMBOL * reset_after)
+    reset_cycle = job.start + 150
+    late = [words[0] & 0xFFFF for time, words in block.results.reports
+            if words[0] >> 28 == packets.REPORT_CHANNEL and time >= reset_cycle - 3000]
+    entries = [(report, COMPARE_ALL, entry_flags(report, periods - 3)) for report in model_reports(block)]
+    print(f"{name}: {len(entries)} channel reports, reset in the scan of channel {job.channel} for period "
+          f"{job.period}, reports compared up to period {min(late) - 1} before it")
+    write_hex(f"{name}_samples.hex", sample_words(stream), 9, f"samples of {name}, bit 32 the mark")
+    write_hex(f"{name}_config.hex", packet_words(config), 9, f"configuration of {name}, bit 32 the last flag")
+    write_hex(f"{name}_expect.hex", expect_words(entries), 8, f"expected channel reports of {name}")
+    write_params(name, {
+        "samples": length, "frame_len": frame_len, "config_words": len(packet_words(config)),
+        "expect_reports": len(entries), "first_period": 2, "last_period": periods - 3, "ready_percent": 70,
+        "watchdog_us": 5000, "interval": 16, "sync_offset": sync_offset, "seed": seed,
+        "reset_sample": reset_cycle // 8, "reset_period": min(late) - 1,
+    }, name, [(timings[c], channels[c][tracker.CONTROL], 0) for c in range(16)])
+
+
 def main():
     workload_case("workload_f5", 5, 45, 11, 40)
     workload_case("workload_f16", 16, 52, 23, 130)
     tracking_case("tracking", 160, 31)
     acquisition_case("acquisition", 134, 41)
+    loops_case("loops", 45, 51, 20)
 
 
 if __name__ == "__main__":
