@@ -146,7 +146,8 @@ module trk_pilot_scan (
       map_en <= 1'b0;
       map_addr <= '0;
     end else begin
-      map_en <= (state == READ);
+      // a new scan's start ends the old read at once, so no stale entry joins it
+      map_en <= (state == READ) & ~start;
       map_addr <= {pattern_q, bin};
     end
   end
