@@ -1,4 +1,6 @@
-# Landing checks, run by `make check`
+# Landing checks, run by `make check`, and the unit testbenches, run by `make unit`
+
+include tools/simulator.mk
 
 # Mutants join the function checks once the bench passes on the RTL.
 FUNCTION_CHECKS ?= lock,design,bench,mutants
@@ -25,4 +27,12 @@ check:
 	echo "check: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-.PHONY: check model-tests function
+# unit testbenches, each against the model or its own expected values
+unit:
+	$(MAKE) -C tests/unit/engine VERILATOR="$(UNIT_SIMULATOR)" BUILD=$(CURDIR)/build/unit/engine
+	VERILATOR="$(UNIT_SIMULATOR)" python3 tests/unit/frontend/run.py --work build/unit/frontend
+	$(MAKE) -C tests/unit/acq run VERILATOR="$(UNIT_SIMULATOR)" BUILD=$(CURDIR)/build/unit/acq
+	$(MAKE) -C tests/unit/tracker run VERILATOR="$(UNIT_SIMULATOR)" BUILD=$(CURDIR)/build/unit/tracker
+	$(MAKE) -C tests/unit/port run VERILATOR="$(UNIT_SIMULATOR)" BUILD=$(CURDIR)/build/unit/port
+
+.PHONY: check model-tests function unit

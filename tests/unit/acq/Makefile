@@ -5,6 +5,8 @@ CASES := $(ROOT)/tests/cases/acq
 KIT := $(PDK_ROOT)/sky130A/libs.ref
 MODELS := $(BUILD)/models
 
+VERILATOR ?= verilator
+
 UNIT := trk_acq_lane trk_acq_magnitude trk_acq_peak trk_acq_detect trk_acq_search trk_acq_report trk_acq
 UNIT_RTL := $(ROOT)/rtl/trk_pkg.sv $(foreach m,$(UNIT),$(ROOT)/rtl/$(m).sv)
 RTL := $(UNIT_RTL) $(ROOT)/rtl/trk_sram_driver.sv $(ROOT)/rtl/trk_sram.sv
@@ -26,7 +28,7 @@ fault: $(BUILD)/obj/Vtb
 
 # the package's constants serve every unit, so those this one leaves unused are not warned about
 lint:
-	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module trk_acq $(UNIT_RTL)
+	$(VERILATOR) --lint-only -Wall -Wno-UNUSEDPARAM --top-module trk_acq $(UNIT_RTL)
 
 cases:
 	python3 $(CASES)/generate.py --out $(CASES)
@@ -46,6 +48,6 @@ $(MODELS)/sky130_fd_sc_hd__inv_16.v: $(KIT)/sky130_fd_sc_hd/verilog/sky130_fd_sc
 	sed -n '/^`ifndef SKY130_FD_SC_HD__INV_16_FUNCTIONAL_V/,/^`endif  \/\/ SKY130_FD_SC_HD__INV_16_FUNCTIONAL_V/p' $< > $@
 
 $(BUILD)/obj/Vtb: $(RTL) tb_acq.sv $(KIT_MODELS)
-	verilator --binary --timing --assert --build-jobs 1 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
+	$(VERILATOR) --binary --timing --assert --build-jobs 1 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
 	  --timescale 1ns/1ps --top-module tb -Mdir $(BUILD)/obj -o Vtb $(KIT_MODELS) $(RTL) tb_acq.sv > $(BUILD)/build.log 2>&1 \
 	  || (tail -30 $(BUILD)/build.log; exit 1)

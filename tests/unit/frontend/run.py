@@ -54,7 +54,7 @@ def build(bench, work, models):
     folder = work / bench
     sources = [str(ROOT / "rtl" / name) for name in RTL[bench]] + [str(path) for path in models]
     sources.append(str(HERE / f"tb_{bench}.sv"))
-    command = ["verilator", "--binary", "--timing", "--assert", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+    command = [*os.environ.get("VERILATOR", "verilator").split(), "--binary", "--timing", "--assert", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "--timescale", "1ns/1ps", "--top-module", f"tb_{bench}", "--Mdir", str(folder), "-o", f"tb_{bench}",
                *sources]
     log = work / f"{bench}_build.log"

@@ -2,13 +2,16 @@
 ROOT := $(abspath ../../..)
 BUILD ?= $(ROOT)/build/port/unit
 
+VERILATOR ?= verilator
+export VERILATOR
+
 .PHONY: run lint cases fault
 
 run:
 	BUILD_DIR=$(BUILD) sh run.sh
 
 lint:
-	cd $(ROOT) && verilator --lint-only -Wall tests/unit/port/lint.vlt \
+	cd $(ROOT) && $(VERILATOR) --lint-only -Wall tests/unit/port/lint.vlt \
 	  rtl/trk_pkg.sv rtl/trk_sync.sv rtl/trk_port_*.sv rtl/trk_port.sv --top-module trk_port
 
 cases:

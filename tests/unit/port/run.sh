@@ -7,10 +7,10 @@ mkdir -p "$build"
 
 python3 tests/unit/port/gen_cases.py
 
-verilator --lint-only -Wall tests/unit/port/lint.vlt \
+${VERILATOR:-verilator} --lint-only -Wall tests/unit/port/lint.vlt \
   rtl/trk_pkg.sv rtl/trk_sync.sv rtl/trk_port_*.sv rtl/trk_port.sv --top-module trk_port
 
-verilator --binary --timing --timescale 1ps/1ps --assert --x-initial unique \
+${VERILATOR:-verilator} --binary --timing --timescale 1ps/1ps --assert --x-initial unique \
   -Wno-fatal -Wno-lint -Wno-style --top-module tb -Mdir "$build/obj" -o tb_port \
   -f tests/unit/port/files.f >"$build/build.log" 2>&1
 

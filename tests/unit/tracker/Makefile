@@ -5,6 +5,8 @@ CASES := $(ROOT)/tests/cases/tracker
 KIT := $(PDK_ROOT)/sky130A/libs.ref
 MODELS := $(BUILD)/models
 
+VERILATOR ?= verilator
+
 UNIT := trk_pilot_mult trk_pilot_round trk_pilot_atan trk_pilot_scan trk_pilot_buffer trk_pilot_merge \
         trk_pilot_channels trk_pilot_report trk_pilot_datapath trk_pilot
 UNIT_RTL := $(ROOT)/rtl/trk_pkg.sv $(foreach m,$(UNIT),$(ROOT)/rtl/$(m).sv)
@@ -26,7 +28,7 @@ fault: $(BUILD)/obj/Vtb
 	grep -m 1 ERROR $(BUILD)/fault.log
 
 lint:
-	verilator --lint-only -Wall lint.vlt --top-module trk_pilot $(UNIT_RTL)
+	$(VERILATOR) --lint-only -Wall lint.vlt --top-module trk_pilot $(UNIT_RTL)
 
 cases:
 	python3 $(CASES)/generate.py --out $(CASES)
@@ -41,6 +43,6 @@ $(MODELS)/sky130_fd_sc_hd__inv_16.v: $(KIT)/sky130_fd_sc_hd/verilog/sky130_fd_sc
 	sed -n '/^`ifndef SKY130_FD_SC_HD__INV_16_FUNCTIONAL_V/,/^`endif  \/\/ SKY130_FD_SC_HD__INV_16_FUNCTIONAL_V/p' $< > $@
 
 $(BUILD)/obj/Vtb: $(RTL) tb_pilot.sv $(KIT_MODELS)
-	verilator --binary --timing --assert --build-jobs 1 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
+	$(VERILATOR) --binary --timing --assert --build-jobs 1 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
 	  --timescale 1ns/1ps --top-module tb -Mdir $(BUILD)/obj -o Vtb $(KIT_MODELS) $(RTL) tb_pilot.sv > $(BUILD)/build.log 2>&1 \
 	  || (tail -30 $(BUILD)/build.log; exit 1)
