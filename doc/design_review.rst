@@ -156,5 +156,6 @@ verification plan, and unit tests are named by their folder under
 Later review of the design found one more fault in the RTL, which the
 reference model's random runs showed: when ``RUN`` fell after the tracker had
 answered an NCO request, the channel stayed in flight and its updates
-stopped. The sequencer now hands such an answer back (the tracker section
-and the engine section give the rule).
+stopped. The sequencer now hands such an answer back, as the
+specification's sections Pilot tracker and Transform engine and sequencer
+describe, and the bench's loops run clears ``RUN`` twelve times in mid-traffic.

@@ -134,7 +134,7 @@ have arrived, so it takes effect whole or not at all.
      - the entry in bits 7:0
    * - channel state
      - 256, word 16 c + w is word w of channel c
-     - see the tracker section
+     - the word, laid out in the specification, section Pilot tracker
 
 Reports
 =======
@@ -147,12 +147,22 @@ bits 27:24 the number of words that follow.
 
    * - type
      - report
+     - layout
    * - 1
-     - channel update
+     - channel update, one for every update, coasted ones included
+     - the specification, section Pilot tracker, Reports
    * - 2
-     - detection
+     - detection, after the detecting hypothesis and its two neighbours
+     - the specification, section Acquisition correlator, Detection report
    * - 3
-     - read response: header as the read request's, then COUNT register values
+     - read response
+     - the read request's header with 3 in bits 31:28, then COUNT register
+       values
+
+Reports of different types interleave in an order that is not fixed, and
+reports of one type leave in the order they were made. When the output FIFO
+has no room for a whole report for 256 clk_dsp cycles, the report is dropped
+and counted in ``REPORT_DROPS``, so the block never waits on the host.
 
 Registers
 =========
@@ -207,19 +217,19 @@ Registers
    * - 0x10
      - TRACK_GAINS
      - rw
-     - see the tracker section
+     - the specification, section Pilot tracker, Registers
    * - 0x11
      - TRACK_AIDING
      - rw
-     - see the tracker section
+     - the specification, section Pilot tracker, Registers
    * - 0x12
      - TRACK_LOCK
      - rw
-     - see the tracker section
+     - the specification, section Pilot tracker, Registers
    * - 0x13
      - TRACK_PULLIN
      - rw
-     - see the tracker section
+     - the specification, section Pilot tracker, Registers
    * - 0x20
      - STATUS
      - ro
@@ -258,4 +268,57 @@ Registers
      - 0x4D54524B
 
 Every register resets to 0. Writes to read-only registers and to unused
-addresses are ignored, and reads of unused addresses return 0.
+addresses are ignored, and reads of unused addresses and of bits that a
+register does not store return 0. A packet's address wraps at 2^16, and
+inside each memory at its size. ``WINDOW_DROPS`` stops at 65,535, and the
+other counters wrap. ``DETECTIONS`` counts detection reports.
+
+The TRACK registers and the channel state words are laid out in the
+specification, section Pilot tracker (Registers and Channel state), and the
+pilot map entries in its section Pilot map.
+
+Operating rules
+===============
+
+* ``RUN`` cleared must stay clear for at least 256 clk_dsp cycles before it
+  is set again, so that a job already started has read its window slot.
+* ``ACQ_RATE_START``, ``ACQ_RATE_STEP`` and ``ACQ_RATE_COUNT`` are written
+  while ``ACQ_EN`` is clear. Clearing ``ACQ_EN`` restarts the search.
+* A channel is handed over by writing its state words with ACTIVE set, as
+  the specification's section Pilot tracker, Hand-over describes. A write to
+  a channel whose update is in flight is held and applied right after that
+  update's write-back, where it wins.
+* The slot map assigns each channel a symbol period within every 16. With
+  frames of 8 or 16 symbols the host picks a slot whose symbol carries
+  pilots for the channel's satellite.
+
+Resets
+======
+
+Each reset pin is asserted asynchronously and must stay low for at least
+40 ns, alone or with the other. The pins may be released in either order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - effect
+   * - rst_dsp_n
+     - Every register, counter and unit of the clk_dsp domain clears, and the
+       time base locks again at the first mark after ``RUN`` is set. Samples
+       are ignored meanwhile. A packet still arriving keeps its framing and
+       is discarded up to its last word. A report already on ``pkt_out`` or
+       wholly in the output buffer is finished. Memories keep their contents,
+       but a memory packet being applied may be left in part, so the host
+       loads the memories again.
+   * - rst_sys_n
+     - ``pkt_in_ready``, ``pkt_out_valid`` and ``irq`` go low at once, a
+       report on ``pkt_out`` is cut, and the next word on ``pkt_in`` starts a
+       packet. The clk_dsp domain keeps tracking. Registers keep their values.
+   * - both
+     - both of the above
+
+No word is taken on ``pkt_in`` while either pin is low. ``pkt_in_ready``
+returns at most 110 ns after the later pin is released, and a packet or
+report in a FIFO when either reset falls is lost without a count. The
+specification's section Packet port, Resets gives the detail.

@@ -1,6 +1,6 @@
-=============================
+===============================
 Mouflon-TRK block specification
-=============================
+===============================
 
 Mouflon-TRK tracks up to 16 LEO OFDM signals at once. It takes complex
 samples from the decimation filter, turns stored symbols into spectra, and
@@ -124,11 +124,12 @@ Tables
 The twiddle and phasor tables hold, for a table of N points and a
 twiddle width TW (``TWIDDLE_WIDTH``, 12 in this revision, see Twiddle width below),
 
-  C(p) = sign(cos x) floor(|cos x| (2^(TW-1) - 1) + 0.5)
+::
 
+  C(p) = sign(cos x) floor(|cos x| (2^(TW-1) - 1) + 0.5)
   S(p) = sign(sin x) floor(|sin x| (2^(TW-1) - 1) + 0.5)
 
-with x = 2 pi p / N. The twiddle table has N = 256 and p = 0 to 127; the
+with x = 2 pi p / N. The twiddle table has N = 256 and p = 0 to 127, and the
 phasor table has N = 1,024. Both are symmetric under quarter-turn folding,
 so the RTL stores a quarter wave.
 
@@ -232,7 +233,7 @@ where S is the sync spectrum in ``u_sync`` and R(q, m) is replica word
 256 q + m.
 
 The inverse transform of P is read out in readout order. Each output gets
-the magnitude estimate max(|I|, |Q|) + (min(|I|, |Q|) >> 1), 17 bits. The
+the magnitude estimate ``max(|I|, |Q|) + (min(|I|, |Q|) >> 1)``, 17 bits. The
 peak is the largest magnitude, and among equal magnitudes the lowest
 position wins. The noise sum is the sum of all 256 magnitudes. A hypothesis
 detects when peak x 65,536 > ``ACQ_THRESHOLD`` x noise sum.
