@@ -23,3 +23,7 @@ define equivalence
 	cp tools/equivalence.yaml $(1)/job.yaml
 	cd $$(realpath $(1)) && eqcheck --config job.yaml
 endef
+
+# Scan shift bench in the folder that scripts/scan_shift.py wrote: $(call simulate_scan,DIR). The kit's
+# models run without delays and timing checks; the bench exits 1 on a broken or miscounted chain.
+simulate_scan = (cd $(1) && poppy sim -f files.f --top scan_shift_bench -DFUNCTIONAL -DUNIT_DELAY= -nospecify --seed 1 > sim.log 2>&1)

@@ -1,0 +1,11 @@
+# Options of laypnr's own that the layout steps use, behind procedures that the steps call
+
+# repair_design, with the nets of ports under case analysis (scan_en) buffered as well
+proc repair_design_with_case_ports {args} {
+  repair_design -case_ports {*}$args
+}
+
+# detailed_route, with the given nets routed first and giving way last
+proc detailed_route_first {nets args} {
+  detailed_route -first_nets $nets {*}$args
+}
