@@ -13,8 +13,9 @@ export PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
 export TECH_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
 export CELL_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
 export SLOW_LIB := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+export FAST_LIB := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 SRAM_MACROS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x1024_8
-export SRAM_LEFS := $(foreach macro,$(SRAM_MACROS),$(KIT)/sky130_sram_macros/lef/$(macro).lef)
+export SRAM_LEFS := $(foreach macro,$(SRAM_MACROS),build/kit/$(macro).lef)
 export SRAM_LIBS := $(foreach macro,$(SRAM_MACROS),build/kit/$(macro)_TT_1p8V_25C.lib)
 export DONT_USE_CELLS := sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*
 
@@ -26,10 +27,10 @@ SDC_FILES := $(wildcard constraints/*.sdc)
 
 include tools/tools.mk
 
-FLOW_COMMON := flow/settings.tcl flow/common.tcl $(SDC_FILES) tools/tools.mk
+FLOW_COMMON := flow/settings.tcl flow/common.tcl tools/layout.tcl $(SDC_FILES) tools/tools.mk
 
-.PHONY: all synth floorplan scan grid place check-floorplan check-floorplan-bad equivalence early ci clean FORCE
-all: place
+.PHONY: all synth floorplan scan grid place cts groute route final gds picture check-scan check-scan-bad sram-pin-slew signoff check-floorplan check-floorplan-bad equivalence early ci clean FORCE
+all: gds
 
 # Each stage depends on a stamp of its inputs' content, which is rewritten only when that content
 # changes, so a fresh checkout with new file dates rebuilds nothing that is already built.
@@ -46,11 +47,18 @@ build/kit/%_TT_1p8V_25C.lib: $(KIT)/sky130_sram_macros/lib/%_TT_1p8V_25C.lib
 	@mkdir -p $(@D)
 	sed -e 's/max_transition *: *0.04 *;/max_transition : $(SRAM_PIN_SLEW) ;/' $< > $@
 
+# The SRAMs' LEFs give no antenna figures, so the router would leave the wires into them unprotected.
+# The run-time copies give each input pin the gate area of a small cell input.
+SRAM_ANTENNA_GATE := 0.06
+build/kit/%.lef: $(KIT)/sky130_sram_macros/lef/%.lef
+	@mkdir -p $(@D)
+	sed -e 's/^\( *\)DIRECTION INPUT ;/&\n\1ANTENNAGATEAREA $(SRAM_ANTENNA_GATE) ;/' $< > $@
+
 # synthesis
 synth: build/synth/mouflon_trk.v
 build/synth/inputs.sha: FORCE
 	$(call stamp,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk)
-build/synth/mouflon_trk.v: build/synth/inputs.sha $(SRAM_LIBS)
+build/synth/mouflon_trk.v: build/synth/inputs.sha $(SRAM_LIBS) $(SRAM_LEFS)
 	rm -rf build/synth/stages
 	$(call synthesize,build/synth,$(RTL_FILES)) > build/synth/synth.log 2>&1 || (tail -20 build/synth/synth.log; exit 1)
 
@@ -78,18 +86,86 @@ build/grid/grid.odb: build/scan/scan.odb build/grid/inputs.sha
 # global and detailed placement, and the placed layout as DEF
 place: build/place/place.def
 build/place/inputs.sha: FORCE
-	$(call stamp,flow/place.tcl $(FLOW_COMMON))
+	$(call stamp,flow/place.tcl flow/chains.tcl $(FLOW_COMMON))
 build/place/place.odb: build/grid/grid.odb build/place/inputs.sha
 	$(call layout,flow/place.tcl,build/place/place.log) > /dev/null || (tail -20 build/place/place.log; exit 1)
 build/place/place.def: build/place/place.odb flow/place_def.tcl
 	$(call layout,flow/place_def.tcl,build/place/place_def.log) > /dev/null || (tail -20 build/place/place_def.log; exit 1)
+
+# clock trees, then setup and hold repair at both corners
+cts: build/cts/cts.odb
+build/cts/inputs.sha: FORCE
+	$(call stamp,flow/cts.tcl $(FLOW_COMMON))
+build/cts/cts.odb: build/place/place.odb build/cts/inputs.sha
+	$(call layout,flow/cts.tcl,build/cts/cts.log) > /dev/null || (tail -20 build/cts/cts.log; exit 1)
+
+# global routing with repairs and antenna diodes, then detailed routing
+groute: build/groute/groute.odb
+build/groute/inputs.sha: FORCE
+	$(call stamp,flow/groute.tcl $(FLOW_COMMON))
+build/groute/groute.odb: build/cts/cts.odb build/groute/inputs.sha
+	$(call layout,flow/groute.tcl,build/groute/groute.log) > /dev/null || (tail -20 build/groute/groute.log; exit 1)
+
+route: build/route/route.odb
+build/route/inputs.sha: FORCE
+	$(call stamp,flow/route.tcl $(FLOW_COMMON))
+build/route/route.odb: build/groute/groute.odb build/route/inputs.sha
+	$(call layout,flow/route.tcl,build/route/route.log) > /dev/null || (tail -20 build/route/route.log; exit 1)
+
+# fill, then the final database, DEF and netlist
+final: build/final/mouflon_trk.def
+build/final/inputs.sha: FORCE
+	$(call stamp,flow/finish.tcl $(FLOW_COMMON))
+build/final/mouflon_trk.def: build/route/route.odb build/final/inputs.sha
+	$(call layout,flow/finish.tcl,build/final/finish.log) > /dev/null || (tail -20 build/final/finish.log; exit 1)
+
+# GDS of the final layout with the kit's cell and SRAM layouts
+CELL_GDS := $(KIT)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+SRAM_GDS := $(foreach macro,$(SRAM_MACROS),$(KIT)/sky130_sram_macros/gds/$(macro).gds)
+gds: build/final/mouflon_trk.gds
+build/final/mouflon_trk.gds: build/final/mouflon_trk.def scripts/gds.py
+	klayout -zz -r scripts/gds.py -rd design=$< -rd tech=$(PLATFORM_DIR)/sky130hd.lyt \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" -rd cells="$(CELL_GDS) $(SRAM_GDS)" -rd out=$@ \
+	  > build/final/gds.log 2>&1 || (tail -20 build/final/gds.log; exit 1)
+
+# picture of the routed layout
+picture: build/final/layout.png
+build/final/layout.png: build/final/mouflon_trk.def scripts/picture.tcl
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -log build/final/picture.log scripts/picture.tcl > /dev/null
+
+# scan shift through every chain of the final netlist, with the kit's cell and SRAM models
+SCAN_MODELS := $(KIT)/sky130_fd_sc_hd/verilog/primitives.v $(KIT)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v \
+  $(foreach macro,$(SRAM_MACROS),$(KIT)/sky130_sram_macros/verilog/$(macro).v)
+SCAN_BENCH = python3 scripts/scan_shift.py --netlist build/final/mouflon_trk.v --chains build/place/chains.txt --models $(SCAN_MODELS)
+check-scan: build/final/mouflon_trk.def
+	$(SCAN_BENCH) --out build/scan_shift
+	$(call simulate_scan,build/scan_shift) || (grep -E '^chain|SCAN' build/scan_shift/sim.log; exit 1)
+	grep -E '^chain|SCAN' build/scan_shift/sim.log
+
+# The same bench must find the two faults planted in a copy of the netlist, and only those.
+check-scan-bad: build/final/mouflon_trk.def
+	$(SCAN_BENCH) --out build/check/scan_shift --faults tests/cases/scan/faults.txt
+	@if $(call simulate_scan,build/check/scan_shift); then \
+	  echo "the scan shift passed a netlist with broken chains"; exit 1; \
+	fi
+	@failing=$$(grep -E '^chain [0-9]+: (broken|.* but )' build/check/scan_shift/sim.log | cut -d: -f1 | tr '\n' ' '); \
+	if [ "$$failing" != "chain 2 chain 5 " ]; then \
+	  echo "the scan shift found '$$failing', not chains 2 and 5"; exit 1; \
+	fi; \
+	grep -E '^chain (2|5):' build/check/scan_shift/sim.log; echo "the scan shift finds the planted faults, as it should"
+
+# slew at the SRAM address and mask pins, against the run-time views' limit
+sram-pin-slew: build/final/mouflon_trk.def
+	CHECK_DESIGN=build/final/mouflon_trk.odb CHECK_REPORT=build/final/sram_pin_slew.rpt SRAM_PIN_SLEW=$(SRAM_PIN_SLEW) \
+	  $(call layout,scripts/sram_pin_slew.tcl,build/final/sram_pin_slew.log) > /dev/null || (tail -3 build/final/sram_pin_slew.log; exit 1)
+	tail -1 build/final/sram_pin_slew.rpt
 
 # the project's own check of the placed design against the floorplan and scan targets
 check-floorplan: build/place/place.odb
 	CHECK_DESIGN=build/place/place.odb $(call layout,scripts/check_floorplan.tcl,build/place/check_floorplan.log)
 
 # the same check must fail on a small layout with known faults
-check-floorplan-bad:
+check-floorplan-bad: $(SRAM_LEFS)
 	@mkdir -p build/check
 	@if CHECK_DESIGN=tests/cases/floorplan/bad_floorplan.def $(call layout,scripts/check_floorplan.tcl,build/check/bad_floorplan.log) > /dev/null; then \
 	  echo "the floorplan check passed a bad floorplan"; exit 1; \
@@ -108,8 +184,29 @@ early: build/place/place.def
 
 ci: place check-floorplan check-floorplan-bad equivalence early
 
+# Sign-off from a clean checkout: every stage to the GDS, the sign-off command, then the project's own
+# checks on the same layout. Every part runs, and the target fails if any part failed. The checks take
+# the layout as it stands, so that a source edited during the run rebuilds nothing under them.
+SIGNOFF_CONFIG ?= signoff/mouflon_trk.toml
+SIGNOFF_CORES ?= 8
+OWN_CHECKS := check-floorplan check-scan sram-pin-slew
+signoff: gds
+	@mkdir -p build/check
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
+	for target in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory -o build/place/place.odb -o build/final/mouflon_trk.def $$target \
+	      > build/check/$$target.log 2>&1; then \
+	    echo "pass  $$target"; \
+	  else \
+	    echo "FAIL  $$target, see build/check/$$target.log"; tail -n 5 build/check/$$target.log; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
 clean:
-	rm -rf build/kit build/synth build/floorplan build/scan build/grid build/place build/equivalence build/check
+	rm -rf build/kit build/synth build/floorplan build/scan build/grid build/place build/cts build/groute build/route \
+	  build/final build/scan_shift build/equivalence build/check
 
 # landing checks
 include checks.mk

@@ -33,29 +33,29 @@ floorplan check would then fail on utilization.
    * - figure
      - value
    * - standard-cell area after the scan swap
-     - 600,935 um2 (46,817 cells from synthesis)
+     - 558,267 um2 (43,631 cells from synthesis)
    * - macro area, eight SRAMs
      - 1,819,739 um2
    * - halo area
      - 157,396 um2
    * - bounding box W by H
-     - 2,531.84 by 1,795.20 um, 1.41:1
+     - 2,531.84 by 1,746.24 um, 1.45:1
    * - notch
-     - 1,265.92 by 897.60 um
+     - 1,265.92 by 873.12 um
    * - free area
-     - 1,431,735 um2
+     - 1,338,765 um2
    * - utilization at the floorplan
-     - 42.0%
+     - 41.7%
    * - revision B strip
-     - 113.1 um
+     - 105.8 um
 
-The bounding box is 1.41:1 rather than the plan's 1.51:1 because synthesis gives 0.60 mm2 of cells
+The bounding box is 1.45:1 rather than the plan's 1.51:1 because synthesis gives 0.56 mm2 of cells
 against the plan's 0.50 mm2. TWIDDLE_WIDTH is the setting that brings the area
 back before the outline is frozen.
 
-For revision B the notch's top edge moves north by a tenth of the free area over W/2, 113.1 um at
-these figures. Its strip ends at y = 1,010.7 um, and the lowest macro over the notch, ``u_sb0``,
-starts 323 um higher with its halo, so no SRAM sits in it. The floorplan script stops with an error
+For revision B the notch's top edge moves north by a tenth of the free area over W/2, 105.8 um at
+these figures. Its strip ends at y = 978.9 um, and the lowest macro over the notch, ``u_sb0``,
+starts 306 um higher with its halo, so no SRAM sits in it. The floorplan script stops with an error
 if a macro or its halo reaches into the notch or the strip.
 
 A non-rectangular die
@@ -92,25 +92,25 @@ leg the lane 1 edges of row A and the busy edges of row B face north.
      - sky130_sram_1kbyte_1rw1r_32x256_8
      - north row
      - 80.50
-     - 1,281.12
+     - 1,232.16
      - MXR90
    * - u_bank1
      - sky130_sram_1kbyte_1rw1r_32x256_8
      - north row
      - 547.86
-     - 1,281.12
+     - 1,232.16
      - R90
    * - u_sb0
      - sky130_sram_2kbyte_1rw1r_32x512_8
      - north row
      - 1,015.22
-     - 1,343.68
+     - 1,294.72
      - MX
    * - u_sb1
      - sky130_sram_2kbyte_1rw1r_32x512_8
      - north row
      - 1,768.24
-     - 1,343.68
+     - 1,294.72
      - MX
    * - u_replica
      - sky130_sram_2kbyte_1rw1r_32x512_8
@@ -139,8 +139,8 @@ leg the lane 1 edges of row A and the busy edges of row B face north.
 
 The north row stands 35 um below the north edge, and both west leg rows start 35 um from the west
 edge, with row A 35 um above the south edge and row B 40 um above row A. The west leg uses 40 um
-gaps, because row A with 70 um gaps would reach into the notch. That leaves the elbow band 322 um
-deep between row B and the north row, and the north-east band 436 um deep between the symbol
+gaps, because row A with 70 um gaps would reach into the notch. That leaves the elbow band 293 um
+deep between row B and the north row, and the north-east band 422 um deep between the symbol
 buffers and the notch.
 
 Every macro has a 10 um halo, in which the tap step cuts the rows. The gaps between the macros of a
@@ -150,6 +150,14 @@ global placement: the inv_16 at each address and mask pin (review finding R11), 
 it, and every register that loads from a read data pin or drives a write data pin directly. The
 strips along the die edges take logic as well. In a trial on an earlier netlist with them closed,
 the bands of logic reached 61% and 66% at the first placement, over the 60% of review finding R10.
+
+Row A ends 28 um short of the notch. Logic that global placement put into the strip beyond
+``u_sync`` could leave it only northwards through the strip's own 12 um of rows, and global routing
+then failed there with 247 nets against 124 tracks. The strips between the west leg and the south
+and west die edges had a milder form of the same fault: their logic reached the elbow only round a
+macro, by detours of over a millimetre that broke the slew limit at ss. These three strips are kept
+for pin cells as well. With them closed the bands stand at 52.5% (north-east) and 54.3% (elbow) at
+placement, under the 60% of review finding R10.
 
 Pins
 ----
@@ -168,7 +176,7 @@ Pins
      - north edge, within 200 um either side of the clock gap
    * - packet streams
      - pkt_in_* and pkt_out_*
-     - west edge between row B and the north row (y = 962 to 1,271 um)
+     - west edge between row B and the north row (y = 949 to 1,222 um)
    * - samples
      - smp_mark, smp_valid, smp_data[0] to smp_data[31]
      - notch top edge, in that order from west to east, 8 um apart from x = 1,767.1 um
@@ -193,6 +201,11 @@ The grid is fed only where met5 straps meet an outer edge, which is every strap 
 the straps north of the notch at the east edge. Each feed is a 3.2 um pin at the strap's end. The
 straps south of the notch's top edge stop at the notch's west edge, which carries no pin. The grid
 step stops if a supply pin of any instance is left off its net or any part of the grid is cut off.
+
+Sign-off's static drop analysis feeds each net at those strap ends, 95 points for each, which the
+grid step writes to ``build/grid/power_sources.toml`` for the sign-off configuration. They move with
+the outline until it is frozen. Each SRAM draws 2.5 mW besides the cells' power from the workload,
+113.5 mW in all, and the drop is 0.61% (11 mV) on the worse rail, well under the specification's 3%.
 
 Clocks and modes
 ----------------
@@ -302,7 +315,116 @@ The SRAM address and mask pins ask for 0.04 ns of slew, which no kit cell meets 
 layout steps read run-time SRAM views in which those pins ask for 0.08 ns, what the inv_16 beside
 each pin gives at ss with 0.22 ns at its input and 20 fF of pin and wire. The SDC sets a limit of
 0.75 ns on the design, since OpenSTA takes slew limits on the design, ports and clocks but not on
-single pins, and sign-off holds the listed macro pins to that limit.
+single pins, and sign-off holds the listed macro pins to that limit. On the routed layout the pins
+show 0.067 to 0.077 ns at ss, with the inv_16 inputs at 0.28 to 0.43 ns rather than 0.22 ns. The bit
+0 address pins of four ports reach 0.080 to 0.095 ns (``make sram-pin-slew``).
+
+Scan chains
+-----------
+
+The scan step swaps every flip-flop for its scan twin after the floorplan, with each scan input
+held on the flop's own output. The chains are stitched in the placement step, right after global
+placement, when every flop has its place. Each flop is assigned to the clock port behind its clock
+pin, through the clock gates. The flops are then ordered along a Hilbert curve over the die, which
+keeps neighbours on the curve close on the die, and each clock's flops are cut into its chains by
+count along that order.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops in each
+   * - 0 to 6
+     - clk_dsp
+     - 1,237 (chain 6: 1,238)
+   * - 7
+     - clk_sys
+     - 1,261
+
+A synchronizer's first stage (29 of them, in the reset synchronizers, the FIFO pointer
+synchronizers and the single-bit ones) is stitched right ahead of its second stage. So no chain can
+end on it, and even in shift its output reaches only the second stage. A chain runs either way
+along its stretch of the curve, whichever keeps its ends nearer its pins. Each scan input gets a
+buffer at its pin, and the buffer that synthesis left on each scan output (driven low by the RTL)
+is moved onto the chain's last flop. ``scan_en`` is under case analysis in both modes, so
+``repair_design -case_ports`` builds its buffer tree. The chain list is written to
+``build/place/chains.txt``.
+
+Chains need no lockup latch, since each chain has one clock. The longest chain shifts in 1,261
+cycles, 63 us at 20 MHz.
+
+Clock trees
+-----------
+
+Each clock port gets one tree, built after placement from clkbuf_4, clkbuf_8 and clkbuf_16, with
+leaf clusters of at most 24 sinks within 60 um. The clk_dsp tree reaches the registers, the clock
+pins of the eight SRAMs and the five clock gates, and below each gate its registers get a subtree
+of their own, which the builder balances against the free branches. The clock pins stand at the
+north edge, so the clk_dsp trunk runs up to 1.7 mm before it reaches the far corner of the west leg,
+and the tree is 10 to 12 levels deep.
+
+.. list-table:: Clock trees at ss, estimated wires
+   :header-rows: 1
+
+   * - clock
+     - sinks
+     - latency
+     - skew
+     - largest slew at a register
+   * - clk_dsp
+     - 8,676
+     - 4.19 to 4.59 ns
+     - 0.40 ns
+     - 196 ps
+   * - clk_sys
+     - 1,261
+     - 2.09 to 2.13 ns
+     - 0.03 ns
+     - 159 ps
+
+Both trees take 1,644 buffers. The SRAM clock pins come out at the late end of the registers'
+spread, so the tree gives no SRAM an early clock. The builder spends some of the skew on the data
+paths, which helps the multipliers. The long insertion delay has a price: where launch and capture
+branches part near the root, the 5% derate costs about 0.2 ns. A coarser tree (40 sinks within
+100 um) came out two levels deeper, with 280 ps of slew at registers, so the finer one stays.
+
+After the tree the SDC is read again with ``::clock_tree_built`` set, so that every port budget
+counts from the register nearest the mean arrival of its clock.
+
+Timing repair
+-------------
+
+From the tree on, each step times both modes at two corners: ss_100C_1v60 and ff_n40C_1v95, with
+the SRAMs' typical view in both. The shift mode is loaded beside func because ``scan_en`` is a
+constant in each mode, so only the shift mode shows the hold paths along the chains. Setup is
+repaired to no margin and hold to 0.1 ns, after the tree and again on the global routes.
+
+Routing
+-------
+
+Signals are routed on met1 to met4, and the clock trunks on met3 and met4. met5 carries only the
+grid. Global routing holds back 45%, 35%, 15% and 15% of the tracks of met1 to met4 from its estimate.
+Detailed routes come out longer than the global ones, so the repairs on the global routes keep 40% of
+each slew limit and 30% of each load limit in hand, and cut every wire over 800 um. Even so a few
+nets leave the narrow strips beside the SRAMs by long detours, up to five times their span. The
+routing step takes up the wires of every net over 400 um and 2.5 times its half perimeter, and
+routes those nets again ahead of all others (one net in the current run).
+
+Every signal port meets a buffer of its own, which sign-off asks for. Placement buffers most inputs
+by itself, and repairs can put logic straight onto a port again, so the placement step and, after
+its last repair, the global routing step give a buffer to every port that lacks one (100 and 48
+ports in the current run). The cells conb_1 and and2_0 keep a free site on either side at every
+legalization, since beside some neighbours they break the npc spacing rule.
+
+The SRAMs' LEFs state no antenna figures, so the flow reads run-time copies in which every input pin
+has a gate area of 0.06 um2, and the antenna repair on the global routes, with a 30% margin,
+protects the wires into them as well. The current run needed 141 diodes, 104 repeaters and 2 load
+gates, and detailed routing ended with no violations and no antenna fault.
+
+Fill is plain filler cells, because decap cells added after routing can break spacing to wires.
+The GDS is the final DEF streamed by KLayout with the kit's cell and SRAM layouts in place of the
+LEF abstracts.
 
 Flow checks
 -----------
@@ -313,6 +435,17 @@ on a macro outside the L, in the notch or the revision B strip, off the manufact
 within another's halo, on an illegal placement, and on a supply pin off its net. The floorplan check
 (``make check-floorplan``) then holds the placed design to the outline, the macro orientations and
 edges, the halos, utilization, the density of each band, the pin sides and order, the supply feeds,
-the drivers' distance to their SRAM pins, the routing layers and the scan flops. It fails on a small
-layout with known faults (``make check-floorplan-bad``). Chains are stitched after global placement
-and are not judged yet.
+the drivers' distance to their SRAM pins, the routing layers and the scan flops. It also traces every chain from its scan
+output to its scan input: only scan flops of the chain's own clock, no inverting hop, no flop in
+two chains, every scan flop in one, chains of one clock within two flops of each other, and no chain
+that ends on a synchronizer's first stage. It fails on a small layout with known faults
+(``make check-floorplan-bad``), and on a placed layout whose chain 7 was made to end on
+``u_rst_sys.meta``.
+
+``make check-scan`` shifts a random pattern through every chain of the final netlist, with the
+kit's cell and SRAM models, and fails unless each scan output repeats its input after exactly the
+recorded number of flops. ``make check-scan-bad`` plants two faults in a copy of the netlist (a
+scan input tied low in chain 2, and a flop skipped in chain 5), and passes only if the bench finds
+exactly those two chains broken and miscounted. ``make sram-pin-slew`` reads the slew at every
+SRAM address and mask pin on the routed layout at ss, and fails where one is over the run-time
+views' 0.08 ns.

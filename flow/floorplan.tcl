@@ -246,6 +246,25 @@ foreach entry $west_row_b {
 }
 channel $row_b_x0 $row_a_top $row_b_x1 $row_b_bottom
 
+# Row A ends a few tens of microns short of the notch. Logic placed in the strip beyond its last macro
+# can leave only northwards through the strip's own width, which global routing found too narrow, so
+# that strip holds pin cells alone, like the gaps.
+lassign [macro_box [lindex $west_row_a end 0]] x0 y0 x1 y1
+if {$core_notch_x - $x1 < $north_row_gap} {
+  channel $x1 $y0 $core_notch_x $y1
+}
+
+# The same holds for the strips between the west leg and the south and west die edges. Logic there
+# reached the elbow only round a macro, by detours of over a millimetre that broke the slew limit.
+set row_a_y0 $y0
+lassign [macro_box [lindex $west_row_a 0 0]] leg_x0
+set leg_top 0
+foreach entry $west_row_b {
+  set leg_top [expr {max($leg_top, [lindex [macro_box [lindex $entry 0]] 3])}]
+}
+channel $core_x0 $core_y0 $core_notch_x $row_a_y0
+channel $core_x0 $row_a_y0 $leg_x0 $leg_top
+
 # taps, with rows cut round the macro halos
 tapcell -distance $tap_distance -tapcell_master $tap_cell -halo_width_x $macro_halo -halo_width_y $macro_halo
 

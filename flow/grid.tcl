@@ -55,12 +55,14 @@ set die_width [$die xMax]
 set notch_y [expr {[$die yMax] / 2}]
 set feed [dbu $feed_length]
 set met5 [[ord::get_db_tech] findLayer met5]
+set sources [open $power_sources w]
 foreach {net_name type} {VPWR POWER VGND GROUND} {
   set net [$block findNet $net_name]
   set bterm [odb::dbBTerm_create $net $net_name]
   $bterm setSigType $type
   $bterm setIoType INOUT
   set feeds 0
+  set points {}
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
       if {[$box isVia] || [$box getTechLayer] ne $met5} {
@@ -77,6 +79,7 @@ foreach {net_name type} {VPWR POWER VGND GROUND} {
         set pin [odb::dbBPin_create $bterm]
         odb::dbBox_create $pin $met5 $x0 [$box yMin] $x1 [$box yMax]
         $pin setPlacementStatus FIRM
+        lappend points [format {["met5", %.3f, %.3f]} [microns [expr {($x0 + $x1) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
         incr feeds
       }
     }
@@ -85,7 +88,9 @@ foreach {net_name type} {VPWR POWER VGND GROUND} {
     error "no met5 strap of $net_name reaches an outer edge"
   }
   utl::info FLW 20 "$net_name is fed at $feeds strap ends"
+  puts $sources "$net_name = \[[join $points {, }]\]"
 }
+close $sources
 
 check_supply_pins
 foreach net_name {VPWR VGND} {

@@ -222,8 +222,14 @@ utl::info FLW 30 "$drivers SRAM pin drivers and $placed_registers pin registers 
 
 global_placement -timing_driven -density $place_density
 
+source flow/chains.tcl
+
+buffer_bare_ports
+
+# scan_en is held by case analysis in both modes, so its net is buffered as a port under case analysis
 estimate_parasitics -placement
-repair_design
+repair_design_with_case_ports -max_wire_length $max_wire_length
+set_placement_padding -masters $padded_cells -left 1 -right 1
 detailed_placement
 
 utl::teeStringBegin

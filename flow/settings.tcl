@@ -66,13 +66,72 @@ set met5_strap_pitch 27.56
 set met5_strap_spacing 1.8
 set feed_length 3.2
 
-# placement
+# Cells that break the npc spacing rule beside some neighbours keep a site free on either side at
+# every legalization (conb_1 by the platform's notes, and2_0 by sign-off's DRC).
+set padded_cells {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
+
+# placement; repairs also cut every wire longer than the limit, which no slew estimate ahead of
+# routing holds to the slew limit at ss
+set max_wire_length 800
 set place_density 0.55
 set logic_band_limit 0.60
 set driver_distance_limit 25.0
+
+# scan chains, by clock port, and the grid of the curve that orders them (2^10 steps a side)
+set chain_clocks {
+  clk_dsp {0 1 2 3 4 5 6}
+  clk_sys {7}
+}
+set hilbert_order 10
+set scan_buffer sky130_fd_sc_hd__buf_2
+set port_buffer sky130_fd_sc_hd__buf_4
+
+# clock tree: clock buffers by size, and leaf clusters of at most 24 sinks within 60 um
+set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_cluster_size 24
+set clock_cluster_diameter 60.0
+
+# timing repair after the tree, at both corners
+set setup_margin 0.0
+set hold_margin 0.1
+
+# global routing: share of each layer's tracks held back from the router's estimate
+set routing_adjustments {
+  met1 0.45
+  met2 0.35
+  met3 0.15
+  met4 0.15
+}
+
+# repairs on the global routes keep this share of each slew and load limit in hand, since detailed
+# routes come out longer than the global ones
+set slew_margin 40
+set cap_margin 30
+
+# antennas: diodes, and a margin under the allowed ratios for the wires that detailed routing adds
+set diode_cell sky130_fd_sc_hd__diode_2
+set antenna_margin 30
+
+# detailed routing: a net is routed again when its wire is longer than this and than this many times
+# the half perimeter of its pins
+set detour_length 400000
+set detour_ratio 2.5
+
+# fill: plain filler cells only, since decap cells placed after routing can break spacing to wires
+set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+set physical_cells {sky130_fd_sc_hd__fill_* sky130_fd_sc_hd__tapvpwrvgnd_1}
 
 # files of each stage
 set floorplan_db build/floorplan/floorplan.odb
 set scan_db build/scan/scan.odb
 set grid_db build/grid/grid.odb
+set power_sources build/grid/power_sources.toml
 set place_db build/place/place.odb
+set chains_report build/place/chains.txt
+set cts_db build/cts/cts.odb
+set groute_db build/groute/groute.odb
+set route_db build/route/route.odb
+set final_db build/final/mouflon_trk.odb
+set final_def build/final/mouflon_trk.def
+set final_netlist build/final/mouflon_trk.v

@@ -1,6 +1,6 @@
 # Floorplan and scan check of a placed layout
 
-source flow/settings.tcl
+source flow/common.tcl
 
 # the flow's database, or a DEF read with the kit's LEF
 set design $::env(CHECK_DESIGN)
@@ -420,7 +420,84 @@ foreach inst [$block getInsts] {
 }
 report [expr {$flops > 0 && ![llength $plain]}] "scan flops" "$flops scan flops, [llength $plain] plain flops left [lrange $plain 0 2]"
 report [expr {![llength $loose]}] "scan enable" "[llength $loose] scan flops whose enable does not come from scan_en [lrange $loose 0 2]"
-puts "NOTE scan chains: not judged, as the chains are stitched after global placement"
+# scan chains: each runs from its scan_in to its scan_out through flops of its own clock alone, the
+# chains of a clock are balanced, every scan flop is in one, and none ends on a synchronizer's first stage
+proc chain_source {net} {
+  set inverted 0
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list port [$bterm getName] $inverted]
+      }
+    }
+    set driver [driver_iterm $net]
+    if {$driver eq ""} {
+      return [list none "" $inverted]
+    }
+    set inst [$driver getInst]
+    if {![is_repeater $inst]} {
+      return [list inst $inst $inverted]
+    }
+    if {[string match "*__inv_*" [[$inst getMaster] getName]] || [string match "*__clkinv_*" [[$inst getMaster] getName]]} {
+      set inverted [expr {!$inverted}]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return [list none "" $inverted]
+}
+set chained {}
+set lengths {}
+dict for {port numbers} $chain_clocks {
+  foreach chain $numbers {
+    set faults {}
+    set length 0
+    set out [$block findBTerm "scan_out\[$chain\]"]
+    if {$out eq "NULL" || [$out getNet] eq "NULL"} {
+      lassign {none "" 0} kind inst inverted
+    } else {
+      lassign [chain_source [$out getNet]] kind inst inverted
+    }
+    set last $inst
+    while {$kind eq "inst"} {
+      if {![regexp {__s(e?)df} [[$inst getMaster] getName]] || [[$inst findITerm Q] getNet] eq "NULL"} {
+        lappend faults "[$inst getName] is no scan flop"
+        break
+      }
+      if {[dict exists $chained $inst]} {
+        lappend faults "[$inst getName] is in two chains or twice in one"
+        break
+      }
+      dict set chained $inst $chain
+      incr length
+      set flop_port [clock_port [[$inst findITerm CLK] getNet]]
+      if {$flop_port ne $port} {
+        lappend faults "[$inst getName] is on $flop_port"
+      }
+      if {$inverted} {
+        lappend faults "the way out of [$inst getName] inverts"
+      }
+      lassign [chain_source [[$inst findITerm SCD] getNet]] kind inst inverted
+    }
+    if {$kind ne "port" || $inst ne "scan_in\[$chain\]"} {
+      lappend faults "the chain does not reach scan_in\[$chain\]"
+    }
+    if {$last ne "" && [$last findITerm D] ne "NULL"} {
+      set source [source_inst [[$last findITerm D] getNet]]
+      set constant [expr {$source ne "" && [string match "*__conb_*" [[$source getMaster] getName]]}]
+      set foreign [expr {$source ne "" && [$source findITerm CLK] ne "NULL" && [clock_port [[$source findITerm CLK] getNet]] ne $port}]
+      if {$constant || $foreign} {
+        lappend faults "it ends on [$last getName], a synchronizer's first stage"
+      }
+    }
+    dict lappend lengths $port $length
+    report [expr {![llength $faults]}] "chain $chain" "$length flops on $port [lrange $faults 0 2]"
+  }
+}
+dict for {port counts} $lengths {
+  set spread [expr {[tcl::mathfunc::max {*}$counts] - [tcl::mathfunc::min {*}$counts]}]
+  report [expr {$spread <= 2}] "chain balance $port" "lengths $counts"
+}
+report [expr {[dict size $chained] == $flops}] "chained flops" "[dict size $chained] of $flops scan flops in chains"
 
 if {$failures} {
   error "$failures floorplan checks failed"

@@ -1,0 +1,45 @@
+# Global routing, timing repair on the routes, and antenna diodes
+
+source flow/common.tcl
+
+read_db $cts_db
+read_corner_views
+set ::clock_tree_built 1
+read_modes
+set_wire_values
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_placement_padding -masters $padded_cells -left 1 -right 1
+foreach {layer adjustment} $routing_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+global_route -congestion_report_file build/groute/congestion.rpt
+
+# repair on the routes' parasitics, then route again round the cells that moved
+estimate_parasitics -global_routing
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+
+# Hold cells can land on long wires, so the limits are repaired once more.
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
+buffer_bare_ports
+detailed_placement
+global_route -congestion_report_file build/groute/congestion.rpt
+
+repair_antennas $diode_cell -ratio_margin $antenna_margin
+global_connect
+
+utl::teeStringBegin
+check_placement -verbose
+set messages [utl::teeStringEnd]
+if {[regexp -line {^\[(ERROR|WARNING) DPL.*$} $messages found]} {
+  error "the placement is not legal: $found"
+}
+check_supply_pins
+
+estimate_parasitics -global_routing
+report_timing_figures build/groute/timing.rpt
+report_design_area > build/groute/area.rpt
+
+write_db $groute_db

@@ -1,0 +1,43 @@
+# Detailed routing on met1 to met4
+
+source flow/common.tcl
+
+read_db $groute_db
+read_corner_views
+set ::clock_tree_built 1
+read_modes
+set_wire_values
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $routing_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+detailed_route -output_drc build/route/drc.rpt -bottom_routing_layer met1 -top_routing_layer met4
+
+# A few nets leave the strips beside the SRAMs by long detours, and then break the slew limit at ss.
+# Their wires are taken up, and they are routed again ahead of all others.
+set block [ord::get_db_block]
+set detoured {}
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {[$net getSigType] ne "SIGNAL" || $wire eq "NULL"} {
+    continue
+  }
+  set box [$net getTermBBox]
+  if {[$wire getLength] > $detour_length && [$wire getLength] > $detour_ratio * ([$box dx] + [$box dy])} {
+    lappend detoured $net
+  }
+}
+utl::info FLW 50 "[llength $detoured] nets with detours are routed again"
+if {[llength $detoured]} {
+  global_route -start_incremental
+  foreach net $detoured {
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -end_incremental
+  detailed_route_first [lmap net $detoured {$net getName}] \
+      -output_drc build/route/drc.rpt -bottom_routing_layer met1 -top_routing_layer met4
+}
+
+check_antennas -report_file build/route/antenna.rpt
+write_db $route_db

@@ -1,0 +1,78 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Figures are the flow's own at ss on
+its extraction with the platform's rules, unless the run was a sign-off, whose figures are marked.
+Slack figures rest on the SRAMs' typical view with a 10% derate, so every figure that involves an
+SRAM is an estimate. WNS and TNS are setup at ss, hold is the worst hold slack over both corners and
+both modes. Overflow is what global routing reported, and DRC is the detailed router's count.
+
+.. list-table:: Runs
+   :header-rows: 1
+
+   * - record
+     - stage reached
+     - WNS ns
+     - TNS ns
+     - hold ns
+     - overflow
+     - DRC
+     - area um2
+   * - ``01_clock_tree``
+     - clock tree
+     - +0.44 (estimated wires)
+     - 0
+     - +0.10
+     - not routed
+     - not routed
+     - 2,500,499 with macros
+   * - ``02_strip_beyond_row_a``, before
+     - global routing, failed
+     - not reached
+     - not reached
+     - not reached
+     - 247 nets on 124 tracks east of u_sync
+     - not reached
+     - not reached
+   * - ``02_strip_beyond_row_a``, after
+     - GDS
+     - +0.12
+     - 0
+     - +0.08
+     - hot spot 143%
+     - 0
+     - not kept
+   * - ``03_slew_after_routing``
+     - GDS
+     - +0.51
+     - 0
+     - +0.01
+     - hot spot 143%
+     - 0
+     - not kept
+   * - ``04_trial_signoff``
+     - sign-off, layout and timing groups
+     - +0.22 (sign-off)
+     - 0
+     - +0.09 (sign-off)
+     - hot spot 143%
+     - 0 (sign-off)
+     - 673,760 of cells (sign-off)
+   * - ``05_first_full_signoff``
+     - full sign-off
+     - +0.676 (sign-off)
+     - 0
+     - +0.088 (sign-off)
+     - 12,017 gcell edges over the adjusted capacity
+     - 0 (5 npc.2 in the GDS)
+     - 696,033 of cells (sign-off)
+   * - ``06_second_full_signoff``
+     - full sign-off
+     - +1.117 (sign-off)
+     - 0
+     - +0.076 (sign-off)
+     - 6,245 gcell edges over the adjusted capacity, all with free tracks
+     - 0 (0 in the GDS)
+     - 667,605 of cells (sign-off)
+
+The routed layout of the last run is in ``layout.png``, drawn without the power grid.
