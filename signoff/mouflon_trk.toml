@@ -1,18 +1,23 @@
-include = "signoff/mouflon_trk.limits.toml"
+include = ["signoff/mouflon_trk.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 [files]
 synth = "build/synth/mouflon_trk.v"
+def = "build/final/mouflon_trk.def"
+gds = "build/final/mouflon_trk.gds"
 
-# memories
+# memories, with run-time LEFs that give their input pins antenna gate area
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
+lef = "build/kit/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
 
 # modes: one SDC, which reads SIGNOFF_MODE
 [[mode]]
@@ -59,3 +64,51 @@ output_ns = [0.0, 20.0]
 [[timing.macro_pin]]
 name = ["u_*.u_macro/addr0*", "u_*.u_macro/addr1*", "u_*.u_macro/wmask0*"]
 reason = "the kit's 0.04 ns limit is met by no cell through a wire; an inv_16 beside each pin drives it"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after the first global placement"
+
+# crossings between clk_dsp and clk_sys
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_port.u_fifo_in.rd_gray", "u_port.u_fifo_in.wr_shown_gray", "u_port.u_fifo_out.rd_gray", "u_port.u_fifo_out.wr_shown_gray"]
+reason = "Gray-coded FIFO pointers, moved one step a cycle, through two-flop synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_port.u_regs.cfg_irq_en", "u_port.u_collect.alive"]
+reason = "IRQ_EN and the clk_dsp end's out-of-reset level, through two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_port.u_fifo_in.storage", "u_port.u_fifo_out.storage"]
+to = ["u_port.u_fifo_in.rd_data", "u_port.u_fifo_out.rd_data"]
+reason = "a FIFO word is written before its pointer is published and read only once the synchronized pointer shows it"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_dsp_n", "rst_sys_n"]
+modes = ["func"]
+reason = "reset pins, asserted asynchronously and released through the two-flop reset synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_dsp_n", "rst_sys_n"]
+modes = ["shift"]
+reason = "scan_mode hands the reset pins straight to the flops, and the pins are held inactive while shifting"
+
+# power: 2.5 mW in each SRAM at full load, the specification's figure
+[power.macro_mw]
+sky130_sram_1kbyte_1rw1r_32x256_8 = 2.5
+sky130_sram_2kbyte_1rw1r_32x512_8 = 2.5
+sky130_sram_1kbyte_1rw1r_8x1024_8 = 2.5
+
+# the committed feed points follow the grid step's
+[[rebuilt]]
+committed = "signoff/power_sources.toml"
+built = "build/grid/power_sources.toml"
