@@ -189,7 +189,7 @@ ci: place check-floorplan check-floorplan-bad equivalence early
 # the layout as it stands, so that a source edited during the run rebuilds nothing under them.
 SIGNOFF_CONFIG ?= signoff/mouflon_trk.toml
 SIGNOFF_CORES ?= 8
-OWN_CHECKS := check-floorplan check-scan sram-pin-slew
+OWN_CHECKS := check-floorplan check-scan check-x check-x-netlist sram-pin-slew
 signoff: gds
 	@mkdir -p build/check
 	@status=0; \

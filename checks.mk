@@ -5,7 +5,7 @@ include tools/simulator.mk
 # Mutants join the function checks once the bench passes on the RTL.
 FUNCTION_CHECKS ?= lock,design,bench,mutants
 
-CHECK_TARGETS := model-tests function place check-floorplan check-floorplan-bad equivalence early
+CHECK_TARGETS := model-tests function place check-floorplan check-floorplan-bad equivalence early check-x check-x-bad
 
 model-tests:
 	python3 -m pytest -q tests/model
@@ -36,3 +36,4 @@ unit:
 	$(MAKE) -C tests/unit/port run VERILATOR="$(UNIT_SIMULATOR)" BUILD=$(CURDIR)/build/unit/port
 
 .PHONY: check model-tests function unit
+include tools/xcheck.mk

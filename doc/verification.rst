@@ -338,6 +338,80 @@ a design of this size.
        throwaway check over all six runs found ``add_last`` high 445
        times, never without ``engine_active``.
 
+X check
+-------
+
+A short four-state simulation shows that no control output of the block is
+unknown once it leaves reset. The bench ``xcheck_bench`` starts with every
+register and memory word unknown, runs clk_dsp at 12.207 ns and clk_sys at
+20 ns from time 0, and pulls both reset pins low together for 40 ns, the
+minimum that the interface specification gives in its section Resets. The
+design's own assertions are switched off until the pins fall, because they
+fail on the unknown state before any reset.
+
+After the release the block idles for 400 clk_dsp cycles with ``smp_valid``,
+``pkt_in_valid``, ``scan_en`` and ``scan_mode`` low and ``pkt_out_ready``
+high. The data pins (``smp_data``, ``smp_mark``, ``pkt_in_data``,
+``pkt_in_last`` and ``scan_in``) are driven unknown whenever their valid is
+low, so nothing in the block may depend on them then. The bench then writes
+CTRL with IRQ_EN set and reads ID, and the read response must be exactly
+``31000028`` and ``4D54524B``, with ``pkt_out_last`` on the second word. This
+shows that the path from ``pkt_in`` through both FIFOs to ``pkt_out`` carries
+known values.
+
+Each reset synchronizer releases at the second rising edge of its own clock
+after the pins rise. From the first rising edge of either clock after the
+later of these two edges, ``pkt_in_ready``, ``pkt_out_valid``,
+``pkt_out_last`` and ``irq`` must be 0 or 1 at every rising edge of both
+clocks, and so must every bit of ``pkt_out_data`` where ``pkt_out_valid`` is
+high. The outputs are sampled as they stood just before each edge, so the
+zero-delay flops of a netlist cannot race the check. In this bench the first
+checked edges are the fourth clk_dsp edge and the third clk_sys edge after the
+release (189.2 ns and 197.3 ns).
+
+``make check-x`` runs the bench on the RTL and ``make check-x-netlist`` on the
+final netlist, with the kit's functional cell models and without timing. Both
+use run-time copies of the SRAM models that print nothing. ``make
+check-x-bad`` runs the RTL again with the interrupt register forced unknown
+(``tests/cases/xcheck/irq_unknown.sv``), and passes only when the bench fails
+and names ``irq`` alone.
+
+.. list-table:: Results
+   :header-rows: 1
+
+   * - target
+     - design
+     - result
+     - time
+   * - ``check-x``
+     - RTL
+     - pass. 387 clk_sys and 634 clk_dsp edges checked with no unknown
+       value, the read response is correct and ``irq`` is high for 6 clk_sys
+       cycles while it waits
+     - 0.3 s
+   * - ``check-x-netlist``
+     - final netlist
+     - pass, with the same figures as the RTL
+     - 0.7 s
+   * - ``check-x-bad``
+     - RTL with ``irq`` forced unknown
+     - the bench fails with 1,021 findings, all on ``irq``, the first at
+       the fourth clk_dsp edge after the release
+     - 0.3 s
+
+The times are wall-clock seconds of each target, compile included. Before the
+reset every output is unknown, in the RTL and in the netlist, and the reset
+clears each of them at once.
+
+While the block idles, the registers without reset behind closed clock gates
+stay unknown, and so do the SRAM address pin registers that they feed. Among
+them are the correlator's peak and detection flags and the tracker's loop
+flags. The chip selects of every SRAM are known, and none of these registers
+reaches an output in this run. The check does not cover traffic on the sample
+stream, scan mode, or a reset of one pin alone. The testbench's resets run
+takes each pin alone and in traffic, from a random start state rather than an
+unknown one.
+
 Not covered
 -----------
 
