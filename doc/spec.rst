@@ -429,3 +429,16 @@ makes the reset synchronizers pass the pin's reset straight through.
      - 1
      - 1
      - both 50 ns
+
+.. include:: floorplan.rst
+
+.. include:: model.rst
+
+RTL freeze
+==========
+
+The RTL is frozen from the commit that records the first sign-off pass of
+revision A (the run record Sign-off pass of revision A). From then on an RTL
+change needs a reason from a report, a review or a failing test, and goes in
+with that reason. The outline is frozen with it at 2,531.84 by 1,746.24 um,
+and the floorplan stops if the netlist no longer gives that outline.

@@ -122,6 +122,10 @@ if {$rule_height < $fit_height} {
   utl::warn FLW 1 "the macro rows set the height ([format %.1f $fit_height] um against [format %.1f $rule_height] um from the cell area)"
 }
 
+if {abs($die_width - $frozen_die_width) > 0.005 || abs($die_height - $frozen_die_height) > 0.005} {
+  utl::error FLW 2 "the netlist gives an outline of [format %.2f $die_width] by [format %.2f $die_height] um, not the frozen $frozen_die_width by $frozen_die_height um"
+}
+
 set notch_x [expr {$die_width / 2}]
 set notch_y [expr {$die_height / 2}]
 set free_area [expr {0.75 * $die_width * $die_height - $macro_area - $halo_area}]

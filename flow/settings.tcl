@@ -18,6 +18,11 @@ set target_utilization 0.42
 set macro_halo 10.0
 set revision_b_share 0.1
 
+# The outline was frozen with the RTL. The floorplan still derives it from the netlist and stops if
+# the two differ, so a netlist that no longer fits the frozen outline cannot pass unnoticed.
+set frozen_die_width 2531.84
+set frozen_die_height 1746.24
+
 # The rows keep two row heights and twelve sites from every die edge, so that the rails along the
 # notch edges stay inside the die.
 set core_margin_x 5.52

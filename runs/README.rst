@@ -18,6 +18,30 @@ both modes. Overflow is what global routing reported, and DRC is the detailed ro
      - overflow
      - DRC
      - area um2
+   * - ``place_twiddle_width``, width 16
+     - placement
+     - -1.17
+     - -4.33
+     - +0.14
+     - not routed
+     - not routed
+     - 60,094 cells
+   * - ``place_twiddle_width``, width 12
+     - placement
+     - -1.76
+     - -22.14
+     - +0.14
+     - not routed
+     - not routed
+     - 56,244 cells
+   * - ``place_correlator_products``
+     - placement
+     - -1.19
+     - -6.60
+     - +0.14
+     - not routed
+     - not routed
+     - 55,811 cells
    * - ``01_clock_tree``
      - clock tree
      - +0.44 (estimated wires)
@@ -75,4 +99,14 @@ both modes. Overflow is what global routing reported, and DRC is the detailed ro
      - 0 (0 in the GDS)
      - 667,605 of cells (sign-off)
 
-The routed layout of the last run is in ``layout.png``, drawn without the power grid.
+   * - ``07_signoff_pass``
+     - full sign-off, SIGNOFF PASS
+     - +1.117 (sign-off)
+     - 0
+     - +0.076 (sign-off)
+     - as run 06
+     - 0 (0 in the GDS)
+     - 667,605 of cells (sign-off)
+
+The routed layout of the last run is in ``layout.png``, drawn without the power grid. The placement
+rows count cells without taps and time the placement with ideal clocks.
