@@ -1,0 +1,99 @@
+# Mouflon-TRK
+
+Mouflon-TRK is the LEO OFDM Doppler and pseudorange tracker of an
+opportunistic positioning receiver. It takes 16-bit complex samples from the
+decimation filter at 10.24 Msps, transforms stored symbols on a 256-point
+radix-2 engine, tracks up to 16 channels with carrier and delay loops on
+their pilot bins, searches the sync symbol for new signals, and reports
+pseudorange, Doppler and carrier phase over a 32-bit packet port. It is one
+flat sky130 block, `mouflon_trk`, with eight SRAM macros in an L-shaped
+outline, running at 81.92 MHz.
+
+![Routed layout of revision A](runs/layout.png)
+
+## Targets and results
+
+Figures come from the sign-off run recorded in `runs/07_signoff_pass.rst`,
+made on the sources of commit `a46b1ad`, and from the bench of that run.
+Slack that involves an SRAM rests on the kit's typical-only view with a 10%
+derate and is an estimate, and so are power and IR drop, where each SRAM
+counts as 2.5 mW.
+
+| target | specification | measured | status |
+|---|---|---|---|
+| clk_dsp at ss, 1.60 V, 100 C, 5% OCV, 0.35 ns uncertainty | 12.207 ns | setup slack +1.117 ns, both modes | met |
+| clk_sys, asynchronous, 0.6 ns uncertainty | 20 ns | within the same run's slack | met |
+| scan shift | 50 ns on both clocks | shift mode timed at every corner | met |
+| hold at ff, 0.05 ns uncertainty | 0 ns | +0.076 ns | met |
+| samples and mark | 4.3 ns input delay | budget and slack checks pass | met |
+| packet streams | 10 ns input and output delay | budget and slack checks pass | met |
+| modes | func and shift, full scan, clock gating | 8 chains, 9,921 scan flops, 5 clock gates | met |
+| outline | L, bounding box about 3:2 | 2,531.84 by 1,746.24 um, 1.45:1, frozen | met |
+| starting utilization | 42% | 41.7% at the floorplan | met |
+| band density at placement | at most 60% | 52.5% north-east, 54.3% elbow | met |
+| pins | packets west, clocks and test north, samples on the notch top | floorplan check passes | met |
+| layers | signals met1 to met4, grid met4 and met5 | routing and floorplan checks pass | met |
+| static IR drop | 3% per rail | 0.61% | met |
+| cycles per channel update | at most 2,304 | 2,304 | met |
+| cycles per acquisition hypothesis | at most 2,304 | 2,304 | met |
+| cells | about 38,000 | 43,623 after synthesis, 60,356 placed | over, see below |
+| SRAM address and mask pin slew | 0.08 ns, what the inv_16 at the pin gives | 0.067 to 0.095 ns, 4 of 167 pins over | open |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | met |
+
+The cell count is over the plan at every twiddle width the specification
+accepts. Width 12, the nearest, is set, and the gap comes mostly from the
+flops of the packet port and the tracker (`runs/place_twiddle_width.rst`).
+
+## Status
+
+Revision A passes the sign-off command, and the project's own checks pass
+but one: four SRAM address pins have more slew than the 0.08 ns that the
+other 163 meet, so revision A is **not signed off** until that row of
+`signoff/pending` is closed. The RTL and the outline are frozen (the
+specification, section RTL freeze).
+
+Closed:
+
+- The specification (`doc/spec.rst`), the interface specification
+  (`doc/interface.rst`), the design review table (`doc/design_review.rst`)
+  and the verification plan (`doc/verification.rst`).
+- The full RTL, the bit-accurate reference model and its tests, five unit
+  testbenches and the top-level testbench, whose six runs pass with both
+  throughput figures at 2,304 cycles. Coverage is 99.5% of lines and 99.4%
+  of branches, and the mutant check catches 26 of 30 over all modules and 18
+  of 20 in control logic.
+- The flow from synthesis to GDS: scan chains, clock trees, routing, fill,
+  equivalence of the placed netlist with the RTL, the scan shift simulation
+  and the four-state check after reset.
+
+Open:
+
+- The SRAM pin slew of four bit-0 address pins.
+- Revision B and the hand-off views (LEF, Liberty, SPEF, SDC).
+
+## Using the repository
+
+The landing checks are run by
+
+    make check
+
+which runs the reference model's tests, sign-off's function checks (lock,
+design, bench, mutants), the flow through placement, the floorplan check on
+the placed layout and on a seeded bad one, the equivalence proof,
+sign-off's early run and the four-state check after reset with its bad case,
+and ends with one line that counts them. `.ci/run`
+installs what they need and calls it.
+
+| command | what it does |
+|---|---|
+| `make place` | synthesis, floorplan, scan flop swap, power grid, placement and scan chains |
+| `make gds` | every stage to the GDS |
+| `make signoff` | every stage from a clean checkout, the sign-off command, then the project's own checks (about 25 minutes) |
+| `make unit` | the five unit testbenches |
+| `python3 tests/cases/bench/generate.py` | regenerates the bench's expected values from the model |
+
+Sign-off is the installed `signoff` command, configured in
+`signoff/mouflon_trk.toml` with the specification's limits in
+`signoff/mouflon_trk.limits.toml`; the project needs it and writes none of
+its checks. The design tools and which step each runs are listed in
+`tools/README.rst`. The runs that decided something are recorded in `runs/`.
