@@ -55,8 +55,9 @@ specification, section RTL freeze).
 Closed:
 
 - The specification (`doc/spec.rst`), the interface specification
-  (`doc/interface.rst`), the design review table (`doc/design_review.rst`)
-  and the verification plan (`doc/verification.rst`).
+  (`doc/interface.rst`), the design review table (`doc/design_review.rst`),
+  the verification plan (`doc/verification.rst`) and the integration notes
+  (`doc/integration.rst`).
 - The full RTL, the bit-accurate reference model and its tests, five unit
   testbenches and the top-level testbench, whose six runs pass with both
   throughput figures at 2,304 cycles. Coverage is 99.5% of lines and 99.4%
