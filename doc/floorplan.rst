@@ -316,8 +316,8 @@ layout steps read run-time SRAM views in which those pins ask for 0.08 ns, what 
 each pin gives at ss with 0.22 ns at its input and 20 fF of pin and wire. The SDC sets a limit of
 0.75 ns on the design, since OpenSTA takes slew limits on the design, ports and clocks but not on
 single pins, and sign-off holds the listed macro pins to that limit. On the routed layout the pins
-show 0.067 to 0.077 ns at ss, with the inv_16 inputs at 0.28 to 0.43 ns rather than 0.22 ns. The bit
-0 address pins of four ports reach 0.080 to 0.095 ns (``make sram-pin-slew``).
+show 0.067 to 0.075 ns at ss (``make sram-pin-slew``), with the inv_16 inputs at 0.28 to 0.33 ns
+rather than 0.22 ns.
 
 Scan chains
 -----------
@@ -328,6 +328,11 @@ placement, when every flop has its place. Each flop is assigned to the clock por
 pin, through the clock gates. The flops are then ordered along a Hilbert curve over the die, which
 keeps neighbours on the curve close on the die, and each clock's flops are cut into its chains by
 count along that order.
+
+A register at an SRAM address or mask pin passes the chain on through a buffer of its own beside it
+when the next flop stands more than 25 um away (37 registers in the current run). Without it the
+scan wire hangs on the net into the pin's inv_16. At four bit 0 address registers that wire ran 110
+to 480 um, and their pins reached 0.080 to 0.095 ns of slew.
 
 .. list-table:: Scan chains
    :header-rows: 1

@@ -133,9 +133,26 @@ proc distance {point inst} {
   expr {abs($px - $x) + abs($py - $y)}
 }
 
+# Whether a net drives the inv_16 at an SRAM address or mask pin.
+proc drives_sram_pin_driver {net} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || ![string match "*__inv_16" [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach load [[output_net $inst] getITerms] {
+      if {[[[$load getInst] getMaster] isBlock]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 # Stitch each chain, run the way round that keeps its ends nearest their pins. Each scan input gets a
 # buffer at its pin, and the buffer that synthesis left on each scan output now takes the last flop.
 set core [$block getCoreArea]
+set pin_register_buffers 0
 set report [open $chains_report w]
 foreach chain [lsort -integer [dict keys $chains]] {
   set members [dict get $chains $chain]
@@ -172,11 +189,26 @@ foreach chain [lsort -integer [dict keys $chains]] {
   set previous [odb::dbNet_create $block "scan_in_buffered_$chain"]
   [$buffer findITerm X] connect $previous
 
-  foreach inst $members {
+  foreach inst $members next [lrange $members 1 end] {
     set scan_input [$inst findITerm SCD]
     $scan_input disconnect
     $scan_input connect $previous
     set previous [[$inst findITerm Q] getNet]
+
+    # A register at an SRAM pin can be followed on the curve by a flop hundreds of microns away,
+    # past its macro. That wire hangs on the net into the pin's inv_16 and put four address pins
+    # over the slew limit, so the chain leaves such a register through a buffer beside it.
+    set hop [expr {$next eq "" ? [distance $out_pin $inst] : [distance [$next getLocation] $inst]}]
+    if {$hop > [dbu $scan_hop_limit] && [drives_sram_pin_driver $previous]} {
+      set master [[ord::get_db] findMaster $scan_buffer]
+      set buffer [odb::dbInst_create $block $master "[$inst getName]_scan_buffer"]
+      $buffer setLocation {*}[$inst getLocation]
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $previous
+      set previous [odb::dbNet_create $block "[$inst getName]_scan"]
+      [$buffer findITerm X] connect $previous
+      incr pin_register_buffers
+    }
   }
 
   set out_driver [driver_iterm [[$block findBTerm "scan_out\[$chain\]"] getNet]]
@@ -196,4 +228,5 @@ foreach chain [lsort -integer [dict keys $chains]] {
   utl::info FLW 41 "chain $chain on [dict get $domain $first]: [llength $members] flops"
 }
 close $report
+utl::info FLW 42 "$pin_register_buffers SRAM pin registers pass the chain on through a buffer"
 

@@ -82,13 +82,15 @@ set place_density 0.55
 set logic_band_limit 0.60
 set driver_distance_limit 25.0
 
-# scan chains, by clock port, and the grid of the curve that orders them (2^10 steps a side)
+# scan chains, by clock port, the grid of the curve that orders them (2^10 steps a side), and the
+# longest hop that a register at an SRAM pin drives without a buffer of its own
 set chain_clocks {
   clk_dsp {0 1 2 3 4 5 6}
   clk_sys {7}
 }
 set hilbert_order 10
 set scan_buffer sky130_fd_sc_hd__buf_2
+set scan_hop_limit 25.0
 set port_buffer sky130_fd_sc_hd__buf_4
 
 # clock tree: clock buffers by size, and leaf clusters of at most 24 sinks within 60 um

@@ -107,6 +107,14 @@ both modes. Overflow is what global routing reported, and DRC is the detailed ro
      - as run 06
      - 0 (0 in the GDS)
      - 667,605 of cells (sign-off)
+   * - ``08_sram_pin_slew``
+     - GDS
+     - +0.504
+     - 0
+     - +0.054
+     - 6,516 gcell edges over the adjusted capacity, 1 without free tracks
+     - 0
+     - 2,510,209 with macros
 
 The routed layout of the last run is in ``layout.png``, drawn without the power grid. The placement
 rows count cells without taps and time the placement with ideal clocks.
