@@ -115,6 +115,14 @@ both modes. Overflow is what global routing reported, and DRC is the detailed ro
      - 6,516 gcell edges over the adjusted capacity, 1 without free tracks
      - 0
      - 2,510,209 with macros
+   * - ``09_second_signoff_pass``
+     - full sign-off, SIGNOFF PASS, own checks pass
+     - +0.533 (sign-off)
+     - 0
+     - +0.059 (sign-off)
+     - see run 08
+     - 0 (0 in the GDS)
+     - 668,592 of cells (sign-off)
 
 The routed layout of the last run is in ``layout.png``, drawn without the power grid. The placement
 rows count cells without taps and time the placement with ideal clocks.
