@@ -13,18 +13,19 @@ outline, running at 81.92 MHz.
 
 ## Targets and results
 
-Figures come from the sign-off run recorded in `runs/07_signoff_pass.rst`,
-made on the sources of commit `a46b1ad`, and from the bench of that run.
+Figures come from the sign-off run recorded in
+`runs/09_second_signoff_pass.rst`, made on the sources of commit `9e30ab0`,
+and from the bench of that run.
 Slack that involves an SRAM rests on the kit's typical-only view with a 10%
 derate and is an estimate, and so are power and IR drop, where each SRAM
 counts as 2.5 mW.
 
 | target | specification | measured | status |
 |---|---|---|---|
-| clk_dsp at ss, 1.60 V, 100 C, 5% OCV, 0.35 ns uncertainty | 12.207 ns | setup slack +1.117 ns, both modes | met |
+| clk_dsp at ss, 1.60 V, 100 C, 5% OCV, 0.35 ns uncertainty | 12.207 ns | setup slack +0.533 ns, both modes | met |
 | clk_sys, asynchronous, 0.6 ns uncertainty | 20 ns | within the same run's slack | met |
 | scan shift | 50 ns on both clocks | shift mode timed at every corner | met |
-| hold at ff, 0.05 ns uncertainty | 0 ns | +0.076 ns | met |
+| hold at ff, 0.05 ns uncertainty | 0 ns | +0.059 ns | met |
 | samples and mark | 4.3 ns input delay | budget and slack checks pass | met |
 | packet streams | 10 ns input and output delay | budget and slack checks pass | met |
 | modes | func and shift, full scan, clock gating | 8 chains, 9,921 scan flops, 5 clock gates | met |
@@ -36,9 +37,9 @@ counts as 2.5 mW.
 | static IR drop | 3% per rail | 0.61% | met |
 | cycles per channel update | at most 2,304 | 2,304 | met |
 | cycles per acquisition hypothesis | at most 2,304 | 2,304 | met |
-| cells | about 38,000 | 43,623 after synthesis, 60,356 placed | over, see below |
-| SRAM address and mask pin slew | 0.08 ns, what the inv_16 at the pin gives | 0.067 to 0.095 ns, 4 of 167 pins over | open |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | met |
+| cells | about 38,000 | 43,623 after synthesis, 60,361 placed | over, see below |
+| SRAM address and mask pin slew | 0.08 ns, what the inv_16 at the pin gives | at most 0.075 ns on all 167 pins | met |
+| sign-off | SIGNOFF PASS and the project's own checks | SIGNOFF PASS, 30 checks; own checks pass | met |
 
 The cell count is over the plan at every twiddle width the specification
 accepts. Width 12, the nearest, is set, and the gap comes mostly from the
@@ -46,10 +47,10 @@ flops of the packet port and the tracker (`runs/place_twiddle_width.rst`).
 
 ## Status
 
-Revision A passes the sign-off command, and the project's own checks pass
-but one: four SRAM address pins have more slew than the 0.08 ns that the
-other 163 meet, so revision A is **not signed off** until that row of
-`signoff/pending` is closed. The RTL and the outline are frozen (the
+Revision A is **signed off**: the sign-off command gives SIGNOFF PASS on the
+routed layout, and the project's own checks (floorplan and scan targets,
+scan shift, the four-state check after reset on RTL and netlist, SRAM pin
+slew) pass on the same layout. The RTL and the outline are frozen (the
 specification, section RTL freeze).
 
 Closed:
@@ -66,11 +67,14 @@ Closed:
 - The flow from synthesis to GDS: scan chains, clock trees, routing, fill,
   equivalence of the placed netlist with the RTL, the scan shift simulation
   and the four-state check after reset.
+- The hand-off views (`make views`, checked by `make check-views`): abstract,
+  Liberty at ss, tt and ff, SPEF at each corner, hand-off SDC, netlist and
+  GDS, described in the integration notes.
 
 Open:
 
-- The SRAM pin slew of four bit-0 address pins.
-- Revision B and the hand-off views (LEF, Liberty, SPEF, SDC).
+- Revision B, the moved notch edge.
+- The timing models cover the functional mode only.
 
 ## Using the repository
 
@@ -90,6 +94,7 @@ installs what they need and calls it.
 | `make place` | synthesis, floorplan, scan flop swap, power grid, placement and scan chains |
 | `make gds` | every stage to the GDS |
 | `make signoff` | every stage from a clean checkout, the sign-off command, then the project's own checks (about 25 minutes) |
+| `make views`, `make check-views` | the hand-off views and their check |
 | `make unit` | the five unit testbenches |
 | `python3 tests/cases/bench/generate.py` | regenerates the bench's expected values from the model |
 
