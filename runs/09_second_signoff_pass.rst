@@ -57,3 +57,8 @@ which functional timing does not see. Run 08 gives the cause: setup repair
 after global routing runs only when the estimate fails, and in this run it
 did not, so the hold buffers added afterwards took their share. Slack that
 touches an SRAM rests on its typical-only view and is an estimate.
+
+``make signoff`` was then run from a fresh clone of this commit's
+successor, with an empty build folder. It rebuilt every stage, gave SIGNOFF
+PASS with 31 checks (the run record now compared and within its bounds) and
+the same figures to the last digit, and every own check passed.

@@ -50,7 +50,8 @@ flops of the packet port and the tracker (`runs/place_twiddle_width.rst`).
 Revision A is **signed off**: the sign-off command gives SIGNOFF PASS on the
 routed layout, and the project's own checks (floorplan and scan targets,
 scan shift, the four-state check after reset on RTL and netlist, SRAM pin
-slew) pass on the same layout. The RTL and the outline are frozen (the
+slew) pass on the same layout. `make signoff` from a fresh clone gave the
+same result and the same figures. The RTL and the outline are frozen (the
 specification, section RTL freeze).
 
 Closed:
