@@ -57,3 +57,9 @@ max = 2304
 [[goal]]
 figure = "bench_hypothesis_cycles"
 max = 2304
+
+# Outline, frozen with the RTL: a 2,531.84 by 1,746.24 um bounding box from 42% starting utilization.
+# Sign-off measures the bounding box, which the revision with the raised notch edge keeps.
+[[goal]]
+figure = "die_area_um2"
+max = 4421300

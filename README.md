@@ -29,7 +29,7 @@ counts as 2.5 mW.
 | samples and mark | 4.3 ns input delay | budget and slack checks pass | met |
 | packet streams | 10 ns input and output delay | budget and slack checks pass | met |
 | modes | func and shift, full scan, clock gating | 8 chains, 9,921 scan flops, 5 clock gates | met |
-| outline | L, bounding box about 3:2 | 2,531.84 by 1,746.24 um, 1.45:1, frozen | met |
+| outline | L, bounding box about 3:2; locked goal die_area_um2 at most 4,421,300 | 2,531.84 by 1,746.24 um, 1.45:1, frozen, 4,421,200 um2 | met |
 | starting utilization | 42% | 41.7% at the floorplan | met |
 | band density at placement | at most 60% | 52.5% north-east, 54.3% elbow | met |
 | pins | packets west, clocks and test north, samples on the notch top | floorplan check passes | met |
@@ -52,7 +52,8 @@ routed layout, and the project's own checks (floorplan and scan targets,
 scan shift, the four-state check after reset on RTL and netlist, SRAM pin
 slew) pass on the same layout. `make signoff` from a fresh clone gave the
 same result and the same figures. The RTL and the outline are frozen (the
-specification, section RTL freeze).
+specification, section RTL freeze), and the outline is a locked goal of
+sign-off: die_area_um2, the bounding box, at most 4,421,300 um2.
 
 Closed:
 
