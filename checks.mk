@@ -2,8 +2,8 @@
 
 include tools/simulator.mk
 
-# Mutants join the function checks once the bench passes on the RTL.
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+# Mutants joined the function checks once the bench passed on the RTL, and coverage with the RTL freeze.
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 CHECK_TARGETS := model-tests function place check-floorplan check-floorplan-bad equivalence early check-x check-x-bad
 

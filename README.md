@@ -85,7 +85,7 @@ The landing checks are run by
     make check
 
 which runs the reference model's tests, sign-off's function checks (lock,
-design, bench, mutants), the flow through placement, the floorplan check on
+design, bench, coverage, mutants), the flow through placement, the floorplan check on
 the placed layout and on a seeded bad one, the equivalence proof,
 sign-off's early run and the four-state check after reset with its bad case,
 and ends with one line that counts them. `.ci/run`
