@@ -95,7 +95,7 @@ build/place/place.def: build/place/place.odb flow/place_def.tcl
 # clock trees, then setup and hold repair at both corners
 cts: build/cts/cts.odb
 build/cts/inputs.sha: FORCE
-	$(call stamp,flow/cts.tcl $(FLOW_COMMON))
+	$(call stamp,flow/cts.tcl flow/clock_trunk.tcl $(FLOW_COMMON))
 build/cts/cts.odb: build/place/place.odb build/cts/inputs.sha
 	$(call layout,flow/cts.tcl,build/cts/cts.log) > /dev/null || (tail -20 build/cts/cts.log; exit 1)
 

@@ -9,11 +9,8 @@ set_wire_values
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_placement_padding -masters $padded_cells -left 1 -right 1
 
-# One tree for each clock port. The SRAM clock pins and the five clock gates hang on the clk_dsp tree,
-# and the gates' own outputs get trees of their own below them.
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-    -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
-detailed_placement
+# clk_dsp gets a trunk of its own with leaf trees below, clk_sys a tree from the builder
+source flow/clock_trunk.tcl
 
 # Port budgets count from the mean arrival at the registers, which only the built tree gives, so the
 # constraints are read again.

@@ -99,6 +99,22 @@ set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_cluster_size 24
 set clock_cluster_diameter 60.0
 
+# clk_dsp trunk: clkbuf_16 at most 800 um apart, from the pin to a hub 20 um below the north row's
+# halo and on to a tap in each column of each region. Columns are at most 650 um wide, and twice that
+# in the strip along the north edge, where only met3 carries clock wires east and west. A source
+# with fewer than 10 sinks in a column shares a neighbouring column's tap. Early taps get clkbuf_4
+# pads of about 0.2 ns at ss ahead of them, and then a smaller size where that brings them nearer.
+# SRAM clock pins get a clkbuf_8 of their own beside them.
+set clock_trunk_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_trunk_step 800.0
+set clock_hub_setback 20.0
+set clock_tap_width {north_edge 1300.0 north_row 650.0 north_east 650.0 elbow 650.0 west_leg 650.0}
+set clock_tap_min_sinks 10
+set clock_pad_buffer sky130_fd_sc_hd__clkbuf_4
+set clock_pad_delay 0.2
+set clock_tap_sizes {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2}
+set clock_sram_buffer sky130_fd_sc_hd__clkbuf_8
+
 # timing repair after the tree, at both corners
 set setup_margin 0.0
 set hold_margin 0.1

@@ -1,0 +1,536 @@
+# clk_dsp trunk, with the tree builder's leaf trees below its taps
+
+# The clk_dsp pin stands on the north edge, while the sinks fill the L down to the far corner of the
+# west leg. A trunk of clkbuf_16 runs from the pin to a hub just below the north row, where the clock
+# gates stand, and from there one chain for each gate and for the free branches runs to a tap at the
+# centre of each column of each region. The builder grows a leaf tree below each tap, and the taps
+# are then evened out by hand, since the builder balances none of them against another.
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set trunk_master [$db findMaster $clock_trunk_buffer]
+set pad_master [$db findMaster $clock_pad_buffer]
+set sram_master [$db findMaster $clock_sram_buffer]
+
+proc macro_of {prefix} {
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] isBlock] && [string first "$prefix." [$inst getName]] == 0} {
+      return $inst
+    }
+  }
+  error "no macro under $prefix"
+}
+
+proc output_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc iterm_xy {iterm} {
+  set box [$iterm getBBox]
+  list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# region bounds from the outline and the macro rows
+set die [$block getDieArea]
+set notch_x [expr {[microns [$die xMax]] / 2}]
+set north_row_bottom 1e9
+set macro_boxes {}
+foreach entry [concat $north_row $west_row_a $west_row_b] {
+  set box [[macro_of [lindex $entry 0]] getBBox]
+  lappend macro_boxes [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+}
+set north_row_top 1e9
+foreach entry $north_row {
+  set box [[macro_of [lindex $entry 0]] getBBox]
+  set north_row_bottom [expr {min($north_row_bottom, [microns [$box yMin]])}]
+  set north_row_top [expr {min($north_row_top, [microns [$box yMax]])}]
+}
+set north_row_middle [expr {($north_row_bottom + $north_row_top) / 2}]
+set row_b_top 0
+foreach entry $west_row_b {
+  set row_b_top [expr {max($row_b_top, [microns [[[macro_of [lindex $entry 0]] getBBox] yMax]])}]
+}
+
+# The north row is split at half its height, since a leaf tree that reached both sides of a macro
+# would run round its ends.
+proc region_of {x y} {
+  if {$y >= $::north_row_middle} {
+    return north_edge
+  }
+  if {$y >= $::north_row_bottom} {
+    return north_row
+  }
+  if {$x >= $::notch_x} {
+    return north_east
+  }
+  if {$y >= $::row_b_top} {
+    return elbow
+  }
+  return west_leg
+}
+
+# A trunk cell that would fall on a macro or its halo goes to the nearest edge of the halo.
+proc clear_of_macros {x y} {
+  foreach box $::macro_boxes {
+    lassign $box x0 y0 x1 y1
+    set x0 [expr {$x0 - $::macro_halo - 2}]
+    set y0 [expr {$y0 - $::macro_halo - 3}]
+    set x1 [expr {$x1 + $::macro_halo + 2}]
+    set y1 [expr {$y1 + $::macro_halo + 3}]
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      set moves [list [expr {$x - $x0}] [list $x0 $y] [expr {$x1 - $x}] [list $x1 $y] \
+          [expr {$y - $y0}] [list $x $y0] [expr {$y1 - $y}] [list $x $y1]]
+      set best [lindex [lsort -real -stride 2 -index 0 $moves] 1]
+      lassign $best x y
+    }
+  }
+  list $x $y
+}
+
+proc trunk_cell {name master xy} {
+  lassign [clear_of_macros {*}$xy] x y
+  set inst [odb::dbInst_create $::block $master $name]
+  $inst setLocation [dbu $x] [dbu $y]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# Puts a buffer ahead of the given input pins, which leave their net for the buffer's own.
+proc drive_with {inst iterms} {
+  set net [odb::dbNet_create $::block "[$inst getName]_out"]
+  $net setSigType CLOCK
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [output_iterm $inst] connect $net
+  return $net
+}
+
+# Length of a straight stretch over the macros
+proc over_macros {x0 y0 x1 y1} {
+  set length 0.0
+  foreach box $::macro_boxes {
+    lassign $box bx0 by0 bx1 by1
+    if {$y0 == $y1 && $y0 > $by0 && $y0 < $by1} {
+      set length [expr {$length + max(0, min(max($x0, $x1), $bx1) - max(min($x0, $x1), $bx0))}]
+    } elseif {$x0 == $x1 && $x0 > $bx0 && $x0 < $bx1} {
+      set length [expr {$length + max(0, min(max($y0, $y1), $by1) - max(min($y0, $y1), $by0))}]
+    }
+  }
+  return $length
+}
+
+# Buffers along a path from a point to the input of a cell: the first at the point, the next ones a
+# trunk step apart at most. The path runs east or west to a column, north or south in it, and east or
+# west again, in the column that keeps it off the macros and short: the start's, the end's or a gap
+# of a macro row. Of paths equally short, one that climbs turns nearest its end, so that its long
+# run lies in the band of logic at the hub rather than in the narrow strip along the north edge, and
+# one that descends turns nearest its start, so that the chains to the bands below run east and west
+# at the height of their own taps rather than all along the hub's.
+# Returns the first buffer's input.
+proc trunk_chain {name from to load} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set best {}
+  set best_cost 1e18
+  foreach via [concat [list $x0 $x1] $::gap_columns] {
+    set late_turn [expr {$y1 > $y0 ? 1.01 : 0.99}]
+    set cost [expr {10 * ([over_macros $x0 $y0 $via $y0] + [over_macros $via $y0 $via $y1] \
+        + [over_macros $via $y1 $x1 $y1]) + abs($via - $x0) + abs($y1 - $y0) + $late_turn * abs($x1 - $via)}]
+    if {$cost < $best_cost} {
+      set best_cost $cost
+      set best $via
+    }
+  }
+  set path [list $x0 $y0 $best $y0 $best $y1 $x1 $y1]
+  set length [expr {abs($best - $x0) + abs($y1 - $y0) + abs($x1 - $best)}]
+  set steps [expr {max(1, int(ceil($length / $::clock_trunk_step)))}]
+  for {set step [expr {$steps - 1}]} {$step >= 0} {incr step -1} {
+    set inst [trunk_cell "${name}_$step" $::trunk_master [along_path $path [expr {$length * $step / $steps}]]]
+    drive_with $inst [list $load]
+    lappend ::trunk_cells $inst
+    set load [$inst findITerm A]
+  }
+  return $load
+}
+
+proc along_path {path distance} {
+  foreach {xa ya} [lrange $path 0 end-2] {xb yb} [lrange $path 2 end] {
+    if {$xb eq ""} {
+      break
+    }
+    set segment [expr {abs($xb - $xa) + abs($yb - $ya)}]
+    if {$distance <= $segment} {
+      set share [expr {$segment > 0 ? $distance / $segment : 0}]
+      return [list [expr {$xa + ($xb - $xa) * $share}] [expr {$ya + ($yb - $ya) * $share}]]
+    }
+    set distance [expr {$distance - $segment}]
+  }
+  lrange $path end-1 end
+}
+
+# gaps between neighbours of each macro row
+set gap_columns {}
+foreach row_entries [list $north_row $west_row_a $west_row_b] {
+  set previous ""
+  foreach entry $row_entries {
+    set box [[macro_of [lindex $entry 0]] getBBox]
+    if {$previous ne ""} {
+      lappend gap_columns [expr {($previous + [microns [$box xMin]]) / 2}]
+    }
+    set previous [microns [$box xMax]]
+  }
+}
+
+# sinks of clk_dsp, and the clock gates on it
+set clock_net [$block findNet clk_dsp]
+set gates {}
+set root_sinks {}
+foreach iterm [$clock_net getITerms] {
+  if {[$iterm isOutputSignal]} {
+    continue
+  }
+  if {[string match "*sdlclkp*" [[[$iterm getInst] getMaster] getName]]} {
+    lappend gates [$iterm getInst]
+  } else {
+    lappend root_sinks $iterm
+  }
+}
+set sources [list root $root_sinks]
+set source_gates {}
+foreach gate $gates {
+  regsub -all {\W+} [regsub {\.u_icg$} [$gate getName] ""] _ label
+  set sinks [lmap iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set iterm
+  }]
+  lappend sources $label $sinks
+  dict set source_gates $label $gate
+}
+
+# SRAM clock pins stay off the taps until the leaf trees stand (see below).
+set macro_pins {}
+foreach {label sinks} $sources {
+  set registers {}
+  foreach iterm $sinks {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      dict lappend macro_pins $label $iterm
+    } else {
+      lappend registers $iterm
+    }
+  }
+  dict set sources $label $registers
+}
+
+# Sinks by region, and the region's columns, each at most one tap width wide
+set counts {}
+set macro_counts {}
+set bounds {}
+foreach {label sinks} $sources {
+  foreach iterm $sinks {
+    lassign [iterm_xy $iterm] x y
+    set region [region_of $x $y]
+    dict incr counts $region
+    if {![dict exists $bounds $region]} {
+      dict set bounds $region [list $x $x]
+    }
+    lassign [dict get $bounds $region] low high
+    dict set bounds $region [list [expr {min($low, $x)}] [expr {max($high, $x)}]]
+  }
+}
+set regions {north_edge north_row north_east elbow west_leg}
+proc column_of {region x} {
+  lassign [dict get $::bounds $region] low high
+  set columns [expr {max(1, int(ceil(($high - $low) / [dict get $::clock_tap_width $region])))}]
+  expr {min($columns - 1, int(($x - $low) / (($high - $low) / $columns + 1e-6)))}
+}
+
+set groups {}
+set centres {}
+foreach {label sinks} $sources {
+  foreach iterm $sinks {
+    lassign [iterm_xy $iterm] x y
+    set region [region_of $x $y]
+    set column [column_of $region $x]
+    dict lappend groups [list $label $region $column] $iterm
+    dict lappend centres $region $x $y
+    dict lappend centres "$region $column" $x $y
+  }
+}
+proc centroid {points} {
+  set sx 0.0
+  set sy 0.0
+  foreach {x y} $points {
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+  }
+  set n [expr {[llength $points] / 2}]
+  list [expr {$sx / $n}] [expr {$sy / $n}]
+}
+# A source with only a few sinks in a column shares the tap of its nearest column with more.
+set shared 0
+dict for {key iterms} $groups {
+  if {[llength $iterms] >= $clock_tap_min_sinks} {
+    continue
+  }
+  lassign $key label region column
+  lassign [centroid [dict get $centres "$region $column"]] x y
+  set nearest ""
+  set distance 1e9
+  dict for {other other_iterms} $groups {
+    if {[lindex $other 0] ne $label || [llength $other_iterms] < $clock_tap_min_sinks} {
+      continue
+    }
+    lassign [centroid [dict get $centres "[lindex $other 1] [lindex $other 2]"]] ox oy
+    if {abs($ox - $x) + abs($oy - $y) < $distance} {
+      set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+      set nearest $other
+    }
+  }
+  if {$nearest ne ""} {
+    dict set groups $nearest [concat [dict get $groups $nearest] $iterms]
+    dict unset groups $key
+    incr shared
+  }
+}
+
+# A tap stands at the sink nearest the centre of its column, which is never on a macro.
+proc nearest_point {points} {
+  lassign [centroid $points] cx cy
+  set best {}
+  set distance 1e9
+  foreach {x y} $points {
+    if {abs($x - $cx) + abs($y - $cy) < $distance} {
+      set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+      set best [list $x $y]
+    }
+  }
+  return $best
+}
+
+dict for {label pins} $macro_pins {
+  foreach iterm $pins {
+    dict incr macro_counts [region_of {*}[iterm_xy $iterm]]
+  }
+}
+foreach region $regions {
+  if {[dict exists $counts $region]} {
+    utl::info FLW 70 [format "clk_dsp %-10s %5d registers, %2d SRAM clock pins, centre %s" $region \
+        [dict get $counts $region] [expr {[dict exists $macro_counts $region] ? [dict get $macro_counts $region] : 0}] \
+        [lmap v [centroid [dict get $centres $region]] {format %.0f $v}]]
+  }
+}
+utl::info FLW 78 "$shared small groups share the tap of a neighbouring column"
+
+# The hub stands below the gap of the north row that the clock pin stands over.
+set pin_box [[lindex [[$block findBTerm clk_dsp] getBPins] 0] getBBox]
+set pin_x [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+set core [$block getCoreArea]
+set core_top [microns [$core yMax]]
+set hub [list $pin_x [expr {$north_row_bottom - $macro_halo - $clock_hub_setback}]]
+
+# Pin to hub. The buffer that drives the hub stands one trunk step above it at most, at the pin
+# where that is nearer, which saves a stage over a buffer at each end.
+set trunk_cells {}
+set pin_xy [list $pin_x [expr {$core_top - 3}]]
+set hub_driver_xy [list $pin_x [expr {min($core_top - 3, [lindex $hub 1] + $clock_trunk_step)}]]
+set hub_buffer [trunk_cell clock_trunk_hub $trunk_master $hub_driver_xy]
+lappend trunk_cells $hub_buffer
+set hub_net [drive_with $hub_buffer [concat $root_sinks [lmap gate $gates {$gate findITerm CLK}]]]
+if {$hub_driver_xy ne $pin_xy} {
+  [trunk_chain clock_trunk_pin $pin_xy $hub_driver_xy [$hub_buffer findITerm A]] connect $clock_net
+} else {
+  [$hub_buffer findITerm A] connect $clock_net
+}
+
+# Each source drives its chains from a buffer of its own at the hub, the free branches straight from
+# the hub net and each gated one behind its gate. The hub net then carries six loads, and no gate
+# drives more than one.
+set root_buffer [trunk_cell clock_trunk_root $trunk_master $hub]
+lappend trunk_cells $root_buffer
+set root_net [drive_with $root_buffer {}]
+[$root_buffer findITerm A] connect $hub_net
+
+# gates to the hub
+set offset [expr {-([llength $gates] - 1) / 2.0}]
+foreach gate $gates {
+  $gate setLocation [dbu [expr {$pin_x + 12 * $offset}]] [dbu [expr {[lindex $hub 1] - 10}]]
+  set offset [expr {$offset + 1}]
+}
+
+# From each source at the hub, a chain to a tap at the centre of each column of each region.
+set taps {}
+foreach {label sinks} $sources {
+  if {$label eq "root"} {
+    set source_net $root_net
+  } else {
+    set gate_buffer [trunk_cell "clock_trunk_$label" $trunk_master $hub]
+    lappend trunk_cells $gate_buffer
+    set gate_net [[[dict get $source_gates $label] findITerm GCLK] getNet]
+    set source_net [drive_with $gate_buffer {}]
+    [$gate_buffer findITerm A] connect $gate_net
+  }
+  dict for {key iterms} $groups {
+    lassign $key source region column
+    if {$source ne $label} {
+      continue
+    }
+    set centre [nearest_point [dict get $centres "$region $column"]]
+    set tap [trunk_cell "clock_tap_${label}_${region}_$column" $trunk_master $centre]
+    lappend trunk_cells $tap
+    set tap_net [drive_with $tap $iterms]
+    dict set taps [$tap getName] [dict create net $tap_net input [$tap findITerm A] source $label \
+        registers $iterms sinks [lmap iterm $iterms {sta::db_to_sta_pin $iterm}]]
+    set first [trunk_chain "clock_trunk_${label}_${region}_$column" $hub $centre [$tap findITerm A]]
+    $first connect $source_net
+  }
+}
+utl::info FLW 71 "clk_dsp trunk: [llength $trunk_cells] buffers, [dict size $taps] taps"
+global_connect
+detailed_placement
+
+# leaf trees below the taps; clk_sys keeps a tree of its own
+clock_tree_synthesis -clk_nets [concat clk_sys [lmap {name tap} $taps {[dict get $tap net] getName}]] \
+    -buf_list $clock_buffers -root_buf $clock_root_buffer \
+    -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
+
+# The builder would give the SRAM clock pins a tree of their own, which came out up to 1.5 ns early.
+# Each pin gets instead a copy of the leaf buffer of its own source nearest to it, placed at the pin,
+# so that it sees the clock with the registers at its pins and with a sharp edge.
+dict for {label pins} $macro_pins {
+  set leaves {}
+  dict for {name tap} $taps {
+    if {[dict get $tap source] ne $label} {
+      continue
+    }
+    foreach iterm [dict get $tap registers] {
+      set driver [driver_iterm [$iterm getNet]]
+      if {$driver ne ""} {
+        dict set leaves [$driver getInst] [iterm_xy $driver]
+      }
+    }
+  }
+  foreach iterm $pins {
+    lassign [iterm_xy $iterm] x y
+    set nearest ""
+    set distance 1e9
+    dict for {leaf xy} $leaves {
+      lassign $xy lx ly
+      if {abs($lx - $x) + abs($ly - $y) < $distance} {
+        set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+        set nearest $leaf
+      }
+    }
+    regsub -all {\W+} "[[$iterm getInst] getName]_[[$iterm getMTerm] getName]" _ name
+    set copy [trunk_cell "clock_sram_$name" $sram_master [list $x $y]]
+    lappend trunk_cells $copy
+    drive_with $copy [list $iterm]
+    [$copy findITerm A] connect [[$nearest findITerm A] getNet]
+    utl::info FLW 76 [format "%s copies %s, %.0f um away" [$copy getName] [$nearest getName] $distance]
+  }
+}
+
+# Each tap whose sinks see the clock early gets pads in series ahead of it, in a few rounds, until
+# it meets the latest tap. A tap's arrival is the middle of its sinks' spread, so that evening out
+# the taps narrows the spread over all sinks.
+proc tap_arrival {tap} {
+  set arrivals {}
+  foreach pin [dict get $tap sinks] {
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if {$path ne "NULL"} {
+      lappend arrivals [expr {[$path arrival] * 1e9}]
+    }
+  }
+  expr {([tcl::mathfunc::min {*}$arrivals] + [tcl::mathfunc::max {*}$arrivals]) / 2}
+}
+
+set pad_delay $clock_pad_delay
+set pads {}
+set added_pads {}
+for {set round 0} {$round < 4} {incr round} {
+  estimate_parasitics -placement
+  set arrivals {}
+  dict for {name tap} $taps {
+    dict set arrivals $name [tap_arrival $tap]
+  }
+
+  # delay of one pad, from the last round's
+  set gained 0.0
+  set counted 0
+  dict for {name count} $added_pads {
+    set gained [expr {$gained + [dict get $arrivals $name] - [dict get $previous $name]}]
+    incr counted $count
+  }
+  if {$counted} {
+    set pad_delay [expr {$gained / $counted}]
+    utl::info FLW 75 [format "a pad adds %.3f ns" $pad_delay]
+  }
+  set previous $arrivals
+  set added_pads {}
+  if {$round == 0} {
+    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+  }
+  set added 0
+  dict for {name arrival} $arrivals {
+    set count [expr {int(($latest - $arrival) / $pad_delay + 0.4)}]
+    if {$round == 0} {
+      utl::info FLW 72 [format "%-34s arrival %.3f ns, %d pads" $name $arrival $count]
+    }
+    set input [dict get $taps $name input]
+    for {set i 0} {$i < $count} {incr i} {
+      set pad [trunk_cell "clock_pad_[string range $name 10 end]_[llength $pads]" $pad_master [iterm_xy $input]]
+      lappend pads $pad
+      set input_net [$input getNet]
+      drive_with $pad [list $input]
+      [$pad findITerm A] connect $input_net
+      incr added
+    }
+    if {$count} {
+      dict set added_pads $name $count
+    }
+  }
+  utl::info FLW 73 [format "balance round %d: taps %.3f to %.3f ns, %d pads added" $round \
+      [tcl::mathfunc::min {*}[dict values $arrivals]] [tcl::mathfunc::max {*}[dict values $arrivals]] $added]
+  if {!$added} {
+    break
+  }
+}
+utl::info FLW 74 "clk_dsp trunk: [llength $pads] pads"
+
+# Pads come in steps of about 0.2 ns. A tap still early by more than a tenth of that takes the smaller
+# size that brings it nearest the latest tap.
+estimate_parasitics -placement
+set resized 0
+dict for {name tap} $taps {
+  set inst [$block findInst $name]
+  set best [$inst getMaster]
+  set best_error [expr {$latest - [tap_arrival $tap]}]
+  if {$best_error < 0.1 * $pad_delay} {
+    continue
+  }
+  foreach size $clock_tap_sizes {
+    $inst swapMaster [$db findMaster $size]
+    set error [expr {abs($latest - [tap_arrival $tap])}]
+    if {$error < $best_error} {
+      set best [$inst getMaster]
+      set best_error $error
+    }
+  }
+  $inst swapMaster $best
+  if {[$best getName] ne $clock_trunk_buffer} {
+    incr resized
+  }
+}
+utl::info FLW 77 "$resized taps take a smaller size"
+
+foreach inst [concat $trunk_cells $pads] {
+  set_dont_touch [$inst getName]
+}
+global_connect
+detailed_placement
