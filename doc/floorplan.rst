@@ -403,7 +403,11 @@ Timing repair
 From the tree on, each step times both modes at two corners: ss_100C_1v60 and ff_n40C_1v95, with
 the SRAMs' typical view in both. The shift mode is loaded beside func because ``scan_en`` is a
 constant in each mode, so only the shift mode shows the hold paths along the chains. Setup is
-repaired to no margin and hold to 0.1 ns, after the tree and again on the global routes.
+repaired with a margin of 0.3 ns after the tree and again on the global routes, and hold repair keeps
+that margin. The margin is three standard deviations of the gap, end by end, between the estimate on
+the global routes and sign-off's slack (run record on the setup margin). On the global routes setup
+is repaired once more after the second slew repair and the fresh route, since that buffering ignores
+timing, and only the nets it touches are routed again.
 
 Routing
 -------

@@ -19,13 +19,23 @@ global_route -congestion_report_file build/groute/congestion.rpt
 estimate_parasitics -global_routing
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 
 # Hold cells can land on long wires, so the limits are repaired once more.
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
-buffer_bare_ports
 detailed_placement
 global_route -congestion_report_file build/groute/congestion.rpt
+
+# The buffering above ignores timing and the new routes move critical wires, so setup is repaired once
+# more on them, and only the nets that this touches are routed again. The limits follow without their
+# margins, which on these routes would buffer hundreds of nets blind to timing.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin
+repair_design -max_wire_length $max_wire_length
+buffer_bare_ports
+detailed_placement
+global_route -end_incremental
 
 repair_antennas $diode_cell -ratio_margin $antenna_margin
 global_connect

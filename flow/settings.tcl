@@ -115,8 +115,11 @@ set clock_pad_delay 0.2
 set clock_tap_sizes {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2}
 set clock_sram_buffer sky130_fd_sc_hd__clkbuf_8
 
-# timing repair after the tree, at both corners
-set setup_margin 0.0
+# Timing repair after the tree and on the global routes, at both corners. Every repair keeps the setup
+# margin, hold repair included. It is three standard deviations of the gap between the estimate on
+# global routes and sign-off's slack at each end, with no credit for the estimate's pessimism on
+# average (the run record on the setup margin).
+set setup_margin 0.3
 set hold_margin 0.1
 
 # global routing: share of each layer's tracks held back from the router's estimate
