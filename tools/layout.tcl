@@ -9,3 +9,10 @@ proc repair_design_with_case_ports {args} {
 proc detailed_route_first {nets args} {
   detailed_route -first_nets $nets {*}$args
 }
+
+# repair_timing -hold up to the margin alone, keeping the setup margin. Without -hold_missed_only the
+# repair also pads ends that already meet the margin, up to about 0.11 ns on this design whatever
+# margin it is given.
+proc repair_hold_to_margin {hold_margin setup_margin} {
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -hold_missed_only
+}
