@@ -29,7 +29,7 @@ include tools/tools.mk
 
 FLOW_COMMON := flow/settings.tcl flow/common.tcl tools/layout.tcl $(SDC_FILES) tools/tools.mk
 
-.PHONY: all synth floorplan scan grid place cts groute route final gds views check-views picture check-scan check-scan-bad sram-pin-slew signoff check-floorplan check-floorplan-bad equivalence early ci clean FORCE
+.PHONY: all synth floorplan scan grid place cts groute route final gds views check-views picture cell-causes check-scan check-scan-bad sram-pin-slew signoff check-floorplan check-floorplan-bad equivalence early ci clean FORCE
 all: gds
 
 # Each stage depends on a stamp of its inputs' content, which is rewritten only when that content
@@ -208,6 +208,12 @@ sram-pin-slew: build/final/mouflon_trk.def
 	CHECK_DESIGN=build/final/mouflon_trk.odb CHECK_REPORT=build/final/sram_pin_slew.rpt SRAM_PIN_SLEW=$(SRAM_PIN_SLEW) \
 	  $(call layout,scripts/sram_pin_slew.tcl,build/final/sram_pin_slew.log) > /dev/null || (tail -3 build/final/sram_pin_slew.log; exit 1)
 	tail -1 build/final/sram_pin_slew.rpt
+
+# cells of the final layout by the step that added them
+cell-causes: build/final/mouflon_trk.def
+	CHECK_DESIGN=build/final/mouflon_trk.odb CHECK_REPORT=build/final/cell_causes.rpt \
+	  $(call layout,scripts/cell_causes.tcl,build/final/cell_causes.log) > /dev/null || (tail -3 build/final/cell_causes.log; exit 1)
+	cat build/final/cell_causes.rpt
 
 # the project's own check of the placed design against the floorplan and scan targets
 check-floorplan: build/place/place.odb

@@ -20,7 +20,7 @@ read_modes
 estimate_parasitics -placement
 repair_design -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+repair_hold_to_margin $hold_margin $setup_margin
 detailed_placement
 
 utl::teeStringBegin

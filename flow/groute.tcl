@@ -19,7 +19,7 @@ global_route -congestion_report_file build/groute/congestion.rpt
 estimate_parasitics -global_routing
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+repair_hold_to_margin $hold_margin $setup_margin
 
 # Hold cells can land on long wires, so the limits are repaired once more.
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length

@@ -226,6 +226,10 @@ source flow/chains.tcl
 
 buffer_bare_ports
 
+# Tie cells stand beside their loads. The timing holds a tie net constant, so no repair sees its slew,
+# and a tie net buffered across the die once broke the slew limit at sign-off.
+repair_tie_fanout
+
 # scan_en is held by case analysis in both modes, so its net is buffered as a port under case analysis
 estimate_parasitics -placement
 repair_design_with_case_ports -max_wire_length $max_wire_length

@@ -75,8 +75,9 @@ set feed_length 3.2
 # every legalization (conb_1 by the platform's notes, and2_0 by sign-off's DRC).
 set padded_cells {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
 
-# placement; repairs also cut every wire longer than the limit, which no slew estimate ahead of
-# routing holds to the slew limit at ss
+# placement; repairs also cut every wire longer than the limit. The timing holds scan_en constant in
+# both modes, so after placement no repair sees the slew on its 1,100 buffers, and the cut is what
+# keeps those wires within the slew limit that sign-off measures.
 set max_wire_length 800
 set place_density 0.55
 set logic_band_limit 0.60
@@ -120,6 +121,9 @@ set clock_sram_buffer sky130_fd_sc_hd__clkbuf_8
 # global routes and sign-off's slack at each end, with no credit for the estimate's pessimism on
 # average (the run record on the setup margin).
 set setup_margin 0.3
+
+# Hold is repaired up to the margin and no further. Sign-off's hold slack has come out up to 0.073 ns
+# below what that repair reached on the global routes.
 set hold_margin 0.1
 
 # global routing: share of each layer's tracks held back from the router's estimate
