@@ -27,11 +27,13 @@ detailed_placement
 global_route -congestion_report_file build/groute/congestion.rpt
 
 # The buffering above ignores timing and the new routes move critical wires, so setup is repaired once
-# more on them, and only the nets that this touches are routed again. The limits follow without their
+# more on them, and then hold once more, since these repairs and the new routes take hold slack from
+# some ends again. Only the nets that this touches are routed again. The limits follow without their
 # margins, which on these routes would buffer hundreds of nets blind to timing.
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
+repair_hold_to_margin $hold_margin $setup_margin
 repair_design -max_wire_length $max_wire_length
 buffer_bare_ports
 detailed_placement

@@ -43,7 +43,7 @@ set causes {
   length    "wire-length cut"                     "placement, tree, routes"    "max_length*"
   slew      "slew and load at placement"          "placement (repair)"         "load_slew*, placed"
   margin    "slew and load with margins"          "tree, global routes"        "load_slew*, max_cap*, later"
-  clock     "clock tree"                          "clock tree"                 "clkbuf_*"
+  clock     "clock tree"                          "clock tree"                 "clkbuf_*, clock_*"
   setup     "setup repeaters"                     "tree, global routes"        "rebuffer*, later"
   remap     "setup, rebuilt logic"                "tree, global routes"        "remap*"
   hold      "hold buffers"                        "tree, global routes"        "hold*"
@@ -70,7 +70,7 @@ proc cause_of {inst} {
   switch -glob -- $name {
     *_port_buffer* {return port}
     scan_in_buffer_* - *_scan_buffer {return chain}
-    clkbuf_* {return clock}
+    clkbuf_* - clock_* {return clock}
     max_length* {return length}
     hold* {return hold}
     remap* {return remap}
