@@ -146,7 +146,7 @@ set antenna_margin 30
 # detailed routing: a net is routed again when its wire is longer than this and than this many times
 # the half perimeter of its pins
 set detour_length 400000
-set detour_ratio 2.5
+set detour_ratio 2.0
 
 # fill: plain filler cells only, since decap cells placed after routing can break spacing to wires
 set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
