@@ -362,37 +362,78 @@ cycles, 63 us at 20 MHz.
 Clock trees
 -----------
 
-Each clock port gets one tree, built after placement from clkbuf_4, clkbuf_8 and clkbuf_16, with
-leaf clusters of at most 24 sinks within 60 um. The clk_dsp tree reaches the registers, the clock
-pins of the eight SRAMs and the five clock gates, and below each gate its registers get a subtree
-of their own, which the builder balances against the free branches. The clock pins stand at the
-north edge, so the clk_dsp trunk runs up to 1.7 mm before it reaches the far corner of the west leg,
-and the tree is 10 to 12 levels deep.
+The clk_dsp pin stands on the north edge, while its sinks fill the L down to the far corner of the
+west leg, 2.6 mm away. The tree builder's own tree from that pin went through its first branch point
+near the centre of the sinks and then ran back north and west, so it came out 10 to 12 levels deep
+with 5.06 ns of insertion delay at ss (run record on the clock trunk). The clock step therefore
+builds a trunk of its own for clk_dsp, and the builder grows only the leaf trees below it.
 
-.. list-table:: Clock trees at ss, estimated wires
+The sinks are counted by region, and the north row is split at half its height, since a leaf tree
+that served both sides of an SRAM would run round its ends.
+
+.. list-table:: clk_dsp sinks by region
    :header-rows: 1
 
-   * - clock
-     - sinks
-     - latency
-     - skew
-     - largest slew at a register
-   * - clk_dsp
-     - 8,676
-     - 4.19 to 4.59 ns
-     - 0.40 ns
-     - 196 ps
-   * - clk_sys
-     - 1,261
-     - 2.09 to 2.13 ns
-     - 0.03 ns
-     - 159 ps
+   * - region
+     - registers
+     - SRAM clock pins
+   * - north edge, the strip above the north row
+     - 543
+     - 4
+   * - north row, gaps and south-facing edges
+     - 868
+     - 4
+   * - north-east band
+     - 2,997
+     - 0
+   * - elbow
+     - 3,034
+     - 0
+   * - west leg
+     - 1,218
+     - 8
 
-Both trees take 1,644 buffers. The SRAM clock pins come out at the late end of the registers'
-spread, so the tree gives no SRAM an early clock. The builder spends some of the skew on the data
-paths, which helps the multipliers. The long insertion delay has a price: where launch and capture
-branches part near the root, the 5% derate costs about 0.2 ns. A coarser tree (40 sinks within
-100 um) came out two levels deeper, with 280 ps of slew at registers, so the finer one stays.
+A clkbuf_16 at the pin drives a hub 20 um below the north row's halo, under the pin's gap, which is
+the only north-row gap that opens into the elbow. The five clock gates move to the hub. Each gate,
+and one buffer for the free registers, starts a chain of clkbuf_16 at most 800 um apart to a tap at
+the sink nearest the centre of each column of each region that holds its registers. Columns are
+650 um wide, and 1,300 um in the strip along the north edge, where only met3 carries clock wires
+east and west. Chains climb to the north edge at the gap nearest their tap, and chains to the bands
+turn south at the hub and run at their tap's height, which spreads their wires over the band. This
+gives 112 trunk buffers and 45 taps. The builder gives no tap a balance against another, so the
+script evens them out by hand: early taps get clkbuf_4 pads of about 0.2 ns at ss in series, and
+then a smaller tap size where that brings them nearer. Each SRAM clock pin gets a clkbuf_8 beside
+it, fed from the nearest leaf buffer of its own source, because a tree of their own from the builder
+clocked them up to 1.5 ns early. clk_sys keeps a tree from the builder, with the same leaf settings.
+
+Leaf clusters hold at most 24 sinks within 60 um. A coarser tree (40 sinks within 100 um) came out
+two levels deeper with 280 ps of slew at registers, so the finer one stays. The clock pins did not
+move: the best north-edge x for the far corner of the west leg would shorten its path by 84 um only.
+
+.. list-table:: clk_dsp at ss, routed, sign-off's figures (run records on the clock trunk and on
+   the closure sign-off)
+   :header-rows: 1
+
+   * - figure
+     - builder's tree
+     - own trunk
+   * - insertion delay
+     - 5.06 ns
+     - 3.90 ns
+   * - skew
+     - 0.51 ns
+     - 0.33 ns
+   * - clock buffers
+     - 1,460
+     - 1,842
+   * - clock power at tt, default activity
+     - 23.1 mW
+     - 32.7 mW
+
+The trunk costs clock power, since every gate needs a chain to every region that holds its
+registers, and the leaf trees below 45 taps take more and larger buffers. We keep it for the shorter
+insertion delay that the filter has to match and for the smaller skew. The 5% derate on the unshared
+part of the trunk gains less, about 0.1 ns.
 
 After the tree the SDC is read again with ``::clock_tree_built`` set, so that every port budget
 counts from the register nearest the mean arrival of its clock.
@@ -417,8 +458,9 @@ grid. Global routing holds back 45%, 35%, 15% and 15% of the tracks of met1 to m
 Detailed routes come out longer than the global ones, so the repairs on the global routes keep 40% of
 each slew limit and 30% of each load limit in hand, and cut every wire over 800 um. Even so a few
 nets leave the narrow strips beside the SRAMs by long detours, up to five times their span. The
-routing step takes up the wires of every net over 400 um and 2.5 times its half perimeter, and
-routes those nets again ahead of all others (one net in the current run).
+routing step takes up the wires of every net over 400 um and twice its half perimeter, and routes
+those nets again ahead of all others (17 nets in the closure sign-off). At 2.5 times, a net under
+the north row kept 1,444 um of wire for a 595 um span and failed sign-off's slew limit at 0.84 ns.
 
 Every signal port meets a buffer of its own, which sign-off asks for. Placement buffers most inputs
 by itself, and repairs can put logic straight onto a port again, so the placement step and, after

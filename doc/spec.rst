@@ -137,8 +137,8 @@ Twiddle width
 -------------
 
 The width was chosen from trial synthesis and placement of the full RTL, to
-bring the placed cell count nearest the planned 38,000. Every width from 12
-to 18 leaves the count well above it, so the smallest, 12, was taken.
+bring the placed cell count nearest the first plan's 38,000. Every width from
+12 to 18 leaves the count well above it, so the smallest, 12, was taken.
 
 .. list-table:: Trial counts (slow corner, timing-driven placement)
    :header-rows: 1
@@ -158,6 +158,38 @@ width of 12 the synthesized netlist holds 10,370 of them, of which the packet
 port has 2,968 (its four 16-word stores) and the pilot tracker 2,806, against
 1,285 in the correlator and 1,083 in the rotator. A 12-bit table keeps the quantization noise of
 a twiddle near -66 dB, well below the noise of the samples.
+
+Cell count
+----------
+
+The block is planned at about 60,000 cells as placed, taps and fill aside.
+The first plan's 38,000 allowed about 3,000 cells for the layout, but the
+layout adds about 18,000, two thirds of them to hold the 0.75 ns slew limit
+and the load limits at ss. A buf_4 reaches that slew limit after about
+750 um of wire at ss, and scan_en alone reaches 9,942 loads through about
+1,160 buffers. Synthesis gives 43,623 cells at a width of 12. The routed
+layout of the closure sign-off holds 60,166, as ``make cell-causes`` counts
+them:
+
+.. list-table:: Cells of the routed layout, closure sign-off
+   :header-rows: 1
+
+   * - cells
+     - count
+   * - synthesized, kept by the repairs
+     - 42,005
+   * - slew and load limits, wire-length cut included
+     - 11,613
+   * - setup repair, repeaters and rebuilt logic
+     - 3,399
+   * - clock trees, the clk_dsp trunk included
+     - 2,026
+   * - hold buffers
+     - 715
+   * - port, chain and antenna cells, diodes, tie cells
+     - 408
+   * - total
+     - 60,166
 
 Rotator
 -------

@@ -123,6 +123,38 @@ both modes. Overflow is what global routing reported, and DRC is the detailed ro
      - see run 08
      - 0 (0 in the GDS)
      - 668,592 of cells (sign-off)
+   * - ``10_clock_trunk``
+     - GDS; sign-off slack, clocks and electrical
+     - +1.066 (sign-off)
+     - 0
+     - +0.033 (sign-off)
+     - all gcell edges with free tracks
+     - 0
+     - not recorded
+   * - ``11_setup_margin``
+     - GDS; sign-off slack and electrical
+     - +1.252 (sign-off)
+     - 0
+     - +0.087 (sign-off)
+     - 7,761 gcell edges over the adjusted capacity, all with free tracks
+     - 0
+     - 2,514,730 with macros
+   * - ``12_repair_cells``
+     - GDS; sign-off slack, electrical and power
+     - +0.995 (sign-off)
+     - 0
+     - +0.060 (sign-off)
+     - 6,279 gcell edges over the adjusted capacity, all with free tracks
+     - 0
+     - 667,864 of cells
+   * - ``13_closure_signoff``
+     - full sign-off, SIGNOFF PASS, own checks pass
+     - +1.046 (sign-off)
+     - 0
+     - +0.064 (sign-off)
+     - all gcell edges with free tracks
+     - 0 (0 in the GDS)
+     - 683,870 of cells (sign-off)
 
 The routed layout of the last run is in ``layout.png``, drawn without the power grid. The placement
 rows count cells without taps and time the placement with ideal clocks.

@@ -1,16 +1,16 @@
 name,figure,value
 mouflon_trk,bench_hypothesis_cycles,2304
 mouflon_trk,bench_symbol_cycles,2304
-mouflon_trk,cell_area_um2,668592
+mouflon_trk,cell_area_um2,683871
 mouflon_trk,core_area_um2,4.3745e+06
 mouflon_trk,die_area_um2,4.4212e+06
 mouflon_trk,excepted_endpoints,3732
 mouflon_trk,exceptions,10
-mouflon_trk,hold_slack_ns,0.058915
+mouflon_trk,hold_slack_ns,0.064389
 mouflon_trk,max_delays_ns,93.3105
 mouflon_trk,period_ns,12.207
-mouflon_trk,power_mw,113.847
-mouflon_trk,setup_slack_ns,0.53284
+mouflon_trk,power_mw,122.903
+mouflon_trk,setup_slack_ns,1.04552
 mouflon_trk,synth_cells,43623
 mouflon_trk,timed_endpoints,53338
-mouflon_trk,wire_length_um,3.514e+06
+mouflon_trk,wire_length_um,3.53451e+06
