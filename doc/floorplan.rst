@@ -500,3 +500,266 @@ scan input tied low in chain 2, and a flop skipped in chain 5), and passes only 
 exactly those two chains broken and miscounted. ``make sram-pin-slew`` reads the slew at every
 SRAM address and mask pin on the routed layout at ss, and fails where one is over the run-time
 views' 0.08 ns.
+
+Revision B
+----------
+
+Revision B makes room for the filter's second subband path. The notch's top edge moves north across
+the notch's full width, and everything else of the outline stays: the bounding box, the notch's west
+edge, the eight SRAMs with their orientations, and every pin on the west and north edges. The RTL
+and the scan chains are those of revision A. Revision B is an ECO on revision A's final database, so
+the figures below were measured on that database and on revision A's placed one.
+
+The strip
+~~~~~~~~~
+
+The strip is a tenth of revision A's free area spread over the notch's width. The free area of the
+frozen outline is 1,338,765 um2, a tenth of it is 133,877 um2, and over the notch's 1,265.92 um that
+makes 105.75 um, or 38.88 rows of 2.72 um. We round it up to 39 whole rows, 106.08 um, so that the
+strip takes at least the tenth and its edge falls on a boundary of the existing rows, which then
+stay where they are. A row pair is not needed here: the outline's height was rounded to row pairs
+only because the notch sits at half of it.
+
+.. list-table:: Outline of revision B
+   :header-rows: 1
+
+   * - figure
+     - revision A
+     - revision B
+   * - bounding box
+     - 2,531.84 by 1,746.24 um
+     - unchanged, so die_area_um2 stays 4,421,200
+   * - notch corner (x, y)
+     - 1,265.92, 873.12 um
+     - 1,265.92, 979.20 um
+   * - core corner at the notch
+     - 1,260.40, 878.56 um
+     - 1,260.40, 984.64 um
+   * - free area
+     - 1,338,765 um2
+     - 1,204,477 um2
+   * - utilization at the floorplan (558,267 um2 of scan cells)
+     - 41.7%
+     - 46.3%
+
+The die polygon keeps its six corners, with the notch's top edge at y = 979.20 um and the core two
+row heights inside it, at y = 984.64 um. Revision B's utilization is revision A's over 0.9, which
+the requirements round to about 47%. The lowest macro over the notch, ``u_sb0``, still stands 305.5
+um above the new edge with its halo.
+
+The band over the notch
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Below the symbol buffers the band between the notch and the north row is 411.6 um tall on revision
+A and 305.5 um on revision B. The floorplan check measures the band only up to 10 um below the
+lowest north-row macro (the banks, at y = 1,232.16 um), which gives 349.0 um and 441,857 um2 on
+revision A and 243.0 um and 307,568 um2 on revision B.
+
+In core coordinates the strip runs from revision A's core edge at y = 878.56 um to the new one at
+984.64 um, which is 39 rows. On revision A's final database those rows hold 7,485 cells east of the
+notch's west edge (7,588 on the database of the first run) and 1,922 taps. The
+rows are cut at x = 1,260.40 um rather than removed, since they run on into the elbow, where their
+cells keep their places. The cells that stay in the band give it 56.7% on revision B before any of
+the strip's cells come back, and 79.7% if all of them came back into it. So the displaced cells
+cannot simply move north: the band and the elbow must share them, and the logic of the band must
+spread towards the strip under the symbol buffers, the channel along the north edge and the end gap
+east of ``u_sb1``, which take logic but lie outside both measured bands.
+
+.. list-table:: Density against the 60% band limit (cell area, taps aside)
+   :header-rows: 1
+
+   * - region
+     - area on B
+     - revision A placed
+     - revision A final
+     - B, strip cells added where they are
+   * - band over the notch (check's rectangle)
+     - 307,568 um2
+     - 52.5% (on A's 441,857 um2)
+     - 55.5%
+     - 79.7%
+   * - elbow
+     - 465,733 um2
+     - 54.3%
+     - 57.3%
+     - unchanged
+   * - whole free area
+     - 1,204,477 um2
+     - 47.2% (on A's free area)
+     - 49.9% (on A's free area)
+     - 55.5%
+
+The clock tree (2,026 buffers and 28,176 um2 with the clk_dsp trunk) is taken out before the
+placement, since it must be built again for the moved sinks. That leaves about 655,700 um2, 54.4% of
+the free area. On revision A the bands stood 1.11 and 1.15 times over the whole, so the same spread
+gives about 60% and 63% on revision B, and the placement comes to 62.8% and 63.1% (see below).
+Revision B therefore misses the 60% band limit, since the same cells stand on nine tenths of the
+free sites. The miss stays open with these figures.
+
+We tried three ways round it on the revision A database of the first run. Taking every repair cell
+of revision A out (11,095 buffers and 1,898 inverter pairs, 90,946 um2) and spreading all cells
+evenly from revision A's places brought the band over the notch to 52.1% at placement, but the
+elbow stayed at 61.3%, because the placer keeps room round the notch's corner for the wires between
+the west leg and the band over the notch and fills the elbow's rows instead. Holding that room to
+60% brought the elbow to 59.9%, but global routing then failed round ``u_sb0`` (2,464 nets across
+2,103 tracks). Without the cap, the repairs after the tree added about 120,000 um2 to a placement
+that timing had not shaped (the elbow came to 70.1% before routing), and 14 pins broke the slew
+limit on wires that detoured round the corner. So revision A's repairs stay, and only the tree goes.
+
+Placement of the displaced cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cells in the strip are unplaced, and global placement runs in its incremental mode from revision
+A's places: the unplaced cells start among the cells they connect to, and the others move only as
+far as the density needs. The SRAM pin cells stay fixed where they are. Detailed placement then
+legalizes every cell in the rows, which now end at the new core edge. The first row above the new
+edge has no row below it east of the notch, so like the row on revision A's edge it takes a tap
+between each two of its own (46 taps).
+
+Revision A's repairs had put buffers between some SRAM pin registers and their inv_16. Those
+buffers are not fixed, so revision B's placement moved them up to 60 um away, and two address pins
+of ``u_sb0`` broke the 0.08 ns limit. The placement step therefore fixes the buffers in front of
+the SRAM pin inverters at revision A's places, which lie outside the strip. Taking them out instead
+left three registers driving their inverter at 0.40 ns. Where the next flop of the chain now stands
+more than 25 um from the cell that drives an inverter's net, the chain leaves through a buffer of
+its own, as revision A's chain stitching does. On the present revision A database that fixes 167
+buffers and adds 6.
+
+The step also counts the nets of up to eight pins that run round the notch's corner, with a pin in
+the west leg below the new core edge and another east of the notch's west edge. There are 182, and
+the longest spans 865 um of pins.
+
+.. list-table:: Revision B's placement against the floorplan check
+   :header-rows: 1
+
+   * - figure
+     - revision A placed
+     - revision B placed
+     - limit
+   * - utilization of the free area
+     - 47.2%
+     - 54.9%
+     - 46% to 60%
+   * - band over the notch
+     - 52.5%
+     - 62.8%
+     - 60%
+   * - elbow
+     - 54.3%
+     - 63.1%
+     - 60%
+   * - fullest bin of 100 um, of its free sites
+     - 62.1%
+     - 71.4%
+     - 69% on revision B
+
+For revision B the floorplan check also measures the cells in bins of 100 um over the whole core,
+against the free row sites of each bin (taps aside), since a band's average hides full spots and
+the regions outside both bands. Revision A's fullest bin holds 62% and revision B has nine tenths of
+the free area, so a bin of revision B may hold 69%. The check also compares each traced chain, flop
+by flop, with revision A's chain list. Both items were seen to fail on a bad input (a 60% bin limit,
+and two flops of chain 3 swapped in the list).
+
+Pins
+~~~~
+
+The sample and mark pins move north by the strip's depth and keep their x positions and their
+order (``smp_mark``, ``smp_valid``, then ``smp_data[0]`` to ``smp_data[31]``, 8 um apart from
+x = 1,767.1 um). Each pin keeps its 0.3 um setback, so its met2 shape spans y = 979.50 to 980.50 um
+instead of 873.42 to 874.42 um. The pins of the west and north edges are not touched.
+
+The sample capture registers stand closer to their pins and hang on a new tree, so their port
+timing was compared with revision A's. The input delay is 4.3 ns at most and 0 at least, and both
+revisions keep about a quarter of a nanosecond of hold at ff. At sign-off, clk_dsp reaches the port
+registers of revision B at 3.98 ns on average against 3.89 ns on revision A, with a port skew of
+0.17 ns against 0.21 ns.
+
+.. list-table:: Sample port, worst slack from smp_* (flow's extraction)
+   :header-rows: 1
+
+   * - check
+     - revision A
+     - revision B
+   * - setup at ss
+     - 3.886 ns
+     - 3.521 ns
+   * - hold at ss
+     - 0.784 ns
+     - 0.854 ns
+   * - setup at ff
+     - 6.251 ns
+     - 6.187 ns
+   * - hold at ff
+     - 0.257 ns
+     - 0.232 ns
+
+Power grid and feeds
+~~~~~~~~~~~~~~~~~~~~
+
+The grid is built again with revision A's rules on the new core, and only the parts along the moved
+edge change. The met1 rails go with the 39 rows in the strip, and the met4 stripes over the
+north-east band begin at y = 984.64 um instead of 878.56 um. Four met5 strap pairs (VPWR at y =
+879.5, 907.1, 934.6 and 962.2 um, VGND 3.4 um below each) now lie south of the notch's top edge, so
+like the straps below them they end at the notch's west edge and lose their feeds at the east edge.
+A strap fed from one end only has the same worst drop as one twice as long fed from both ends, and
+the cut straps are about half the width of the die, so they are no worse than the full straps. Each
+net keeps 91 feed points instead of 95, 28 of them at the east edge instead of 32, which the grid
+step writes for sign-off's drop analysis as before. With an eighth fewer feeds on the east side, the
+drop is expected to stay under 1%, against revision A's 0.61% and the specification's 3%.
+
+ECO steps
+~~~~~~~~~
+
+Each step reads the previous step's database and writes its own under ``build/revb``:
+
+#. Outline: the fill and the wires of revision A's final database are removed, the die and core take
+   the raised notch edge, the rows and taps in the strip are removed, and the sample pins move.
+#. Power grid: revision A's grid is removed and built again, with the feed points of the new edge.
+#. Placement: the buffers in front of the SRAM pin inverters are fixed, the tree is removed, the
+   strip's cells re-placed, far chain hops from the pin registers buffered, the bare ports buffered
+   again, the limits repaired, and the design legalized. The floorplan check runs here.
+#. Clock tree, then setup and hold repair at both corners, with the flow's own step.
+#. Global routing with repair and antenna diodes, and detailed routing, with the flow's own steps.
+#. Second routing of the nets that come within a tenth of the slew limit (see below).
+#. Fill and the final database, DEF, netlist and GDS, with the flow's own step.
+
+Only sizes, buffers, inverter pairs, clones of gates and swaps of like pins may change the netlist,
+which sign-off's frozen check holds revision B to. The flow's setup repair also rebuilds small cones
+of logic (``remap`` cells), which the rule does not allow, and on the second ECO runs the frozen
+check refused 1,064 to 3,324 such changes. The steps that repair timing (the tree and global
+routing) therefore run through ``eco/flow_step.tcl``, which gives every ``repair_timing`` of the
+flow's script ``-skip_pin_swap``, so that it neither swaps pins nor rebuilds logic. The frozen
+check then passes, with the antenna diodes, which its logic item takes as physical cells. No step
+copies registers, and the floorplan check finds every scan flop of revision B in revision A's
+chains, in the same order, so no register was cloned. The scan shift simulation then checks the
+chains on the final netlist.
+
+Routing round the corner
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The routing height along the notch's west edge falls from 343.6 um to 237.5 um, and the wires
+between the west leg and the band over the notch pass there. Global routing of revision B leaves
+9,988 gcells over the router's target, against 6,291 on revision A, and no gcell edge short of its
+free tracks. The fullest spot is not at the notch but at the north-east corner (133% of the target
+near 2,415, 1,711 um).
+
+Two nets of revision B's first run, from cells beside the notch's west edge at y = 745 to 764 um to
+cells just above the new edge, were routed round the corner in 767 and 828 um and broke the 0.75 ns
+slew limit at ss. The drivers stood where revision A had left them, and their loads had been in the
+strip just east of them. The incremental placement put the loads above the new edge, and the router
+went round the crowding at the corner. We found no placement that keeps such pairs together without
+filling the elbow further. So they are left to the routing: the repairs on the global routes keep
+40% of each slew limit in hand, and the routing step routes again every net whose wire runs far
+beyond its span (18 nets on the layout that went to sign-off).
+
+That layout still failed sign-off's slew check on one net. A buffer beside the notch's west edge
+drove eight scan enable pins through 332 um of wire for 104 um of span, too short for the routing
+step's detour rule, and sign-off read 0.770 ns at ss against the 0.75 ns limit. The flow's timing
+never saw it, since the scan enable is a constant in each mode and its nets carry no transition.
+Revision B's routing step therefore ends with a step of its own (``eco/reroute.tcl``). It lifts the
+constants on ``scan_en`` and ``scan_mode``, extracts the routes, finds every net that comes within a
+tenth of the 0.75 ns limit, and routes those nets again ahead of all others. On that layout it found
+the scan enable net and one other. On the present layout the flow's detour rule routed 45 nets
+again, the new step 3 more, and one net stays at 0.70 ns on the flow's extraction. Sign-off's slew,
+load and fanout checks then pass (``--only electrical,frozen,slack``), with setup at +0.912 ns and
+hold at +0.090 ns.

@@ -41,12 +41,31 @@ proc overlap {a b} {
   expr {max(0.0, min($ax1, $bx1) - max($ax0, $bx0)) * max(0.0, min($ay1, $by1) - max($ay0, $by0))}
 }
 
-# outline: an L whose notch is the south-east quarter
+# outline: an L whose notch is the south-east quarter. Revision B (CHECK_REVISION=B) raises the
+# notch's top edge by a tenth of revision A's free area over the notch's width, in whole rows, and
+# CHECK_TARGET_UTILIZATION gives its starting utilization.
 set die [$block getDieArea]
 set width [um [$die xMax]]
 set height [um [$die yMax]]
 set notch_x [expr {$width / 2}]
 set notch_y [expr {$height / 2}]
+set revision [expr {[info exists ::env(CHECK_REVISION)] ? $::env(CHECK_REVISION) : "A"}]
+if {[info exists ::env(CHECK_TARGET_UTILIZATION)]} {
+  set target_utilization $::env(CHECK_TARGET_UTILIZATION)
+}
+set strip_depth 0.0
+if {$revision eq "B"} {
+  set free_area [expr {0.75 * $width * $height}]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      set free_area [expr {$free_area - ([um [$box dx]] + 2 * $macro_halo) * ([um [$box dy]] + 2 * $macro_halo)}]
+    }
+  }
+  set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
+  set strip_depth [expr {$row_height * ceil($revision_b_share * $free_area / ($width - $notch_x) / $row_height - 1e-9)}]
+  set notch_y [expr {$notch_y + $strip_depth}]
+}
 set points {}
 foreach point [[$block getDieAreaPolygon] getPoints] {
   lassign $point x y
@@ -144,13 +163,17 @@ foreach row [$block getRows] {
 report [expr {![llength $intruders]}] halos "[llength $intruders] cells or rows within $macro_halo um of a macro [lrange $intruders 0 2]"
 
 # notch, revision B strip and the die
-set free_area [expr {0.75 * $width * $height}]
+set free_area [expr {0.75 * $width * $height - ($width - $notch_x) * $strip_depth}]
 dict for {prefix macro} $placed {
   lassign [dict get $macro box] x0 y0 x1 y1
   set free_area [expr {$free_area - ($x1 - $x0 + 2 * $macro_halo) * ($y1 - $y0 + 2 * $macro_halo)}]
 }
-set strip_depth [expr {$revision_b_share * $free_area / $notch_x}]
-set strip [list $notch_x $notch_y $width [expr {$notch_y + $strip_depth}]]
+if {$revision ne "B"} {
+  set strip_depth [expr {$revision_b_share * $free_area / $notch_x}]
+  set strip [list $notch_x $notch_y $width [expr {$notch_y + $strip_depth}]]
+} else {
+  set strip [list $notch_x [expr {$notch_y - $strip_depth}] $width $notch_y]
+}
 set outside {}
 set in_strip {}
 foreach {prefix halo} $halos {
@@ -205,6 +228,58 @@ dict for {band rectangles} $bands {
   }
   set density [expr {$used / $area}]
   report [expr {$density <= $logic_band_limit}] "band $band" "[format %.1f [expr {100 * $density}]]% of [format %.0f $area] um2, at most [expr {round(100 * $logic_band_limit)}]%"
+}
+
+# Revision B: with CHECK_BIN_SIZE (um) and CHECK_BIN_LIMIT, the cells (taps aside) in square bins over
+# the whole core, against the free row sites of each bin. Bins less than half covered by rows are left
+# out, since their few sites say little.
+if {[info exists ::env(CHECK_BIN_SIZE)]} {
+  set bin_size $::env(CHECK_BIN_SIZE)
+  set bin_limit $::env(CHECK_BIN_LIMIT)
+  set sites {}
+  set filled {}
+  proc add_to_bins {name box sign} {
+    upvar $name bins
+    lassign $box x0 y0 x1 y1
+    set size $::bin_size
+    for {set i [expr {int($x0 / $size)}]} {$i * $size < $x1} {incr i} {
+      for {set j [expr {int($y0 / $size)}]} {$j * $size < $y1} {incr j} {
+        set share [expr {$sign * [overlap $box [list [expr {$i * $size}] [expr {$j * $size}] [expr {($i + 1) * $size}] [expr {($j + 1) * $size}]]]}]
+        dict set bins $i,$j [expr {([dict exists $bins $i,$j] ? [dict get $bins $i,$j] : 0.0) + $share}]
+      }
+    }
+  }
+  foreach row [$block getRows] {
+    add_to_bins sites [box_um [$row getBBox]] 1
+  }
+  foreach {inst box} $cells {
+    if {[string match "*tapvpwrvgnd*" [[$inst getMaster] getName]]} {
+      add_to_bins sites $box -1
+    } else {
+      add_to_bins filled $box 1
+    }
+  }
+  set counted 0
+  set over {}
+  set worst 0.0
+  set worst_bin ""
+  dict for {key area} $sites {
+    if {$area < 0.5 * $bin_size * $bin_size} {
+      continue
+    }
+    incr counted
+    set density [expr {([dict exists $filled $key] ? [dict get $filled $key] : 0.0) / $area}]
+    lassign [split $key ,] i j
+    if {$density > $worst} {
+      set worst $density
+      set worst_bin "at [expr {$i * $bin_size}] [expr {$j * $bin_size}] um"
+    }
+    if {$density > $bin_limit} {
+      lappend over "[expr {$i * $bin_size}] [expr {$j * $bin_size}]"
+    }
+  }
+  report [expr {$counted > 0 && ![llength $over]}] "bins" \
+      "$counted bins of $bin_size um, fullest [format %.1f [expr {100 * $worst}]]% $worst_bin, [llength $over] over [expr {round(100 * $bin_limit)}]% [lrange $over 0 2]"
 }
 
 # pin sides
@@ -369,6 +444,12 @@ foreach net [$block getNets] {
 }
 report [expr {![llength $high]}] "signal layers" "[llength $high] signal pins or wires above met4 [lrange $high 0 2]"
 
+# Chains and enables are traced through buffers and inverters. Revision B is placed from revision A's
+# final netlist, whose repairs also left double buffers and hold delay cells on them.
+proc is_chain_repeater {inst} {
+  regexp {__((clk)?(buf|inv)|bufbuf|clkdlybuf4s\d+|dlygate4sd\d|dlymetal6s\d+s)_} [[$inst getMaster] getName]
+}
+
 # scan: every flip-flop is a scan flop whose enable comes from scan_en through buffers or inverter pairs
 proc from_port {net port} {
   set inverted 0
@@ -384,10 +465,10 @@ proc from_port {net port} {
         set source [$iterm getInst]
       }
     }
-    if {$source eq "" || ![regexp {__(clk)?(buf|inv)_} [[$source getMaster] getName] -> clock kind]} {
+    if {$source eq "" || ![is_chain_repeater $source]} {
       return 0
     }
-    if {$kind eq "inv"} {
+    if {[regexp {__(clk)?inv_} [[$source getMaster] getName]]} {
       set inverted [expr {!$inverted}]
     }
     set net [[$source findITerm A] getNet]
@@ -435,7 +516,7 @@ proc chain_source {net} {
       return [list none "" $inverted]
     }
     set inst [$driver getInst]
-    if {![is_repeater $inst]} {
+    if {![is_chain_repeater $inst]} {
       return [list inst $inst $inverted]
     }
     if {[string match "*__inv_*" [[$inst getMaster] getName]] || [string match "*__clkinv_*" [[$inst getMaster] getName]]} {
@@ -447,6 +528,7 @@ proc chain_source {net} {
 }
 set chained {}
 set lengths {}
+set traced {}
 dict for {port numbers} $chain_clocks {
   foreach chain $numbers {
     set faults {}
@@ -468,6 +550,7 @@ dict for {port numbers} $chain_clocks {
         break
       }
       dict set chained $inst $chain
+      dict lappend traced $chain [$inst getName]
       incr length
       set flop_port [clock_port [[$inst findITerm CLK] getNet]]
       if {$flop_port ne $port} {
@@ -498,6 +581,34 @@ dict for {port counts} $lengths {
   report [expr {$spread <= 2}] "chain balance $port" "lengths $counts"
 }
 report [expr {[dict size $chained] == $flops}] "chained flops" "[dict size $chained] of $flops scan flops in chains"
+
+# Revision B keeps revision A's chains: with CHECK_CHAINS naming revision A's chain list, each chain
+# must hold the same flops in the same order from its scan input.
+if {[info exists ::env(CHECK_CHAINS)]} {
+  set listed {}
+  set file [open $::env(CHECK_CHAINS)]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^chain (\d+) } $line -> chain]} {
+      dict set listed $chain {}
+    } elseif {[regexp {^\s+(\S+)$} $line -> name]} {
+      dict lappend listed $chain $name
+    }
+  }
+  close $file
+  set moved {}
+  dict for {chain names} $listed {
+    set order [expr {[dict exists $traced $chain] ? [lreverse [dict get $traced $chain]] : {}}]
+    if {$order ne $names} {
+      set index 0
+      while {[lindex $order $index] eq [lindex $names $index]} {
+        incr index
+      }
+      lappend moved "chain $chain from flop $index ([lindex $names $index])"
+    }
+  }
+  report [expr {[dict size $listed] > 0 && ![llength $moved]}] "chain order" \
+      "[llength $moved] of [dict size $listed] chains differ from [file tail $::env(CHECK_CHAINS)] [lrange $moved 0 1]"
+}
 
 if {$failures} {
   error "$failures floorplan checks failed"

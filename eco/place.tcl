@@ -1,0 +1,242 @@
+# Revision B placement: the strip's cells placed again, the others kept where they can stay
+
+source flow/common.tcl
+
+read_db $grid_db
+set block [ord::get_db_block]
+
+proc is_buffer {inst} {
+  regexp {__((clk)?buf_\d+|bufbuf_\d+|dlygate4sd\d_1|clkdlybuf4s\d+_1|dlymetal6s\d+s_1)$} [[$inst getMaster] getName]
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
+
+# Revision A's repairs stay, since they hold its timing. Some of them put a buffer between an SRAM
+# pin register and the pin's inv_16, and such a buffer is not fixed, so revision B's placement moved
+# it up to 60 um away and two address pins broke the slew limit. These buffers keep revision A's
+# places, which lie outside the strip, and are fixed there. Taking them out instead left three
+# registers driving their inverter at 0.40 ns.
+set pin_buffers 0
+set pin_nets {}
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$macro getITerms] {
+    if {![regexp {^(addr|wmask)} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set inverter [[driver_iterm [$iterm getNet]] getInst]
+    set net [[$inverter findITerm A] getNet]
+    dict set pin_nets $net $inverter
+    set source [driver_iterm $net]
+    while {$source ne "" && [is_buffer [$source getInst]]} {
+      [$source getInst] setPlacementStatus FIRM
+      incr pin_buffers
+      set net [[[$source getInst] findITerm A] getNet]
+      dict set pin_nets $net $inverter
+      set source [driver_iterm $net]
+    }
+  }
+}
+utl::info FLW 87 "$pin_buffers buffers in front of SRAM pin inverters fixed in place"
+
+# The clock trees are built again for the moved sinks, so revision A's tree goes first: the buffers
+# reached from a clock port through buffers and clock gates. The resizer keeps the buffers of the
+# clk_dsp trunk, so each is taken out here: its loads move onto the net ahead of it, which carries the
+# same clock, and the sinks end on the port's own net as the tree step expects.
+proc bypass {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [output_net $inst]
+  foreach iterm [$output getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set load [$iterm getInst]
+    set kept [$load isDoNotTouch]
+    $load setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $input
+    $load setDoNotTouch $kept
+  }
+  $inst setDoNotTouch 0
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+set tree {}
+set nets {}
+foreach port $clock_pins {
+  lappend nets [[$block findBTerm $port] getNet]
+}
+while {[llength $nets]} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[is_buffer $inst] && [output_net $inst] ne "NULL" && ![dict exists $tree $inst]} {
+      dict set tree $inst 1
+      lappend nets [output_net $inst]
+    } elseif {[string match "*__sdlclkp*" $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend nets [[$inst findITerm GCLK] getNet]
+    }
+  }
+}
+foreach inst [dict keys $tree] {
+  bypass $inst
+}
+utl::info FLW 80 "[dict size $tree] clock tree buffers removed"
+
+read_timing_views
+read_constraints
+set_wire_values
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Cells east of the notch's west edge and below the new core edge have no rows left under them.
+set die [$block getDieArea]
+set strip_x 0
+set strip_y 0
+foreach point [[$block getDieAreaPolygon] getPoints] {
+  lassign $point x y
+  if {$x > 0 && $x < [$die xMax] && $y > 0 && $y < [$die yMax]} {
+    set strip_x [expr {$x - [dbu $core_margin_x]}]
+    set strip_y [expr {$y + [dbu $core_margin_y]}]
+  }
+}
+set displaced 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] in {LOCKED FIRM FIXED}} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$box xMax] > $strip_x && [$box yMin] < $strip_y} {
+    $inst setPlacementStatus NONE
+    incr displaced
+  }
+}
+utl::info FLW 81 "$displaced cells displaced from the strip"
+
+# Global placement goes on from the present places: the displaced cells start among the cells they
+# connect to, and the others move only as far as the density needs. Spreading every cell evenly
+# instead, with revision A's repair cells taken out, brought the band over the notch to 52% but left
+# the elbow at 61%, since the placer keeps room for the wires round the notch's corner, and the
+# repairs after it then added more area than revision A's cells had held.
+global_placement -incremental -density $place_density
+
+# The nets from an SRAM pin register to its inv_16 also carry the register's scan output. Where the
+# next flop of the chain now stands further from the net's driver than the chain stitching allows,
+# the chain leaves through a buffer of its own beside that driver, as revision A's stitching does, so
+# that the long wire does not slow the inverter's input.
+set pin_register_buffers 0
+dict for {net inverter} $pin_nets {
+  set source [driver_iterm $net]
+  if {$source eq ""} {
+    continue
+  }
+  set driver [$source getInst]
+  lassign [$driver getLocation] dx dy
+  foreach load [$net getITerms] {
+    if {[[$load getMTerm] getName] ne "SCD"} {
+      continue
+    }
+    lassign [[$load getInst] getLocation] lx ly
+    if {abs($lx - $dx) + abs($ly - $dy) <= [dbu $scan_hop_limit]} {
+      continue
+    }
+    set name "[$driver getName]_scan_buffer"
+    set suffix ""
+    while {[$block findInst "$name$suffix"] ne "NULL" || [$block findNet "[$driver getName]_scan$suffix"] ne "NULL"} {
+      set suffix [expr {$suffix eq "" ? 1 : $suffix + 1}]
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_buffer] "$name$suffix"]
+    $buffer setLocation $dx $dy
+    $buffer setPlacementStatus PLACED
+    set chain [odb::dbNet_create $block "[$driver getName]_scan$suffix"]
+    $load disconnect
+    $load connect $chain
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $chain
+    incr pin_register_buffers
+  }
+}
+utl::info FLW 85 "$pin_register_buffers far chain hops at SRAM pin registers get a buffer of their own"
+
+buffer_bare_ports
+
+# Tie cells stand beside their loads, as in revision A's placement.
+repair_tie_fanout
+
+estimate_parasitics -placement
+repair_design_with_case_ports -max_wire_length $max_wire_length
+set_placement_padding -masters $padded_cells -left 1 -right 1
+detailed_placement
+
+utl::teeStringBegin
+check_placement -verbose
+set messages [utl::teeStringEnd]
+if {[regexp -line {^\[(ERROR|WARNING) DPL.*$} $messages found]} {
+  error "the placement is not legal: $found"
+}
+
+global_connect
+check_supply_pins
+
+# Nets round the notch's corner, with a pin in the west leg below the new core edge and another east
+# of the notch's west edge, show whether the placement kept drivers and loads together. Nets of more
+# than a few pins (resets, enables) cross the corner anyway and are buffered as trees.
+set corner_span_limit 300.0
+set corner_nets 0
+set long_corner_nets 0
+set longest 0
+set longest_net ""
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 8} {
+    continue
+  }
+  set below 0
+  set east 0
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    if {[$box xMax] <= $strip_x && [$box yMin] < $strip_y} {
+      set below 1
+    } elseif {[$box xMin] >= $strip_x} {
+      set east 1
+    }
+  }
+  if {!$below || !$east} {
+    continue
+  }
+  incr corner_nets
+  set box [$net getTermBBox]
+  set span [microns [expr {[$box dx] + [$box dy]}]]
+  if {$span > $corner_span_limit} {
+    incr long_corner_nets
+  }
+  if {$span > $longest} {
+    set longest $span
+    set longest_net [$net getName]
+  }
+}
+utl::info FLW 86 "$corner_nets nets round the notch's corner, $long_corner_nets over $corner_span_limit um of pin span, the longest $longest_net with [format %.0f $longest] um"
+
+estimate_parasitics -placement
+report_worst_slack -max > build/place/timing.rpt
+report_tns >> build/place/timing.rpt
+report_worst_slack -min >> build/place/timing.rpt
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -format end >> build/place/timing.rpt
+report_checks -path_delay max -group_path_count 3 -sort_by_slack >> build/place/timing.rpt
+report_design_area > build/place/area.rpt
+
+write_db $place_db
+write_verilog build/place/mouflon_trk.v
