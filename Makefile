@@ -133,54 +133,8 @@ picture: build/final/layout.png
 build/final/layout.png: build/final/mouflon_trk.def scripts/picture.tcl
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -log build/final/picture.log scripts/picture.tcl > /dev/null
 
-# Hand-off views for chip integration, from the final layout. The kit's extraction rules give the
-# worst wires with the slow cells and the best with the fast ones.
-VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-VIEW_RC_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
-view_rc_ss_100C_1v60 := max
-view_rc_tt_025C_1v80 := nom
-view_rc_ff_n40C_1v95 := min
-VIEWS := build/views/mouflon_trk.lef build/views/mouflon_trk.sdc build/views/mouflon_trk.v build/views/mouflon_trk.gds \
-  $(foreach corner,$(VIEW_CORNERS),build/views/mouflon_trk__$(corner).lib build/views/mouflon_trk__$(corner).spef)
-views: $(VIEWS)
-
-build/views/mouflon_trk.lef: build/final/mouflon_trk.def flow/abstract.tcl
-	@mkdir -p $(@D)
-	$(call layout,flow/abstract.tcl,build/views/abstract.log) > /dev/null || (tail -20 build/views/abstract.log; exit 1)
-
-build/views/mouflon_trk.sdc: constraints/handoff/mouflon_trk.sdc
-	@mkdir -p $(@D)
-	cp $< $@
-
-# hand-off constraints of the timing models, without driving cells
-build/views/model.sdc: constraints/handoff/mouflon_trk.sdc
-	@mkdir -p $(@D)
-	grep -v '^set_driving_cell' $< > $@
-
-# timing model and parasitics, in one session for each corner
-build/views/mouflon_trk__%.lib build/views/mouflon_trk__%.spef: build/final/mouflon_trk.def build/views/model.sdc flow/timing_views.tcl $(SRAM_LIBS)
-	VIEW_CORNER=$* VIEW_CELL_LIB=$(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$*.lib \
-	  VIEW_RC_RULES=$(VIEW_RC_RULES).$(view_rc_$*).calibre SDC_FILE=build/views/model.sdc \
-	  $(call layout,flow/timing_views.tcl,build/views/$*.log) > /dev/null || (tail -20 build/views/$*.log; exit 1)
-
-# The final netlist is written without fill and tap cells already.
-build/views/mouflon_trk.v: build/final/mouflon_trk.def
-	@mkdir -p $(@D)
-	cp build/final/mouflon_trk.v $@
-
-build/views/mouflon_trk.gds: build/final/mouflon_trk.gds scripts/views_gds.py
-	@mkdir -p $(@D)
-	klayout -zz -r scripts/views_gds.py -rd design=$< -rd out=$@ > build/views/gds.log 2>&1 || (tail -20 build/views/gds.log; exit 1)
-
-# The views read together: the abstract with the kit's technology LEF, a top level that instantiates
-# the block by its abstract and timing models at each corner, and a top level routed to the pins.
-VIEW_CHECK_CASES := tests/cases/views/top.v tests/cases/views/top.sdc tests/cases/views/notch_top.v
-check-views: views $(VIEW_CHECK_CASES) scripts/check_views.tcl scripts/check_notch_route.tcl
-	VIEW_CORNERS="$(VIEW_CORNERS)" openroad -exit -no_splash -log build/views/check.log scripts/check_views.tcl > /dev/null \
-	  || (grep -E '^(pass|FAIL)' build/views/check.log; exit 1)
-	openroad -exit -no_splash -threads $(LAYOUT_THREADS) -log build/views/notch_route.log scripts/check_notch_route.tcl > /dev/null \
-	  || (tail -5 build/views/notch_route.log; exit 1)
-	grep -hE '^(pass|FAIL)' build/views/check.log build/views/notch_route.log
+# hand-off views of both revisions, and the comparison of their final layouts
+include views.mk
 
 # scan shift through every chain of the final netlist, with the kit's cell and SRAM models
 SCAN_MODELS := $(KIT)/sky130_fd_sc_hd/verilog/primitives.v $(KIT)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v \
@@ -239,19 +193,24 @@ early: build/place/place.def
 
 ci: place check-floorplan check-floorplan-bad equivalence early
 
-# Sign-off from a clean checkout: every stage to the GDS, the sign-off command, then the project's own
-# checks on the same layout. Every part runs, and the target fails if any part failed. The checks take
-# the layout as it stands, so that a source edited during the run rebuilds nothing under them.
-SIGNOFF_CONFIG ?= signoff/mouflon_trk.toml
+# Sign-off from a clean checkout: both revisions to the GDS, the sign-off command on each, then the
+# project's own checks on the same layouts. Every part runs, and the target fails if any part failed.
+# The checks take the layouts as they stand, so that a source edited during the run rebuilds nothing
+# under them.
+SIGNOFF_CONFIGS := signoff/mouflon_trk.toml signoff/mouflon_trk_b.toml
 SIGNOFF_CORES ?= 8
-OWN_CHECKS := check-floorplan check-scan check-x check-x-netlist sram-pin-slew
-signoff: gds
+SIGNOFF_FLAGS ?=
+OWN_CHECKS := check-floorplan check-scan check-x check-x-netlist sram-pin-slew \
+  check-floorplan-b check-scan-b check-x-netlist-b sram-pin-slew-b compare-revisions compare-revisions-bad
+LAID_OUT := build/place/place.odb build/final/mouflon_trk.def build/revb/place/place.odb build/revb/final/mouflon_trk.def
+signoff: gds revision-b
 	@mkdir -p build/check
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  signoff run $$config -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	done; \
 	for target in $(OWN_CHECKS); do \
-	  if $(MAKE) --no-print-directory -o build/place/place.odb -o build/final/mouflon_trk.def $$target \
-	      > build/check/$$target.log 2>&1; then \
+	  if $(MAKE) --no-print-directory $(addprefix -o ,$(LAID_OUT)) $$target > build/check/$$target.log 2>&1; then \
 	    echo "pass  $$target"; \
 	  else \
 	    echo "FAIL  $$target, see build/check/$$target.log"; tail -n 5 build/check/$$target.log; status=1; \
@@ -261,7 +220,8 @@ signoff: gds
 
 clean:
 	rm -rf build/kit build/synth build/floorplan build/scan build/grid build/place build/cts build/groute build/route \
-	  build/final build/views build/scan_shift build/equivalence build/check
+	  build/final build/views build/scan_shift build/equivalence build/check build/revb
 
 # landing checks
 include checks.mk
+include eco/revision_b.mk

@@ -9,46 +9,84 @@ top level needs to place, connect, time and test it. The ports and their
 behaviour are in the interface specification, and the floorplan, budgets and
 exceptions in the specification, section Floorplan, clocks and constraints.
 
+The block is delivered in two revisions. Revision A ships with the current
+stepping. Revision B is for the next stepping, whose filter grows by a second
+subband path, and its notch is taller to make room. Both have the same RTL,
+netlist and scan chains, so everything below holds for both unless a
+paragraph says otherwise. Figures of revision A come from the views that
+``make views`` built on the layout of the second sign-off pass (run 09).
+
 Outline and abutment
 ====================
 
 The block is an L in a bounding box of 2,531.84 by 1,746.24 um, with the
-notch, 1,265.92 by 873.12 um, in the south-east corner. The filter fills the
-notch. The outline is frozen with the RTL. No block signal or supply crosses
-a notch edge, and no pin but the sample pins sits on one.
+notch in the south-east corner. The filter fills the notch. No block signal
+or supply crosses a notch edge, and no pin but the sample pins sits on one.
 
-The revision for the next stepping moves the notch's top edge north by about
-106 um across its full width, for the filter's second subband path. The
-west and north pins then stay where they are, the sample pins move north with
-their edge at the same x positions, and no SRAM lies in the strip, so the top
-level's floorplan changes only at the notch.
+.. list-table:: What differs between the revisions
+   :header-rows: 1
+
+   * - item
+     - revision A
+     - revision B
+   * - notch
+     - 1,265.92 by 873.12 um
+     - as wide, and taller by the strip
+   * - notch top edge
+     - y = 873.12 um
+     - moved north by the strip's depth, about 106 um, across the notch's
+       full width
+   * - sample pins
+     - 0.3 um north of the notch top edge
+     - moved north with the edge, at the same x positions and in the same
+       order
+   * - SRAMs, west and north pins
+     - as placed
+     - exactly as in revision A
+   * - standard cells, clock trees, routing
+     - as placed
+     - placed, buffered and routed again by the ECO
+
+The strip is a tenth of the block's free standard-cell area spread over the
+notch's width and rounded to whole placement rows. The top level's floorplan
+therefore changes only at the notch: the filter's outline and the abutment
+line along the notch top edge move north by the strip, and the sample wires
+grow by the same length.
 
 Pins
 ====
 
-.. list-table::
+.. list-table:: Pins of revision A
    :header-rows: 1
 
    * - ports
      - edge
      - layer
-     - notes
+     - place
    * - clk_dsp, clk_sys
-     - north, x = 960.3 and 1,000.3 um
+     - north
      - met2
-     - above the gap between the banks and the symbol buffers
+     - x = 960.25 and 1,000.27 um, above the gap between the banks and the
+       symbol buffers
    * - rst_dsp_n, rst_sys_n, scan_en, scan_mode, scan_in, scan_out, irq
-     - north, within 200 um of the clock pins
+     - north
      - met2
-     -
+     - x = 780.4 to 1,178.8 um
    * - pkt_in_*, pkt_out_*
-     - west, y = 949 to 1,222 um
+     - west
      - met3
-     - between the west leg and the north row of macros
+     - y = 989.1 to 1,221.6 um, between the west leg and the north row of
+       macros
    * - smp_mark, smp_valid, smp_data[0] to [31]
-     - notch top edge, in that order from x = 1,767.1 um, 8 um apart
+     - notch top
      - met2
-     - 0.3 um back from the edge
+     - in that order from x = 1,767.09 to 2,030.67 um, about 8 um apart on
+       the met2 tracks, 0.3 um back from the edge
+
+Revision B keeps every north and west pin exactly, in layer, shape and
+place. Its sample pins stand at the same x positions and 0.3 um back from
+its own notch top edge. The pin table of each revision gives every pin shape
+with its edge, layer and centre, supply feeds included.
 
 Every signal input meets a buffer right behind its pin, and every output
 leaves a register through a buffer. The block was timed with a
@@ -57,17 +95,23 @@ leaves a register through a buffer. The block was timed with a
 Power
 =====
 
-The block's grid is VPWR and VGND, with met4 stripes and met5 straps; the
+The block's grid is VPWR and VGND, with met4 stripes and met5 straps. The
 SRAMs' vccd1 and vssd1 are joined to them inside. It is fed only where its
-met5 straps meet the outer edges: every strap pair at the west edge and those
-north of the notch at the east edge, each through a 3.2 um pin at the strap's
-end. The top level's grid must reach those pins, and nothing is fed across
-the notch edges or the north and south edges. The block uses met5 for its
-grid only, so top-level signals may not cross it on met5.
+met5 straps meet the outer edges: every strap at the west edge, and at the
+east edge those north of the notch, each through a 3.2 um pin at the strap's
+end. Revision A has 126 feed pins on the west edge and 64 on the east edge.
+In revision B the west feeds are those of revision A, and the east feeds
+start north of the raised notch edge, so the straps that crossed the strip
+lose theirs. The top level's grid must reach every feed of its revision, and
+nothing is fed across the notch edges or the north and south edges. The
+block uses met5 for its grid only, so top-level signals may not cross it on
+met5.
 
-The block's own static drop was 0.61% per rail on the workload, with each
-SRAM counted at 2.5 mW. The 3% of the specification is shared between the
-levels: the top level's grid may add up to 2.39% at the block's feed pins.
+The 3% drop of the specification is shared between the levels, since their
+drops add. Revision A's own static drop was 0.61% per rail on the workload,
+with each SRAM counted at 2.5 mW, so the top level's grid may add up to
+2.39% at its feed pins. Revision B's share is 3% less the drop of its own
+sign-off run.
 
 Clocks and resets
 =================
@@ -75,12 +119,16 @@ Clocks and resets
 clk_dsp (81.92 MHz) and clk_sys (50 MHz) are asynchronous, and the block
 crosses between them only through its own synchronizers and Gray-pointer
 FIFOs. The top level times them as unrelated clocks and needs no exception
-inside the block. The clk_dsp tree inside the block has an insertion delay
-of about 4.9 ns at ss, and the port budgets count from the mean clock
-arrival at the block's port registers, whose spread is 0.28 ns. The top
-level's tree must therefore clock the filter's and the fabric's registers at
-that arrival, about 4.9 ns after the block's clock pin at ss, for the 4.3 ns
-and 10 ns budgets to hold.
+inside the block.
+
+The port budgets count from the mean clock arrival at the block's port
+registers. The top level's tree must therefore clock the filter's and the
+fabric's registers at that arrival, the block's insertion delay after its
+clock pin, for the 4.3 ns and 10 ns budgets to hold. The insertion of each
+revision is in its timing models (the table below for revision A). Revision
+B's trees are built again by its ECO, so its insertion must be taken from
+its own models, and a top level balanced for one revision is checked again
+for the other.
 
 Each reset pin is asynchronous, held low at least 40 ns, and released in
 either order. The filter's samples count from the first mark after RUN is
@@ -91,17 +139,20 @@ Test
 
 The block has 8 scan chains: chains 0 to 6 on clk_dsp (1,237 or 1,238 flops)
 and chain 7 on clk_sys (1,261 flops), each from ``scan_in[i]`` to
-``scan_out[i]``. Shift runs at 20 MHz on both clocks with ``scan_en`` and
-``scan_mode`` high, and takes 1,261 cycles. ``scan_mode`` bypasses the reset
-synchronizers, so the reset pins must be held high while shifting. The SRAMs
-are deselected while ``scan_en`` is high and are not tested by the chains.
+``scan_out[i]``. Revision B keeps the same chains in the same order. Shift
+runs at 20 MHz on both clocks with ``scan_en`` and ``scan_mode`` high, and
+takes 1,261 cycles. ``scan_mode`` bypasses the reset synchronizers, so the
+reset pins must be held high while shifting. The SRAMs are deselected while
+``scan_en`` is high and are not tested by the chains.
 
 Hand-off views
 ==============
 
-``make views`` builds the views that the top level reads, from the final
-layout, into ``build/views``. It takes well under a minute once ``make gds``
-has run.
+``make views`` builds the views that the top level reads from each
+revision's final layout, into ``build/views/a`` and ``build/views/b``, under
+the same file names. Revision B's final layout is the one that its ECO
+writes. ``make views-a`` and ``make views-b`` build one revision, in about
+half a minute each once the layouts exist.
 
 .. list-table::
    :header-rows: 1
@@ -111,47 +162,53 @@ has run.
    * - ``mouflon_trk.lef``
      - the abstract: pins on their layers, obstructions over the L, antenna
        figures of every signal pin
-   * - ``mouflon_trk__ss_100C_1v60.lib``, ``__tt_025C_1v80.lib``,
-       ``__ff_n40C_1v95.lib``
+   * - ``mouflon_trk__func_ss_100C_1v60.lib`` and the same for tt_025C_1v80
+       and ff_n40C_1v95
      - timing models of the functional mode, one corner each
-   * - ``mouflon_trk__ss_100C_1v60.spef``, ``__tt_025C_1v80.spef``,
-       ``__ff_n40C_1v95.spef``
-     - parasitics of all 63,100 nets, with the kit's maximum, nominal and
-       minimum extraction rules respectively
-   * - ``mouflon_trk.sdc``
-     - the block's constraints on its own ports, for both modes
+   * - ``mouflon_trk__shift_ss_100C_1v60.lib`` and the same for the other
+       two corners
+     - timing models of scan shift, one corner each
+   * - ``mouflon_trk__ss_100C_1v60.spef`` and the same for the other two
+       corners
+     - parasitics of every net (63,097 in revision A), with the kit's
+       maximum, nominal and minimum extraction rules respectively
+   * - ``mouflon_trk.func.sdc``, ``mouflon_trk.shift.sdc``
+     - the block's constraints on its own ports, one file for each mode
    * - ``mouflon_trk.v``
      - the final netlist, without fill and tap cells (antenna diodes stay)
    * - ``mouflon_trk.gds``
      - the final layout, with the pins also drawn as metal, since the flow's
        GDS has them on the pin datatype only and its wires end short of
        their outer ends
+   * - ``mouflon_trk.pins.csv``
+     - the pin table: one row for each pin shape, with its pin, edge
+       (north, west, notch top, east), layer and the x and y of its centre
+       in um
 
 The abstract and the L
 ----------------------
 
 A LEF macro has a rectangular ``SIZE``, so the abstract gives the bounding
-box, 2,531.84 by 1,746.24 um, and the L appears only in the obstructions.
-LEF could mark the outline itself on an overlap layer, but the kit's
-technology LEF defines none. The router writes the abstract with every layer
-in use (nwell, pwell, li1, met1 to met5) blocked over the whole box, notch
-included. The views step then cuts the notch, from x = 1,265.92 um and up to
-y = 873.12 um, out of every obstruction, so that each layer is blocked by two
-rectangles that together form the L. The sample pins stand 0.3 um back from
-the notch edge, and under a full obstruction the top level's router found no
-way onto them. So on met2 the step also opens each sample pin, from the notch
-edge to its far end with one track pitch round it. The notch holds nothing of
-the block on any layer, and the filter and the top level's wires may use all
-of it. The block's pins lie on its own routing tracks, so the block must be
+box and the L appears only in the obstructions. LEF could mark the outline
+itself on an overlap layer, but the kit's technology LEF defines none. The
+router writes the abstract with every layer in use (nwell, pwell, li1, met1
+to met5) blocked over the whole box, notch included. The views step then
+finds the notch from the layout's die polygon and cuts it out of every
+obstruction, so that each layer is blocked by two rectangles that together
+form the L of that revision. The sample pins stand 0.3 um back from the notch
+edge, and under a full obstruction the top level's router found no way onto
+them. So on met2 the step also opens each sample pin, from the notch edge to
+its far end with one track pitch round it. The notch holds nothing of the
+block on any layer, and the filter and the top level's wires may use all of
+it. The block's pins lie on its own routing tracks, so the block must be
 placed on the top level's met2 and met3 track grids, at an x that is a
 multiple of 0.46 um and a y that is a multiple of 0.68 um.
 
 A tool that checks instance overlap by ``SIZE`` will find the filter
-overlapping the block. That overlap is intended, and must be checked
-against the obstructions instead. met5 is blocked over the whole L, since
-the block's grid takes it there, and the supply pins are the 190 met5 strap
-ends described under Power. Signal pins lie on met2 (north edge and notch)
-and met3 (west edge).
+overlapping the block. That overlap is intended, and must be checked against
+the obstructions instead. met5 is blocked over the whole L, since the
+block's grid takes it there, and the supply pins are the met5 strap ends
+described under Power.
 
 Timing models
 -------------
@@ -160,18 +217,20 @@ Each model is written in a session of its own with only its corner loaded:
 the corner's cell library, the SRAMs' typical views under the 10% derate,
 and that corner's extracted parasitics. With several corners loaded, every
 model would get the slow corner's clock-to-output. The models read the
-hand-off constraints of the functional mode without their
-``set_driving_cell`` lines, because the model would otherwise count the
-clock port's driver into every arc.
+hand-off constraints of their mode without the ``set_driving_cell`` lines,
+because the model would otherwise count the clock port's driver into every
+arc from the clock pins.
 
 A model holds a setup and a hold arc from each clocked input, a setup arc
 from each reset pin to both clocks, the clock-to-output arcs, the insertion
 delay of both clocks, and each clock's minimum period and pulse width. The
 paths between clk_dsp and clk_sys lie inside the block and are not in the
-models. ``scan_en`` and ``scan_mode`` carry no arcs, since the models are of
-the functional mode.
+models. The two modes differ in the reset arcs, because in shift the reset
+pins reach the flops straight, and in the periods that the top level gives
+the clocks. Clock insertion and the arcs of the other ports are the same in
+both, since the scan flops keep their data and scan arcs in either mode.
 
-.. list-table:: Model figures, at the smallest input slew
+.. list-table:: Revision A's model figures, at the smallest input slew
    :header-rows: 1
 
    * - corner
@@ -179,67 +238,105 @@ the functional mode.
      - clk_dsp minimum period
      - clk_sys insertion
    * - ss_100C_1v60
-     - 4.23 to 4.76 ns
-     - 10.69 ns
-     - 1.93 to 2.02 ns
+     - 4.12 to 4.95 ns
+     - 11.09 ns
+     - 1.79 to 1.99 ns
    * - tt_025C_1v80
-     - 2.34 to 2.57 ns
-     - 5.51 ns
-     - 1.08 to 1.12 ns
+     - 2.24 to 2.68 ns
+     - 5.76 ns
+     - 1.00 to 1.12 ns
    * - ff_n40C_1v95
-     - 1.54 to 1.67 ns
-     - 3.52 ns
-     - 0.72 to 0.75 ns
+     - 1.48 to 1.74 ns
+     - 3.71 ns
+     - 0.67 to 0.75 ns
 
 The SPEF files are extracted by the router with the kit's own rules for each
-corner. Sign-off's own extraction of the layout, with the same rules, gives
-totals a few percent lower (701 against 742 pF at ss, 567 against 586 pF at
-ff). The SRAMs' timing rests on their typical view, so every model figure is
-an estimate.
+corner. Revision A's total net capacitance is 758 pF at ss, 681 pF at tt and
+598 pF at ff. Sign-off extracts the layout again with the same rules, and
+its totals came out a few percent lower on revision A. The SRAMs' timing
+rests on their typical view, so every model figure is an estimate.
 
 Constraints
 -----------
 
-``mouflon_trk.sdc`` is written by hand from the block's constraints and
-names only the block's ports. It reads the functional mode unless the Tcl
-variable ``handoff_mode`` is set to ``shift`` first. Inside the block the port
-budgets count from the mean clock arrival at the port registers. The file
-gives them against the clock alone, because a top level that times the block
-through its models already sees the insertion delay in their arcs. A
-neighbour that is budgeted by hand must take the insertion from the table
-above. The exceptions inside the block (the clock crossings) matter only to a
-flat analysis.
+The two SDC files are written by hand from the block's constraints and name
+only the block's ports. Each sets its mode's periods and holds ``scan_en``
+and ``scan_mode`` at the mode's value. Inside the block the port budgets
+count from the mean clock arrival at the port registers. The files give them
+against the clock alone, because a top level that times the block through
+its models already sees the insertion delay in their arcs. A neighbour that
+is budgeted by hand must take the insertion from the revision's models. The
+exceptions inside the block (the clock crossings) matter only to a flat
+analysis. Every exception carries its reason in the file.
 
 Checking the views
 ------------------
 
-``make check-views`` reads the views together in OpenROAD. It reads the
-abstract with the kit's technology LEF, checks that no obstruction reaches
-into the notch, and compares each model's pins with the abstract's. It then
-links a top level that holds the block alone (``tests/cases/views``) against
-the three models and times a path from a top-level port into the block and
-one out of it at each corner. Last, it places the block by its abstract in a
-second top level and routes two sample pins from below the notch and one
-packet pin from the west edge. It failed, as it should, on the router's
-unaltered abstract (8 obstructions in the notch, and no global route to the
-sample pins) and on a model with one pin removed.
+``make check-views`` reads each revision's views together in OpenROAD, and
+``make check-views-a`` or ``check-views-b`` one revision's. The outline it
+checks against is the die polygon of that revision's own final layout. It
+reads the abstract with the kit's technology LEF, checks that its size is
+the outline's bounding box and that no obstruction reaches into the notch,
+that the pin table has one row for every pin shape of the abstract, that
+each interface sits on its edge and that every sample pin stands 0.8 um
+(setback and half its length) north of the notch top edge. It compares each
+model's pins with the abstract's. It then links a top level that holds the
+block alone (``tests/cases/views``) against the models of both modes at
+every corner, times a path from a top-level port into the block and one out
+of it in each mode and corner, and checks that the output path gains slack
+from ss to tt to ff, which shows that no corner's model took another's
+delays. Last, it places the block by its abstract in a second top level,
+routes two sample pins from below the notch and one packet pin from the west
+edge, and checks that the sample wires end on the pins just north of the
+revision's notch top edge.
 
-.. list-table:: View check on the current layout
+The check failed, as it should, on the router's unaltered abstract (8
+obstructions in the notch, and no global route to the sample pins), on a
+model with one pin removed, on a pin table with one row removed, on a fast
+model replaced by the slow one, and on revision A's views held against an
+outline with the notch edge moved north (obstructions in the notch, sample
+pins below the edge, sample wires ending short of it).
+
+.. list-table:: View check of revision A (slack, ns)
    :header-rows: 1
 
    * - corner
-     - top port to block register
-     - block register to top port
+     - func, smp_data[0] into the block
+     - func, the block to pkt_out_data[0]
+     - shift, scan_in[0] into the block
+     - shift, the block to scan_out[0]
    * - ss_100C_1v60
-     - 5.53 ns of slack
-     - 6.62 ns
+     - 5.52
+     - 6.66
+     - 32.42
+     - 22.52
    * - tt_025C_1v80
-     - 4.43 ns
-     - 8.21 ns
+     - 4.42
+     - 8.23
+     - 31.37
+     - 25.96
    * - ff_n40C_1v95
-     - 3.97 ns
-     - 8.83 ns
+     - 3.95
+     - 8.84
+     - 30.92
+     - 27.38
 
 The top level of the check clocks the filter as at ss, 4.9 ns after its clock
 pin, so the faster corners show less slack on the input path than a real top
 level would.
+
+Comparing the revisions
+=======================
+
+``make compare-revisions`` reads both final layouts and fails unless
+revision B keeps every SRAM at revision A's place and orientation, every pin
+on the west and north edges (supply feeds included) in the same layer, shape
+and place, and every sample pin at revision A's x, in revision A's order,
+moved north by exactly the strip's depth. It measures the strip between the
+two die polygons, checks that the rest of the outline is unchanged and that
+the depth is the specification's tenth of the free area over the notch's
+width on the row grid, and fails if an SRAM or its 10 um halo reaches into
+the strip. It prints one line for each of these items and runs in
+``make signoff``. ``make compare-revisions-bad`` moves one SRAM by one site
+and one west pin by one track in a copy of revision B, and passes only if
+the comparison fails on exactly those two items.

@@ -1,13 +1,14 @@
-# Abstract of the final layout for chip integration
+# Abstract of a final layout for chip integration
 
 source flow/common.tcl
 
-read_db $final_db
+set views_dir $::env(VIEW_DIR)
+read_db $::env(VIEW_DB)
 set block [ord::get_db_block]
 
 # The abstract blocks every layer in use over the whole bounding box, notch included, since a LEF
 # macro has a rectangular size. The obstructions are cut back to the L below.
-set raw_lef build/views/abstract_raw.lef
+set raw_lef $views_dir/abstract_raw.lef
 write_abstract_lef -bloat_occupied_layers $raw_lef
 
 # Pieces of rectangle a that lie outside rectangle b, each as {x1 y1 x2 y2}
@@ -101,7 +102,7 @@ proc lef_number {value} {
 }
 
 set in [open $raw_lef]
-set out [open build/views/mouflon_trk.lef w]
+set out [open $views_dir/mouflon_trk.lef w]
 set in_obstructions 0
 set layer ""
 while {[gets $in line] >= 0} {

@@ -1,11 +1,13 @@
-# Parasitics and timing model of the final layout at one corner
+# Timing model of a final layout at one corner in one mode, and that corner's parasitics
 
 source flow/common.tcl
 
+set views_dir $::env(VIEW_DIR)
 set corner $::env(VIEW_CORNER)
-set views_dir build/views
+set mode $::env(VIEW_MODE)
+set spef $views_dir/mouflon_trk__$corner.spef
 
-read_db $final_db
+read_db $::env(VIEW_DB)
 
 # One corner alone, so that no other corner's delays reach the model. The SRAMs have a typical view
 # only, which serves every corner under the 10% derate of the constraints.
@@ -14,17 +16,18 @@ foreach lib $::env(SRAM_LIBS) {
   read_liberty $lib
 }
 
-# The model's constraints are the hand-off ones in the functional mode, without the driving cells,
-# which the model would otherwise count into every arc from the clock pins.
-set handoff_mode func
+# The model's constraints are the hand-off ones of its mode, without the driving cells, which the
+# model would otherwise count into every arc from the clock pins.
 read_constraints
 set_propagated_clock [all_clocks]
 
-# wires of the corner, with the kit's extraction rules for it
-extract_parasitics -ext_model_file $::env(VIEW_RC_RULES)
-write_spef $views_dir/mouflon_trk__$corner.spef
-read_spef $views_dir/mouflon_trk__$corner.spef
+# The wires are the same in both modes, so the functional session extracts them with the kit's rules
+# for the corner, and the shift session reads them back.
+if {$mode eq "func"} {
+  extract_parasitics -ext_model_file $::env(VIEW_RC_RULES)
+  write_spef $spef
+}
+read_spef $spef
 
-write_timing_model -library_name mouflon_trk__$corner -cell_name mouflon_trk \
-  $views_dir/mouflon_trk__$corner.lib
-
+write_timing_model -library_name mouflon_trk__${mode}_$corner -cell_name mouflon_trk \
+  $views_dir/mouflon_trk__${mode}_$corner.lib

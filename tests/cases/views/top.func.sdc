@@ -1,4 +1,5 @@
-# Top level of the view check: the block's clocks at the top's pins, and the filter's samples
+# Top level of the view check in the functional mode: the block's clocks at the top's pins, the
+# filter's samples and the packet streams
 
 create_clock -name clk_dsp -period 12.207 [get_ports clk_dsp]
 create_clock -name clk_sys -period 20.0 [get_ports clk_sys]

@@ -1,24 +1,13 @@
-# Mouflon-TRK constraints for chip integration, on the block's own ports
+# Mouflon-TRK constraints for chip integration, scan shift mode, on the block's own ports
 
-# The block has two timing modes. In func, scan_en and scan_mode are low and the clocks run at
-# 81.92 MHz (clk_dsp) and 50 MHz (clk_sys). In shift, both pins are high, the chains shift and both
-# clocks run at 20 MHz. The file reads func unless handoff_mode is set to shift beforehand.
-if {![info exists handoff_mode]} {
-  set handoff_mode func
-}
+set dsp_period 50.0
+set sys_period 50.0
 
-# periods and case analysis of the mode
-if {$handoff_mode eq "shift"} {
-  set dsp_period 50.0
-  set sys_period 50.0
-  set scan_level 1
-} else {
-  set dsp_period 12.207
-  set sys_period 20.0
-  set scan_level 0
-}
-set_case_analysis $scan_level [get_ports scan_en]
-set_case_analysis $scan_level [get_ports scan_mode]
+# Each mode times one setting of the scan muxes and of the reset synchronizers' bypass. Here the
+# muxes pass the chains, and the reset synchronizers are bypassed, so the reset pins reach the flops
+# directly. The SRAMs are deselected while scan_en is high.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports scan_mode]
 
 # clk_dsp
 create_clock -name clk_dsp -period $dsp_period [get_ports clk_dsp]
@@ -42,9 +31,9 @@ if {[llength $sram_masters]} {
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
 set_load 0.02 [all_outputs]
 
-# Port budgets. Inside the block they count from the mean clock arrival at its port registers, about
-# 4.9 ns after the clock pin at ss. The timing models carry that insertion delay in their arcs, so a
-# top level that times the block through them needs no latency here.
+# Inside the block the port budgets count from the mean clock arrival at its port registers. The
+# timing models carry that insertion delay in their arcs, so the budgets are given against the
+# clock alone, and a top level that times the block through its models needs no latency here.
 
 # samples and time mark from the filter
 set sample_ports [get_ports {smp_valid smp_data[*] smp_mark}]
@@ -71,15 +60,17 @@ set_input_delay -clock clk_sys -min 0.0 [get_ports {scan_in[7]}]
 set_output_delay -clock clk_sys -max [expr {0.4 * $sys_period}] [get_ports {scan_out[7]}]
 set_output_delay -clock clk_sys -min 0.0 [get_ports {scan_out[7]}]
 
-# Both resets assert asynchronously and are released through the block's reset synchronizers (in
-# shift straight to the flops), so each pin gets a bound without clock latency and no hold check.
+# Both resets assert asynchronously and reach the flops straight from their pins in this mode. They
+# are held inactive while the chains shift, so each pin gets a bound without clock latency and no
+# hold check.
 set reset_ports [get_ports {rst_dsp_n rst_sys_n}]
 set_max_delay -ignore_clock_latency [expr {0.5 * $dsp_period}] -from $reset_ports
 set_false_path -hold -from $reset_ports
 
-# The clocks are asynchronous, and data crosses between them only inside the block, through its
-# synchronizers and Gray-pointer FIFOs. Each direction is bounded by one clk_dsp period without clock
-# latency, which keeps pointer skew under one cycle, and has no hold relation. At the top level these
+# The clocks are asynchronous, and data crosses between them only inside the block, as Gray-coded
+# pointers through two-flop synchronizers or as FIFO words held still until their pointer has
+# crossed. Each direction is bounded by one clk_dsp period without clock latency, which keeps
+# pointer skew under one cycle. A crossing between unrelated clocks has no hold relation. These
 # paths lie inside the timing models, so the lines matter only to a flat analysis.
 set_max_delay -ignore_clock_latency $dsp_period -from [get_clocks clk_dsp] -to [get_clocks clk_sys]
 set_max_delay -ignore_clock_latency $dsp_period -from [get_clocks clk_sys] -to [get_clocks clk_dsp]
