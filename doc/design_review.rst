@@ -5,7 +5,8 @@ Design review
 The plan was reviewed twice before and during design. Each reviewer had
 only the requirements and the plan, worked concrete cases through it, and
 reported faults with a failing case. The first review's findings are R1 to
-R13, and a second review added cases S1 to S6. The table gives each case, the
+R13, a second review added cases S1 to S6, and a review of revision B's
+floorplan gave B1 to B11, at the end. The tables give each case, the
 fix, and the test or run that covers it. Test runs are those of the
 verification plan, and unit tests are named by their folder under
 ``tests/unit``.
@@ -159,3 +160,115 @@ answered an NCO request, the channel stayed in flight and its updates
 stopped. The sequencer now hands such an answer back, as the
 specification's sections Pilot tracker and Transform engine and sequencer
 describe, and the bench's loops run clears ``RUN`` twelve times in mid-traffic.
+
+Revision B
+----------
+
+The floorplan of revision B (the floorplan document, section Revision B) was
+reviewed in the same way, by a reviewer who had only the requirements and
+that section. Its findings are B1 to B11.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - B1
+     - The core loses 39 rows (878.56 to 984.64 um), but the plan counted the
+       37 rows between the two die edges, so about 400 cells of the two rows
+       along the old core edge had no destination.
+     - high
+     - The strip is taken in core coordinates. The placement step displaces
+       every cell east of the notch's west edge below the new core edge
+       (7,588 cells on revision A's final database).
+     - revision B placement log (FLW-0081), ``make check-floorplan-b``
+   * - B2
+     - The rows span both legs, so removing whole rows would remove the
+       elbow's sites west of the notch as well.
+     - medium
+     - The outline step cuts the 39 rows at x = 1,260.40 um and puts taps at
+       their new ends.
+     - revision B outline log (FLW-0073, FLW-0074), ``make check-floorplan-b``
+   * - B3
+     - With the tree and hold buffers out, the band over the notch and the
+       elbow come to about 60% and 62% at placement, before the tree and the
+       repairs add about 22,000 um2.
+     - high
+     - Not closed. With revision A's repairs taken out and every cell spread
+       evenly, the elbow stayed at 61% (the placer keeps room for routes at
+       the corner), capping that room failed global routing, and the repairs
+       after the tree then added 120,000 um2. Revision A's repairs stay, and
+       the bands stand at 62.8% and 63.1%, open with their cause: the same
+       cells on nine tenths of the free sites.
+     - ``make check-floorplan-b``, record of the second ECO round
+   * - B4
+     - About 31,000 um2 of displaced logic had no checked destination, and a
+       band average hides full spots.
+     - high
+     - The floorplan check of revision B also measures the cells in 100 um
+       bins over the whole core against their free sites, at most 69%
+       (revision A's fullest bin, 62%, over nine tenths).
+     - ``make check-floorplan-b`` (bins item, seen to fail at a 60% limit)
+   * - B5
+     - The band measure counts the rowless margin along the die edge and
+       taps in its area, which flatters it by about two points.
+     - medium
+     - The bins item counts the free row sites, taps excluded. The band
+       items stay as revision A measures them, so that both revisions are
+       held to the same rule.
+     - ``make check-floorplan-b``
+   * - B6
+     - The routing height along the notch's west edge falls by 31%, and the
+       elbow's congestion was not checked before the tree.
+     - medium
+     - Measured. Global routing leaves 9,988 gcells over the router's target
+       (revision A 6,291) and no edge short of free tracks. Capping the
+       placer's room for routes at 60% failed global routing round
+       ``u_sb0``. The nets round the corner are counted at placement, and
+       revision B's routing ends by routing again every net within a tenth
+       of the slew limit, the scan enable nets included.
+     - revision B placement log (FLW-0086), routing log (FLW-0088), sign-off
+       electrical
+   * - B7
+     - Antenna diodes are not among the changes that the ECO rule allows,
+       and a cloned register would break the frozen chains.
+     - medium
+     - Sign-off's frozen logic item takes diodes as physical cells. It
+       refused the setup repair's rebuilt logic (``remap``), so revision B's
+       repairs run with ``-skip_pin_swap`` and the check passes. No step
+       copies registers, and every scan flop of revision B is in revision
+       A's chains, in order.
+     - sign-off frozen, ``make check-floorplan-b`` (chain order, chained flops)
+   * - B8
+     - The sample capture registers stand 106 um closer to their pins and
+       get a new tree, so their hold and latency were not derived again.
+     - medium
+     - The sample port's slack of both revisions is compared in the
+       floorplan document (hold at ff 0.257 ns on A, 0.232 ns on B, with a
+       minimum input delay of 0). Sign-off gives a clock latency of 3.98 ns
+       and a port skew of 0.17 ns on B against 3.89 ns and 0.21 ns on A, and
+       its clocks check holds the port registers to the mean arrival.
+     - sign-off slack and clocks, floorplan document (revision B, pins)
+   * - B9
+     - Figures were rounded loosely (53.6% stated as 53.7%), and the
+       utilization of 46.35% was called about 47% with no tolerance.
+     - low
+     - The document gives 46.3% and the check's range of 46% to 60%.
+     - ``make check-floorplan-b`` (utilization)
+   * - B10
+     - The scan check counted each chain's flops but not their order.
+     - low
+     - The floorplan check compares each traced chain with revision A's
+       chain list, flop by flop.
+     - ``make check-floorplan-b`` (chain order, seen to fail on a swapped
+       pair)
+   * - B11
+     - The plan gave no reason why straps cut at the notch keep the drop.
+     - low
+     - A strap fed from one end has the worst drop of one twice as long fed
+       from both ends, and the cut straps are half the die wide.
+     - sign-off ir

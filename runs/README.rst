@@ -155,6 +155,22 @@ both modes. Overflow is what global routing reported, and DRC is the detailed ro
      - all gcell edges with free tracks
      - 0 (0 in the GDS)
      - 683,870 of cells (sign-off)
+   * - ``14_revision_b_first_eco``, revision B
+     - full sign-off, failed on slew
+     - +0.276 (sign-off)
+     - 0
+     - +0.100 (sign-off)
+     - 8,454 gcells over the router's target
+     - 0
+     - 680,200 of cells (sign-off)
+   * - ``15_revision_b_second_eco``, revision B
+     - GDS; sign-off electrical, frozen and slack
+     - +0.912 (sign-off)
+     - 0
+     - +0.090 (sign-off)
+     - 9,988 gcells over the router's target, none short of tracks
+     - 0
+     - 704,663 of cells (sign-off, the run before the last)
 
 The routed layout of the last run is in ``layout.png``, drawn without the power grid. The placement
 rows count cells without taps and time the placement with ideal clocks.
