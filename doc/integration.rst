@@ -13,8 +13,9 @@ The block is delivered in two revisions. Revision A ships with the current
 stepping. Revision B is for the next stepping, whose filter grows by a second
 subband path, and its notch is taller to make room. Both have the same RTL,
 netlist and scan chains, so everything below holds for both unless a
-paragraph says otherwise. Figures of revision A come from the views that
-``make views`` built on the layout of the second sign-off pass (run 09).
+paragraph says otherwise. Revision A's figures come from its closure sign-off
+(run 13) and the views built from its layout. Revision B's come from its
+sign-off (run 16) and the views built from its layout.
 
 Outline and abutment
 ====================
@@ -31,11 +32,11 @@ or supply crosses a notch edge, and no pin but the sample pins sits on one.
      - revision B
    * - notch
      - 1,265.92 by 873.12 um
-     - as wide, and taller by the strip
+     - 1,265.92 by 979.20 um
    * - notch top edge
      - y = 873.12 um
-     - moved north by the strip's depth, about 106 um, across the notch's
-       full width
+     - y = 979.20 um, moved north by the strip's 106.08 um across the
+       notch's full width
    * - sample pins
      - 0.3 um north of the notch top edge
      - moved north with the edge, at the same x positions and in the same
@@ -43,50 +44,61 @@ or supply crosses a notch edge, and no pin but the sample pins sits on one.
    * - SRAMs, west and north pins
      - as placed
      - exactly as in revision A
+   * - east supply feeds
+     - 64
+     - 56, since four strap pairs now lie south of the notch top edge
    * - standard cells, clock trees, routing
      - as placed
      - placed, buffered and routed again by the ECO
 
 The strip is a tenth of the block's free standard-cell area spread over the
-notch's width and rounded to whole placement rows. The top level's floorplan
-therefore changes only at the notch: the filter's outline and the abutment
-line along the notch top edge move north by the strip, and the sample wires
-grow by the same length.
+notch's width (105.75 um) and rounded up to whole placement rows, 39 rows of
+2.72 um. The top level's floorplan therefore changes only at the notch: the
+filter's outline and the abutment line along the notch top edge move north
+by the strip, and the sample wires grow by the same length.
 
 Pins
 ====
 
-.. list-table:: Pins of revision A
+Places are the pin centres from each revision's pin table.
+
+.. list-table:: Pins
    :header-rows: 1
 
    * - ports
      - edge
      - layer
-     - place
+     - place in revision A
+     - place in revision B
    * - clk_dsp, clk_sys
      - north
      - met2
      - x = 960.25 and 1,000.27 um, above the gap between the banks and the
        symbol buffers
+     - as in revision A
    * - rst_dsp_n, rst_sys_n, scan_en, scan_mode, scan_in, scan_out, irq
      - north
      - met2
-     - x = 780.4 to 1,178.8 um
+     - x = 780.39 to 1,178.75 um
+     - as in revision A
    * - pkt_in_*, pkt_out_*
      - west
      - met3
-     - y = 989.1 to 1,221.6 um, between the west leg and the north row of
+     - y = 989.06 to 1,221.62 um, between the west leg and the north row of
        macros
+     - as in revision A
    * - smp_mark, smp_valid, smp_data[0] to [31]
      - notch top
      - met2
-     - in that order from x = 1,767.09 to 2,030.67 um, about 8 um apart on
-       the met2 tracks, 0.3 um back from the edge
+     - in that order from x = 1,767.09 to 2,030.67 um, 7.82 to 8.28 um apart
+       on the met2 tracks, at y = 873.92 um
+     - the same x and order, at y = 980.00 um
 
-Revision B keeps every north and west pin exactly, in layer, shape and
-place. Its sample pins stand at the same x positions and 0.3 um back from
-its own notch top edge. The pin table of each revision gives every pin shape
-with its edge, layer and centre, supply feeds included.
+Each sample pin is 1 um long and starts 0.3 um back from the notch top edge,
+so its centre stands 0.8 um north of the edge in both revisions. Revision B
+keeps every north and west pin exactly, in layer, shape and place. The pin
+table of each revision gives every pin shape with its edge, layer and
+centre, supply feeds included.
 
 Every signal input meets a buffer right behind its pin, and every output
 leaves a register through a buffer. The block was timed with a
@@ -99,19 +111,50 @@ The block's grid is VPWR and VGND, with met4 stripes and met5 straps. The
 SRAMs' vccd1 and vssd1 are joined to them inside. It is fed only where its
 met5 straps meet the outer edges: every strap at the west edge, and at the
 east edge those north of the notch, each through a 3.2 um pin at the strap's
-end. Revision A has 126 feed pins on the west edge and 64 on the east edge.
-In revision B the west feeds are those of revision A, and the east feeds
-start north of the raised notch edge, so the straps that crossed the strip
-lose theirs. The top level's grid must reach every feed of its revision, and
-nothing is fed across the notch edges or the north and south edges. The
-block uses met5 for its grid only, so top-level signals may not cross it on
-met5.
+end. The top level's grid must reach every feed of its revision, and nothing
+is fed across the notch edges or the north and south edges. The block uses
+met5 for its grid only, so top-level signals may not cross it on met5.
+
+.. list-table:: Feed pins, VPWR and VGND together
+   :header-rows: 1
+
+   * - edge
+     - revision A
+     - revision B
+   * - west
+     - 126
+     - 126, the same pins as revision A's
+   * - east
+     - 64, from y = 876.11 um up
+     - 56, from y = 986.35 um up
+   * - north, south and notch edges
+     - none
+     - none
 
 The 3% drop of the specification is shared between the levels, since their
-drops add. Revision A's own static drop was 0.61% per rail on the workload,
-with each SRAM counted at 2.5 mW, so the top level's grid may add up to
-2.39% at its feed pins. Revision B's share is 3% less the drop of its own
-sign-off run.
+drops add. Sign-off's static analysis feeds the grid at these pins, runs the
+workload at tt and counts each SRAM at 2.5 mW. The top level's grid may add
+at most what is left at the feed pins, 3% less the block's own drop on each
+rail.
+
+.. list-table:: Static IR drop
+   :header-rows: 1
+
+   * - rail
+     - revision A, block
+     - revision A, left to the top level
+     - revision B, block
+     - revision B, left to the top level
+   * - VPWR
+     - 0.48%
+     - 2.52%
+     - 0.52%
+     - 2.48%
+   * - VGND
+     - 0.65%
+     - 2.35%
+     - 0.68%
+     - 2.32%
 
 Clocks and resets
 =================
@@ -123,12 +166,40 @@ inside the block.
 
 The port budgets count from the mean clock arrival at the block's port
 registers. The top level's tree must therefore clock the filter's and the
-fabric's registers at that arrival, the block's insertion delay after its
-clock pin, for the 4.3 ns and 10 ns budgets to hold. The insertion of each
-revision is in its timing models (the table below for revision A). Revision
-B's trees are built again by its ECO, so its insertion must be taken from
-its own models, and a top level balanced for one revision is checked again
-for the other.
+fabric's registers at that arrival after the block's clock pin, for the
+4.3 ns and 10 ns budgets to hold. At ss the filter's registers must see
+clk_dsp about 3.89 ns after the block's clock pin on revision A and 3.98 ns
+on revision B. Before the block's clk_dsp trunk this was about 4.9 ns.
+Revision B's trees are built again by its ECO, so a top level balanced for
+one revision is checked again for the other.
+
+.. list-table:: Mean clock arrival at the port registers, at sign-off (ns)
+   :header-rows: 1
+
+   * - corner
+     - clk_dsp, revision A
+     - clk_dsp, revision B
+     - clk_sys, revision A
+     - clk_sys, revision B
+   * - ss_100C_1v60
+     - 3.89
+     - 3.98
+     - 2.72
+     - 2.72
+   * - tt_025C_1v80
+     - 2.15
+     - 2.20
+     - 1.55
+     - 1.54
+   * - ff_n40C_1v95
+     - 1.42
+     - 1.45
+     - 1.04
+     - 1.03
+
+The arrivals are the same in both modes. At ss the clk_dsp port registers
+lie within 0.21 ns of the mean on revision A and 0.16 ns on revision B, and
+the clk_sys ones within 0.05 ns on both.
 
 Each reset pin is asynchronous, held low at least 40 ns, and released in
 either order. The filter's samples count from the first mark after RUN is
@@ -151,8 +222,7 @@ Hand-off views
 ``make views`` builds the views that the top level reads from each
 revision's final layout, into ``build/views/a`` and ``build/views/b``, under
 the same file names. Revision B's final layout is the one that its ECO
-writes. ``make views-a`` and ``make views-b`` build one revision, in about
-half a minute each once the layouts exist.
+writes. ``make views-a`` and ``make views-b`` build one revision.
 
 .. list-table::
    :header-rows: 1
@@ -170,8 +240,9 @@ half a minute each once the layouts exist.
      - timing models of scan shift, one corner each
    * - ``mouflon_trk__ss_100C_1v60.spef`` and the same for the other two
        corners
-     - parasitics of every net (63,097 in revision A), with the kit's
-       maximum, nominal and minimum extraction rules respectively
+     - parasitics of every net (62,865 in revision A, 66,877 in revision B),
+       with the kit's maximum, nominal and minimum extraction rules
+       respectively
    * - ``mouflon_trk.func.sdc``, ``mouflon_trk.shift.sdc``
      - the block's constraints on its own ports, one file for each mode
    * - ``mouflon_trk.v``
@@ -181,9 +252,9 @@ half a minute each once the layouts exist.
        GDS has them on the pin datatype only and its wires end short of
        their outer ends
    * - ``mouflon_trk.pins.csv``
-     - the pin table: one row for each pin shape, with its pin, edge
-       (north, west, notch top, east), layer and the x and y of its centre
-       in um
+     - the pin table: one row for each pin shape (317 in revision A, 309 in
+       revision B), with its pin, edge (north, west, notch top, east), layer
+       and the x and y of its centre in um
 
 The abstract and the L
 ----------------------
@@ -230,31 +301,88 @@ pins reach the flops straight, and in the periods that the top level gives
 the clocks. Clock insertion and the arcs of the other ports are the same in
 both, since the scan flops keep their data and scan arcs in either mode.
 
-.. list-table:: Revision A's model figures, at the smallest input slew
+.. list-table:: Functional model figures, at the smallest input slew (ns)
    :header-rows: 1
 
    * - corner
+     - revision
      - clk_dsp insertion
      - clk_dsp minimum period
      - clk_sys insertion
+     - clk_sys minimum period
    * - ss_100C_1v60
-     - 4.12 to 4.95 ns
-     - 11.09 ns
-     - 1.79 to 1.99 ns
+     - A
+     - 3.51 to 4.00
+     - 10.79
+     - 2.17 to 2.38
+     - 8.73
+   * - ss_100C_1v60
+     - B
+     - 3.61 to 4.11
+     - 10.89
+     - 2.14 to 2.35
+     - 9.08
    * - tt_025C_1v80
-     - 2.24 to 2.68 ns
-     - 5.76 ns
-     - 1.00 to 1.12 ns
+     - A
+     - 1.95 to 2.26
+     - 5.58
+     - 1.22 to 1.33
+     - 4.66
+   * - tt_025C_1v80
+     - B
+     - 2.01 to 2.25
+     - 5.58
+     - 1.20 to 1.31
+     - 4.90
    * - ff_n40C_1v95
-     - 1.48 to 1.74 ns
-     - 3.71 ns
-     - 0.67 to 0.75 ns
+     - A
+     - 1.30 to 1.52
+     - 3.75
+     - 0.82 to 0.90
+     - 3.06
+   * - ff_n40C_1v95
+     - B
+     - 1.34 to 1.50
+     - 3.61
+     - 0.81 to 0.88
+     - 3.25
+
+The insertion runs from the earliest to the latest clock arrival that the
+model gives for either edge. The shift models give the same figures, except
+that revision A's clk_dsp minimum period is 5.47 ns at tt and 3.55 ns at ff.
+Note that the models' clk_sys insertion ends below sign-off's mean arrival
+at the clk_sys port registers at every corner.
 
 The SPEF files are extracted by the router with the kit's own rules for each
-corner. Revision A's total net capacitance is 758 pF at ss, 681 pF at tt and
-598 pF at ff. Sign-off extracts the layout again with the same rules, and
-its totals came out a few percent lower on revision A. The SRAMs' timing
-rests on their typical view, so every model figure is an estimate.
+corner. Sign-off extracts the layout again with the same rules, and its wire
+capacitance comes out about 3% to 6% lower.
+
+.. list-table:: Total net capacitance (pF)
+   :header-rows: 1
+
+   * - corner
+     - revision A, views
+     - revision A, sign-off
+     - revision B, views
+     - revision B, sign-off
+   * - ss_100C_1v60
+     - 765.2
+     - 722.6
+     - 774.1
+     - 727.2
+   * - tt_025C_1v80
+     - 687.6
+     - 661.2
+     - 696.3
+     - 665.8
+   * - ff_n40C_1v95
+     - 603.7
+     - 583.3
+     - 609.7
+     - 585.8
+
+The SRAMs' timing rests on their typical view, so every model figure is an
+estimate.
 
 Constraints
 -----------
@@ -265,9 +393,10 @@ and ``scan_mode`` at the mode's value. Inside the block the port budgets
 count from the mean clock arrival at the port registers. The files give them
 against the clock alone, because a top level that times the block through
 its models already sees the insertion delay in their arcs. A neighbour that
-is budgeted by hand must take the insertion from the revision's models. The
-exceptions inside the block (the clock crossings) matter only to a flat
-analysis. Every exception carries its reason in the file.
+is budgeted by hand must take the arrival of the revision it abuts from the
+table under Clocks and resets. The exceptions inside the block (the clock
+crossings) matter only to a flat analysis. Every exception carries its
+reason in the file.
 
 Checking the views
 ------------------
@@ -290,40 +419,68 @@ routes two sample pins from below the notch and one packet pin from the west
 edge, and checks that the sample wires end on the pins just north of the
 revision's notch top edge.
 
-The check failed, as it should, on the router's unaltered abstract (8
-obstructions in the notch, and no global route to the sample pins), on a
+The check failed, as it should, on the router's unaltered abstract
+(obstructions in the notch, and no global route to the sample pins), on a
 model with one pin removed, on a pin table with one row removed, on a fast
 model replaced by the slow one, and on revision A's views held against an
 outline with the notch edge moved north (obstructions in the notch, sample
 pins below the edge, sample wires ending short of it).
 
-.. list-table:: View check of revision A (slack, ns)
+Both revisions' views pass every item. Each abstract has 129 pins and 51
+obstructions, none of them in the notch, and every model has all 127 signal
+pins of the abstract. The routed sample wires end 0.34 um north of the
+notch top edge, at y = 873.12 um in revision A and 979.20 um in revision B.
+
+.. list-table:: View check slack (ns)
    :header-rows: 1
 
    * - corner
+     - revision
      - func, smp_data[0] into the block
      - func, the block to pkt_out_data[0]
      - shift, scan_in[0] into the block
      - shift, the block to scan_out[0]
    * - ss_100C_1v60
-     - 5.52
-     - 6.66
-     - 32.42
-     - 22.52
+     - A
+     - 4.928
+     - 6.229
+     - 31.687
+     - 23.620
+   * - ss_100C_1v60
+     - B
+     - 4.391
+     - 6.323
+     - 31.736
+     - 23.555
    * - tt_025C_1v80
-     - 4.42
-     - 8.23
-     - 31.37
-     - 25.96
+     - A
+     - 4.185
+     - 7.977
+     - 30.983
+     - 26.526
+   * - tt_025C_1v80
+     - B
+     - 3.904
+     - 8.009
+     - 31.005
+     - 26.468
    * - ff_n40C_1v95
-     - 3.95
-     - 8.84
-     - 30.92
-     - 27.38
+     - A
+     - 3.834
+     - 8.671
+     - 30.696
+     - 27.714
+   * - ff_n40C_1v95
+     - B
+     - 3.645
+     - 8.689
+     - 30.704
+     - 27.690
 
-The top level of the check clocks the filter as at ss, 4.9 ns after its clock
-pin, so the faster corners show less slack on the input path than a real top
-level would.
+The top level of the check still clocks the filter 4.9 ns after its clock
+pin at every corner, which was the arrival at ss before the clk_dsp trunk.
+Its input path therefore shows less slack than a top level matched to the
+block's arrival would, by about 1 ns at ss and by more at tt and ff.
 
 Comparing the revisions
 =======================
@@ -340,3 +497,9 @@ the strip. It prints one line for each of these items and runs in
 ``make signoff``. ``make compare-revisions-bad`` moves one SRAM by one site
 and one west pin by one track in a copy of revision B, and passes only if
 the comparison fails on exactly those two items.
+
+On the layouts of runs 13 and 16 both pass. The comparison finds the strip
+106.08 um deep, all eight SRAMs in place, the 93 north and west signal pins
+and the 126 west feeds unchanged, and the 34 sample pins moved north by
+106.08 um in order. The nearest SRAM (``u_sb0``) stands 305.52 um north of
+the strip with its halo.
