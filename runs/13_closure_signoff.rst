@@ -49,9 +49,9 @@ The goals check now holds the locked outline goal, die_area_um2 at most 4,421,30
    * - figure
      - run 09
      - this run
-   * - setup slack at ss, func and shift
+   * - setup slack at ss, func and shift (recovery included)
      - +0.533 ns, not recorded
-     - +1.046 ns, +22.84 ns
+     - +1.046 ns, +14.89 ns
    * - hold slack at ff, func and shift
      - +0.059 ns, both
      - +0.064 ns, both

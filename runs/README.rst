@@ -171,6 +171,15 @@ both modes. Overflow is what global routing reported, and DRC is the detailed ro
      - 9,988 gcells over the router's target, none short of tracks
      - 0
      - 704,663 of cells (sign-off, the run before the last)
+   * - ``16_revision_b_signoff``, revision B
+     - full sign-off, SIGNOFF PASS; own checks pass but the floorplan check's density items
+     - +0.912 (sign-off)
+     - 0
+     - +0.090 (sign-off)
+     - as run 15
+     - 0 (0 in the GDS)
+     - 704,661 of cells (sign-off)
 
-The routed layout of the last run is in ``layout.png``, drawn without the power grid. The placement
+The routed layouts of the last runs are in ``layout.png`` (revision A) and ``layout_b.png``
+(revision B), drawn without the power grid. The placement
 rows count cells without taps and time the placement with ideal clocks.
