@@ -9,78 +9,105 @@ pseudorange, Doppler and carrier phase over a 32-bit packet port. It is one
 flat sky130 block, `mouflon_trk`, with eight SRAM macros in an L-shaped
 outline, running at 81.92 MHz.
 
+This is release 1.0. It holds two revisions of the block. Revision A is for
+the current stepping. Revision B is for the next one, whose filter grows by
+a second subband path: the notch's top edge stands 106.08 um higher, and the
+layout was made by an ECO on revision A's final database, with the same RTL,
+scan chains, SRAM places and west and north pins. The release notes are in
+`doc/release.rst`.
+
 ![Routed layout of revision A](runs/layout.png)
 
 ## Targets and results
 
-Figures come from the sign-off run recorded in
-`runs/13_closure_signoff.rst`, made on the sources of the commit that adds that record,
-and from the bench of that run.
-Slack that involves an SRAM rests on the kit's typical-only view with a 10%
-derate and is an estimate, and so are power and IR drop, where each SRAM
-counts as 2.5 mW.
+Revision A's figures come from the sign-off run of `runs/13_closure_signoff.rst`
+(sources of commit `3c15a99`), revision B's from
+`runs/16_revision_b_signoff.rst` (sources of commit `977329d`), both at 8
+layout threads. Slack that involves an SRAM rests on the kit's typical-only
+view with a 10% derate and is an estimate, and so are power and IR drop,
+where each SRAM counts as 2.5 mW.
 
-| target | specification | measured | status |
-|---|---|---|---|
-| clk_dsp at ss, 1.60 V, 100 C, 5% OCV, 0.35 ns uncertainty | 12.207 ns | setup slack +1.046 ns, both modes | met |
-| clk_sys, asynchronous, 0.6 ns uncertainty | 20 ns | within the same run's slack | met |
-| scan shift | 50 ns on both clocks | shift mode timed at every corner | met |
-| hold at ff, 0.05 ns uncertainty | 0 ns | +0.064 ns, both modes | met |
-| samples and mark | 4.3 ns input delay | budget and slack checks pass | met |
-| packet streams | 10 ns input and output delay | budget and slack checks pass | met |
-| modes | func and shift, full scan, clock gating | 8 chains, 9,921 scan flops, 5 clock gates | met |
-| outline | L, bounding box about 3:2; locked goal die_area_um2 at most 4,421,300 | 2,531.84 by 1,746.24 um, 1.45:1, frozen, 4,421,200 um2 | met |
-| starting utilization | 42% | 41.7% at the floorplan | met |
-| band density at placement | at most 60% | 52.5% north-east, 54.3% elbow | met |
-| pins | packets west, clocks and test north, samples on the notch top | floorplan check passes | met |
-| layers | signals met1 to met4, grid met4 and met5 | routing and floorplan checks pass | met |
-| static IR drop | 3% per rail | 0.65% | met |
-| cycles per channel update | at most 2,304 | 2,304 | met |
-| cycles per acquisition hypothesis | at most 2,304 | 2,304 | met |
-| cells | about 60,000 as placed (the first plan's 38,000 left out most of what the layout adds) | 43,623 after synthesis, 60,166 placed | as planned |
-| SRAM address and mask pin slew | 0.08 ns, what the inv_16 at the pin gives | at most 0.076 ns on all 167 pins | met |
-| sign-off | SIGNOFF PASS and the project's own checks | SIGNOFF PASS, 30 checks; own checks pass | met |
+| target | specification | revision A | revision B | status |
+|---|---|---|---|---|
+| clk_dsp at ss, 1.60 V, 100 C, 5% OCV, 0.35 ns uncertainty | 12.207 ns | setup slack +1.046 ns, both modes | setup slack +0.912 ns, both modes | met |
+| clk_sys, asynchronous, 0.6 ns uncertainty | 20 ns | within the same slack | within the same slack | met |
+| scan shift | 50 ns on both clocks | shift mode timed at every corner | the same | met |
+| hold at ff, 0.05 ns uncertainty | 0 ns | +0.064 ns, both modes | +0.090 ns, both modes | met |
+| samples and mark | 4.3 ns input delay | budget and slack checks pass | the same | met |
+| packet streams | 10 ns input and output delay | budget and slack checks pass | the same | met |
+| modes | func and shift, full scan, clock gating | 8 chains, 9,921 scan flops, 5 clock gates | the same chains, in revision A's order | met |
+| outline | L, bounding box about 3:2; locked goal die_area_um2 at most 4,421,300 | 2,531.84 by 1,746.24 um, 1.45:1, 4,421,200 um2 | the same box, notch 106.08 um taller | met |
+| starting utilization | 42%, and about 47% for revision B | 41.7% at the floorplan | 46.3% at the outline | met |
+| band density at placement | at most 60% (the floorplan's own limit) | 52.5% north-east, 54.3% elbow | 62.8% north-east, 63.1% elbow; fullest 100 um bin 71.4% against 69% | revision B open |
+| pins | packets west, clocks and test north, samples on the notch top | floorplan check passes | the same pins, the samples moved north at the same x | met |
+| layers | signals met1 to met4, grid met4 and met5 | routing and floorplan checks pass | the same | met |
+| static IR drop | 3% per rail | 0.65% | 0.68% | met |
+| cycles per channel update, per acquisition hypothesis | at most 2,304 | 2,304, 2,304 | the same RTL | met |
+| cells | about 60,000 as placed (the first plan's 38,000 left out most of what the layout adds) | 43,623 after synthesis, 60,166 placed | the same 43,623 synthesized, 64,286 placed | as planned |
+| clk_dsp insertion delay at ss, skew | none set; the filter must match it | 3.89 ns, 0.37 ns | 3.98 ns, 0.39 ns | |
+| power on the workload at tt | none set | 122.9 mW, 29.6 mW of it clock | 122.9 mW, 29.3 mW of it clock | |
+| SRAM address and mask pin slew | 0.08 ns, what the inv_16 at the pin gives | at most 0.076 ns on all 167 pins | at most 0.075 ns on all 167 pins | met |
+| revision comparison | no SRAM moved, no kept pin moved | | 142 items pass, and the check fails on a seeded bad copy | met |
+| sign-off | SIGNOFF PASS and the project's own checks | SIGNOFF PASS; own checks pass | SIGNOFF PASS; own checks pass but for the floorplan check's density items | met, but for the band density |
 
 The first plan counted 38,000 cells, about 3,000 of them for the layout.
 Synthesis gives 43,623 at a twiddle width of 12, mostly for the flops of the
 packet port and the tracker (`runs/place_twiddle_width.rst`), and the layout
 adds about 18,000, two thirds of them for the slew and load limits at ss
-(`runs/12_repair_cells.rst`). The clk_dsp tree reaches the registers 3.89 ns
-after the pin at ss, with 0.37 ns of skew, through a trunk of its own
-(`runs/10_clock_trunk.rst`), and power on the workload is 122.9 mW.
+(`runs/12_repair_cells.rst`). The clk_dsp tree reaches the registers through
+a trunk of its own (`runs/10_clock_trunk.rst`).
 
 ## Status
 
-Revision A is **signed off**: the sign-off command gives SIGNOFF PASS on the
-routed layout, and the project's own checks (floorplan and scan targets,
-scan shift, the four-state check after reset on RTL and netlist, SRAM pin
-slew) pass on the same layout. `make signoff` from a fresh clone gave the
-same result and the same figures. The RTL and the outline are frozen (the
-specification, section RTL freeze), and the outline is a locked goal of
-sign-off: die_area_um2, the bounding box, at most 4,421,300 um2.
+Both revisions sign off: the sign-off command gives SIGNOFF PASS on each
+routed layout with the same locked limits, the outline goal included, and
+the comparison of the two databases finds no SRAM moved and no pin moved on
+the kept edges. The project's own checks pass on both layouts, except that
+revision B's placement stands over the floorplan's own 60% limit on logic
+band density, which is listed in `signoff/pending`. The RTL and the outline
+are frozen (the specification, section RTL freeze), and the outline is a
+locked goal of sign-off: die_area_um2, the bounding box, at most
+4,421,300 um2.
 
 Closed:
 
 - The specification (`doc/spec.rst`), the interface specification
   (`doc/interface.rst`), the design review table (`doc/design_review.rst`),
-  the verification plan (`doc/verification.rst`) and the integration notes
-  (`doc/integration.rst`).
+  the verification plan (`doc/verification.rst`), the integration notes
+  (`doc/integration.rst`) and the release notes (`doc/release.rst`).
 - The full RTL, the bit-accurate reference model and its tests, five unit
   testbenches and the top-level testbench, whose six runs pass with both
   throughput figures at 2,304 cycles. Coverage is 99.5% of lines and 99.4%
   of branches, and the mutant check catches 26 of 30 over all modules and 18
   of 20 in control logic.
-- The flow from synthesis to GDS: scan chains, clock trees, routing, fill,
-  equivalence of the placed netlist with the RTL, the scan shift simulation
-  and the four-state check after reset.
-- The hand-off views (`make views`, checked by `make check-views`): abstract,
-  Liberty at ss, tt and ff, SPEF at each corner, hand-off SDC, netlist and
-  GDS, described in the integration notes.
+- Revision A's flow from synthesis to GDS: scan chains, the clk_dsp trunk,
+  timing repair with a setup margin taken from the gap between the flow's
+  estimate and sign-off, routing, fill, equivalence of the placed netlist
+  with the RTL, the scan shift simulation and the four-state check after
+  reset.
+- Revision B's ECO (`eco/`, `make revision-b`), its sign-off configuration
+  with a frozen table, and the comparison of the two final layouts
+  (`make compare-revisions`).
+- The hand-off views of both revisions (`make views`, checked by
+  `make check-views`): GDS, abstract, Liberty at ss, tt and ff for the
+  functional and scan shift modes, SPEF at each corner, an SDC for each mode,
+  the netlist and a pin table.
 
 Open:
 
-- Revision B, the moved notch edge.
-- The timing models cover the functional mode only.
+- Revision B's band density at placement: 62.8% over the notch and 63.1% at
+  the elbow against the floorplan's 60%, and the fullest 100 um bin at 71.4%
+  against 69%. The same cells stand on nine tenths of revision A's free
+  sites, and three placements that spread them further missed
+  (`runs/15_revision_b_second_eco.rst`). Revision B routes with no violation
+  and passes its sign-off.
+- The view check's stub top level still counts 4.9 ns of block insertion,
+  the figure before the clk_dsp trunk, so its input-path slack is about 1 ns
+  pessimistic at ss.
+- The timing models' clk_sys insertion lies below sign-off's mean arrival at
+  the clk_sys port registers (2.38 against 2.72 ns at ss on revision A),
+  which is not explained yet; the integration notes point budgets to
+  sign-off's figure.
 
 ## Using the repository
 
@@ -89,23 +116,28 @@ The landing checks are run by
     make check
 
 which runs the reference model's tests, sign-off's function checks (lock,
-design, bench, coverage, mutants), the flow through placement, the floorplan check on
-the placed layout and on a seeded bad one, the equivalence proof,
-sign-off's early run and the four-state check after reset with its bad case,
-and ends with one line that counts them. `.ci/run`
-installs what they need and calls it.
+design, bench, coverage, mutants), revision A's flow through placement, the
+floorplan check on the placed layout and on a seeded bad one, the
+equivalence proof, sign-off's early run and the four-state check after reset
+with its bad case, and ends with one line that counts them. It took
+5 minutes 41 seconds on a clean clone. `.ci/run` installs what they need and calls it.
 
 | command | what it does |
 |---|---|
 | `make place` | synthesis, floorplan, scan flop swap, power grid, placement and scan chains |
-| `make gds` | every stage to the GDS |
-| `make signoff` | every stage from a clean checkout, the sign-off command, then the project's own checks (about 25 minutes) |
-| `make views`, `make check-views` | the hand-off views and their check |
+| `make gds` | revision A, every stage to the GDS |
+| `make revision-b` | revision B, the ECO's stages on revision A's final layout, to the GDS |
+| `make signoff` | both revisions from a clean checkout, the sign-off command on each, then the project's own checks on both (about an hour) |
+| `make views`, `make check-views` | the hand-off views of both revisions and their check |
+| `make compare-revisions` | the comparison of the two final layouts |
+| `make cell-causes` | revision A's cells by the step that added them |
 | `make unit` | the five unit testbenches |
 | `python3 tests/cases/bench/generate.py` | regenerates the bench's expected values from the model |
 
 Sign-off is the installed `signoff` command, configured in
-`signoff/mouflon_trk.toml` with the specification's limits in
+`signoff/mouflon_trk.toml` for revision A and `signoff/mouflon_trk_b.toml`
+for revision B, both with the specification's limits in
 `signoff/mouflon_trk.limits.toml`; the project needs it and writes none of
 its checks. The design tools and which step each runs are listed in
-`tools/README.rst`. The runs that decided something are recorded in `runs/`.
+`tools/README.rst`. The runs that decided something are recorded in `runs/`,
+with revision B's layout in `runs/layout_b.png`.
