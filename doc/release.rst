@@ -8,7 +8,11 @@ netlist for the next stepping, whose filter grows by a second subband path:
 its notch's top edge stands 106.08 um higher, and it was made by an ECO on
 revision A's final database. Both are built and checked by ``make signoff``
 from a clean checkout, and the figures of both stand in the README's targets
-table with the run and commit that made them.
+table with the run and commit that made them. With the release bars, that
+run gave SIGNOFF PASS on both revisions (run record on the release sign-off).
+One project target stands open: revision B's logic band density at
+placement, 62.8% and 63.1% against the floorplan's 60%, listed in the
+pending list with its cause.
 
 Contents
 ========
@@ -64,7 +68,7 @@ design tools listed in ``tools/README.rst``, and the ``signoff`` command.
    * - command
      - result
    * - ``make check``
-     - the landing checks, in about 6 minutes
+     - the landing checks, in about 6 minutes on a clean clone
    * - ``make gds``, ``make revision-b``
      - revision A's layout, then revision B's from it
    * - ``make signoff``

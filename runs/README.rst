@@ -179,6 +179,14 @@ both modes. Overflow is what global routing reported, and DRC is the detailed ro
      - as run 15
      - 0 (0 in the GDS)
      - 704,661 of cells (sign-off)
+   * - ``17_release_signoff``, both revisions from a fresh clone
+     - full sign-off with the release bars, SIGNOFF PASS on both; own checks as run 16
+     - +1.046 (A), +0.912 (B), sign-off
+     - 0
+     - +0.064 (A), +0.090 (B), sign-off
+     - as runs 13 and 16
+     - 0 (0 in the GDS)
+     - 683,870 (A), 704,661 (B) of cells
 
 The routed layouts of the last runs are in ``layout.png`` (revision A) and ``layout_b.png``
 (revision B), drawn without the power grid. The placement

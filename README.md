@@ -67,7 +67,10 @@ revision B's placement stands over the floorplan's own 60% limit on logic
 band density, which is listed in `signoff/pending`. The RTL and the outline
 are frozen (the specification, section RTL freeze), and the outline is a
 locked goal of sign-off: die_area_um2, the bounding box, at most
-4,421,300 um2.
+4,421,300 um2. `make signoff` with the release bars (`SIGNOFF_FLAGS=--release`)
+from a fresh clone of commit `977329d` rebuilt both revisions, gave SIGNOFF
+PASS on both with the same figures to the last digit, and ran every own
+check with the result above (`runs/17_release_signoff.rst`).
 
 Closed:
 
@@ -127,7 +130,7 @@ with its bad case, and ends with one line that counts them. It took
 | `make place` | synthesis, floorplan, scan flop swap, power grid, placement and scan chains |
 | `make gds` | revision A, every stage to the GDS |
 | `make revision-b` | revision B, the ECO's stages on revision A's final layout, to the GDS |
-| `make signoff` | both revisions from a clean checkout, the sign-off command on each, then the project's own checks on both (about an hour) |
+| `make signoff` | both revisions from a clean checkout, the sign-off command on each, then the project's own checks on both (50 minutes at 8 cores; `SIGNOFF_FLAGS=--release` adds the release bars) |
 | `make views`, `make check-views` | the hand-off views of both revisions and their check |
 | `make compare-revisions` | the comparison of the two final layouts |
 | `make cell-causes` | revision A's cells by the step that added them |
