@@ -123,7 +123,7 @@ design, bench, coverage, mutants), revision A's flow through placement, the
 floorplan check on the placed layout and on a seeded bad one, the
 equivalence proof, sign-off's early run and the four-state check after reset
 with its bad case, and ends with one line that counts them. It took
-5 minutes 41 seconds on a clean clone. `.ci/run` installs what they need and calls it.
+4 minutes 40 seconds on a clean clone of commit `cbe36f6`, at 8 threads. `.ci/run` installs what they need and calls it.
 
 | command | what it does |
 |---|---|
