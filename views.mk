@@ -46,12 +46,15 @@ build/views/$(1)/mouflon_trk.%.sdc: constraints/handoff/mouflon_trk.%.sdc
 	@mkdir -p build/views/$(1)
 	cp $$< $$@
 
-# The functional session of each corner extracts its parasitics, which the shift session reads.
-build/views/$(1)/mouflon_trk__func_%.lib build/views/$(1)/mouflon_trk__%.spef: $(2).def build/views/model.func.sdc flow/timing_views.tcl $(SRAM_LIBS)
+build/views/$(1)/mouflon_trk__%.spef: $(2).def flow/extract_spef.tcl
 	@mkdir -p build/views/$(1)
+	VIEW_DEF=$(2).def VIEW_SPEF=$$@ VIEW_RC_RULES=$(VIEW_RC_RULES).$$(view_rc_$$*).calibre \
+	  openroad -exit -no_splash -threads $(LAYOUT_THREADS) -log build/views/$(1)/extract_$$*.log flow/extract_spef.tcl > /dev/null \
+	  || (tail -20 build/views/$(1)/extract_$$*.log; exit 1)
+
+build/views/$(1)/mouflon_trk__func_%.lib: build/views/$(1)/mouflon_trk__%.spef build/views/model.func.sdc flow/timing_views.tcl $(SRAM_LIBS)
 	VIEW_DB=$(2).odb VIEW_DIR=build/views/$(1) VIEW_MODE=func VIEW_CORNER=$$* \
-	  VIEW_CELL_LIB=$(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$$*.lib VIEW_RC_RULES=$(VIEW_RC_RULES).$$(view_rc_$$*).calibre \
-	  SDC_FILE=build/views/model.func.sdc \
+	  VIEW_CELL_LIB=$(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$$*.lib SDC_FILE=build/views/model.func.sdc \
 	  $(call layout,flow/timing_views.tcl,build/views/$(1)/func_$$*.log) > /dev/null || (tail -20 build/views/$(1)/func_$$*.log; exit 1)
 
 build/views/$(1)/mouflon_trk__shift_%.lib: build/views/$(1)/mouflon_trk__%.spef build/views/model.shift.sdc flow/timing_views.tcl $(SRAM_LIBS)

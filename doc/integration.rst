@@ -312,73 +312,77 @@ both, since the scan flops keep their data and scan arcs in either mode.
      - clk_sys minimum period
    * - ss_100C_1v60
      - A
-     - 3.51 to 4.00
-     - 10.79
-     - 2.17 to 2.38
-     - 8.73
+     - 3.55 to 4.00
+     - 10.57
+     - 2.28 to 2.50
+     - 8.57
    * - ss_100C_1v60
      - B
-     - 3.61 to 4.11
-     - 10.89
-     - 2.14 to 2.35
-     - 9.08
+     - 3.67 to 4.13
+     - 10.72
+     - 2.22 to 2.46
+     - 8.95
    * - tt_025C_1v80
      - A
-     - 1.95 to 2.26
-     - 5.58
-     - 1.22 to 1.33
+     - 1.99 to 2.24
+     - 5.57
+     - 1.29 to 1.43
      - 4.66
    * - tt_025C_1v80
      - B
-     - 2.01 to 2.25
-     - 5.58
-     - 1.20 to 1.31
-     - 4.90
+     - 2.04 to 2.32
+     - 5.52
+     - 1.25 to 1.39
+     - 4.86
    * - ff_n40C_1v95
      - A
-     - 1.30 to 1.52
+     - 1.33 to 1.49
      - 3.75
-     - 0.82 to 0.90
-     - 3.06
+     - 0.87 to 0.96
+     - 3.03
    * - ff_n40C_1v95
      - B
-     - 1.34 to 1.50
-     - 3.61
-     - 0.81 to 0.88
-     - 3.25
+     - 1.35 to 1.53
+     - 3.54
+     - 0.84 to 0.93
+     - 3.23
 
 The insertion runs from the earliest to the latest clock arrival that the
 model gives for either edge. The shift models give the same figures, except
-that revision A's clk_dsp minimum period is 5.47 ns at tt and 3.55 ns at ff.
-Note that the models' clk_sys insertion ends below sign-off's mean arrival
-at the clk_sys port registers at every corner.
+that revision A's clk_dsp minimum period is 5.37 ns at tt and 3.53 ns at ff.
 
-The SPEF files are extracted by the router with the kit's own rules for each
-corner. Sign-off extracts the layout again with the same rules, and its wire
-capacitance comes out about 3% to 6% lower.
+The mean arrivals at the port registers under Clocks and resets are
+sign-off's, which times the block with a buf_4 driving each input pin. At
+the clock pins that driver adds 0.24 ns to clk_sys at ss, which has a
+clkbuf_16 and a long wire on its pin, and 0.07 ns to clk_dsp, whose pin
+drives the trunk's hub close by. The models leave the driver out, so the
+top level's own clock driver adds its delay on top of the model's
+insertion. Less that driver, sign-off's arrival at the clk_sys port
+registers is 2.48 ns at ss on revision A, inside the model's 2.28 to
+2.50 ns.
+
+The SPEF files are extracted by OpenROAD from the final DEF with the kit's
+rules for each corner, as sign-off extracts the layout. The router's own
+extraction gave long wires about 40% less coupling capacitance, which put
+the models' clk_sys insertion 0.13 ns early at ss, so it is not used for
+the views. The total net capacitance now equals sign-off's at every corner.
+Via resistances differ slightly, and the mean clock arrival over all
+registers comes within 5 ps of the figure on sign-off's parasitics.
 
 .. list-table:: Total net capacitance (pF)
    :header-rows: 1
 
    * - corner
-     - revision A, views
-     - revision A, sign-off
-     - revision B, views
-     - revision B, sign-off
+     - revision A
+     - revision B
    * - ss_100C_1v60
-     - 765.2
      - 722.6
-     - 774.1
      - 727.2
    * - tt_025C_1v80
-     - 687.6
      - 661.2
-     - 696.3
      - 665.8
    * - ff_n40C_1v95
-     - 603.7
      - 583.3
-     - 609.7
      - 585.8
 
 The SRAMs' timing rests on their typical view, so every model figure is an
@@ -442,45 +446,45 @@ notch top edge, at y = 873.12 um in revision A and 979.20 um in revision B.
      - shift, the block to scan_out[0]
    * - ss_100C_1v60
      - A
-     - 4.928
-     - 6.229
+     - 5.889
+     - 6.106
      - 31.687
-     - 23.620
+     - 23.465
    * - ss_100C_1v60
      - B
-     - 4.391
-     - 6.323
-     - 31.736
-     - 23.555
+     - 5.367
+     - 6.216
+     - 31.747
+     - 23.425
    * - tt_025C_1v80
      - A
-     - 4.185
-     - 7.977
-     - 30.983
-     - 26.526
+     - 5.132
+     - 7.885
+     - 30.987
+     - 26.413
    * - tt_025C_1v80
      - B
-     - 3.904
-     - 8.009
-     - 31.005
-     - 26.468
+     - 4.861
+     - 7.928
+     - 31.018
+     - 26.366
    * - ff_n40C_1v95
      - A
-     - 3.834
-     - 8.671
-     - 30.696
-     - 27.714
+     - 4.764
+     - 8.613
+     - 30.699
+     - 27.642
    * - ff_n40C_1v95
      - B
-     - 3.645
-     - 8.689
-     - 30.704
-     - 27.690
+     - 4.581
+     - 8.634
+     - 30.713
+     - 27.622
 
-The top level of the check still clocks the filter 4.9 ns after its clock
-pin at every corner, which was the arrival at ss before the clk_dsp trunk.
-Its input path therefore shows less slack than a top level matched to the
-block's arrival would, by about 1 ns at ss and by more at tt and ff.
+The top level of the check clocks the filter 4.0 ns after its clock pin at
+every corner, which is the block's port register arrival at ss. At tt and
+ff the block's arrival is earlier, so the input path there shows less slack
+than a top level matched to each corner would.
 
 Comparing the revisions
 =======================

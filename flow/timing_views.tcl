@@ -1,4 +1,4 @@
-# Timing model of a final layout at one corner in one mode, and that corner's parasitics
+# Timing model of a final layout at one corner in one mode
 
 source flow/common.tcl
 
@@ -21,12 +21,6 @@ foreach lib $::env(SRAM_LIBS) {
 read_constraints
 set_propagated_clock [all_clocks]
 
-# The wires are the same in both modes, so the functional session extracts them with the kit's rules
-# for the corner, and the shift session reads them back.
-if {$mode eq "func"} {
-  extract_parasitics -ext_model_file $::env(VIEW_RC_RULES)
-  write_spef $spef
-}
 read_spef $spef
 
 write_timing_model -library_name mouflon_trk__${mode}_$corner -cell_name mouflon_trk \
