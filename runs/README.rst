@@ -187,6 +187,22 @@ both modes. Overflow is what global routing reported, and DRC is the detailed ro
      - as runs 13 and 16
      - 0 (0 in the GDS)
      - 683,870 (A), 704,661 (B) of cells
+   * - ``18_scan_change_on_closure_flow``, revision A without the 37 chain buffers
+     - GDS, sign-off's slack and electrical checks
+     - +1.051, sign-off (run 13: +1.046)
+     - 0
+     - +0.073, sign-off
+     - not read
+     - 0
+     - 2,529,267 with macros
+   * - ``19_view_extraction``, views of both revisions
+     - views from run 13's and run 16's layouts
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - total net capacitance 722.6 pF (A) at ss, equal to sign-off's
 
 The routed layouts of the last runs are in ``layout.png`` (revision A) and ``layout_b.png``
 (revision B), drawn without the power grid. The placement
