@@ -12,7 +12,9 @@ table with the run and commit that made them. With the release bars, that
 run gave SIGNOFF PASS on both revisions (run record on the release sign-off).
 One project target stands open: revision B's logic band density at
 placement, 62.8% and 63.1% against the floorplan's 60%, listed in the
-pending list with its cause.
+pending list with its cause. Revision A is signed off. Revision B is not,
+since that check of the project's own fails, and it is released from its
+best routed layout, which routes clean and passes every sign-off check.
 
 Contents
 ========
@@ -90,6 +92,9 @@ those items:
   SRAM views, with a 10% derate and 2.5 mW for each SRAM, and are estimates.
 - The clk_dsp trunk costs about 9 mW of clock power over the tree builder's
   own tree, which it beats by 1.2 ns of insertion delay.
+- The flow's own final slack figures and the SRAM pin slew check read the
+  router's extraction, which gives long wires less coupling than sign-off's.
+  The views' parasitics are extracted as sign-off extracts them.
 - The hand-off SDCs are written by hand and could drift from the flow's
   constraints. The view check times a stub top level through them at every
   corner, which would catch a budget that no longer holds, but not every

@@ -48,7 +48,7 @@ where each SRAM counts as 2.5 mW.
 | power on the workload at tt | none set | 122.9 mW, 29.6 mW of it clock | 122.9 mW, 29.3 mW of it clock | |
 | SRAM address and mask pin slew | 0.08 ns, what the inv_16 at the pin gives | at most 0.076 ns on all 167 pins | at most 0.075 ns on all 167 pins | met |
 | revision comparison | no SRAM moved, no kept pin moved | | 142 items pass, and the check fails on a seeded bad copy | met |
-| sign-off | SIGNOFF PASS and the project's own checks | SIGNOFF PASS; own checks pass | SIGNOFF PASS; own checks pass but for the floorplan check's density items | met, but for the band density |
+| sign-off | SIGNOFF PASS and the project's own checks | SIGNOFF PASS; own checks pass | SIGNOFF PASS; own checks pass but for the floorplan check's density items | revision A signed off; revision B not signed off (band density) |
 
 The first plan counted 38,000 cells, about 3,000 of them for the layout.
 Synthesis gives 43,623 at a twiddle width of 12, mostly for the flops of the
@@ -59,18 +59,23 @@ a trunk of its own (`runs/10_clock_trunk.rst`).
 
 ## Status
 
-Both revisions sign off: the sign-off command gives SIGNOFF PASS on each
-routed layout with the same locked limits, the outline goal included, and
-the comparison of the two databases finds no SRAM moved and no pin moved on
-the kept edges. The project's own checks pass on both layouts, except that
-revision B's placement stands over the floorplan's own 60% limit on logic
-band density, which is listed in `signoff/pending`. The RTL and the outline
-are frozen (the specification, section RTL freeze), and the outline is a
-locked goal of sign-off: die_area_um2, the bounding box, at most
-4,421,300 um2. `make signoff` with the release bars (`SIGNOFF_FLAGS=--release`)
-from a fresh clone of commit `977329d` rebuilt both revisions, gave SIGNOFF
-PASS on both with the same figures to the last digit, and ran every own
-check with the result above (`runs/17_release_signoff.rst`).
+Revision A is signed off: the sign-off command gives SIGNOFF PASS on its
+routed layout with the locked limits, the outline goal included, and every
+own check passes. Revision B is not signed off. The sign-off command gives
+SIGNOFF PASS on its layout with the same limits, and the comparison of the
+two databases finds no SRAM moved and no pin moved on the kept edges, but
+one of the project's own checks fails: revision B's placement stands over
+the floorplan's 60% limit on logic band density. Three placements that
+spread the cells further missed, so the item stands in `signoff/pending`
+with its best figure and cause, and the views and the release go on from
+revision B's routed layout. The RTL and the outline are frozen (the
+specification, section RTL freeze), and the outline is a locked goal of
+sign-off: die_area_um2, the bounding box, at most 4,421,300 um2.
+`make signoff` with the release bars (`SIGNOFF_FLAGS=--release`) from a
+fresh clone of commit `977329d` rebuilt both revisions, gave SIGNOFF PASS on
+both with the same figures to the last digit, and ran every own check with
+the result above (`runs/17_release_signoff.rst`). The layout scripts have
+not changed since that commit.
 
 Closed:
 
@@ -95,6 +100,12 @@ Closed:
   `make check-views`): GDS, abstract, Liberty at ss, tt and ff for the
   functional and scan shift modes, SPEF at each corner, an SDC for each mode,
   the netlist and a pin table.
+  The parasitics are extracted by OpenROAD as sign-off extracts them, so the
+  models' clock insertion agrees with sign-off's arrival once the pin driver
+  that sign-off adds is taken off (`runs/19_view_extraction.rst`).
+- Slack that does not move with unrelated changes: on the closure flow, a
+  change to scan paths alone moves functional setup at sign-off by 0.005 ns
+  (`runs/18_scan_change_on_closure_flow.rst`).
 
 Open:
 
@@ -104,13 +115,13 @@ Open:
   sites, and three placements that spread them further missed
   (`runs/15_revision_b_second_eco.rst`). Revision B routes with no violation
   and passes its sign-off.
-- The view check's stub top level still counts 4.9 ns of block insertion,
-  the figure before the clk_dsp trunk, so its input-path slack is about 1 ns
-  pessimistic at ss.
-- The timing models' clk_sys insertion lies below sign-off's mean arrival at
-  the clk_sys port registers (2.38 against 2.72 ns at ss on revision A),
-  which is not explained yet; the integration notes point budgets to
-  sign-off's figure.
+- The estimate on the global routes can still read low where the step's
+  last incremental reroute detours a net after the last setup repair. A
+  trial without the 37 chain buffers read +0.066 ns there and +1.051 ns at
+  sign-off (`runs/18_scan_change_on_closure_flow.rst`).
+- The flow's own final figures and the SRAM pin slew check use the router's
+  extraction, which reads long wires with less coupling than sign-off's. The
+  views no longer do (`runs/19_view_extraction.rst`).
 
 ## Using the repository
 
