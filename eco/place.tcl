@@ -98,6 +98,112 @@ foreach inst [dict keys $tree] {
 }
 utl::info FLW 80 "[dict size $tree] clock tree buffers removed"
 
+# Revision A's repairs after placement (tree, timing, hold, slew and antennas) were made for its own
+# places, and revision B's steps from the tree on repeat them for the new places. Kept, they put about
+# 25,000 um2 more on revision B's placed layout than revision A's placement held, and filled the bands
+# over the floorplan's limit. So the buffers, inverter pairs and diodes that they added go, and the
+# cells that they resized get their placed size back. The logic that they restructured stays, since
+# the ECO must keep it, and so do the SRAM pin buffers fixed above.
+set placed_masters {}
+set def [open $::env(REVISION_A_PLACED_DEF)]
+set in_components 0
+while {[gets $def line] >= 0} {
+  if {[string match "COMPONENTS *" $line]} {
+    set in_components 1
+  } elseif {[string match "END COMPONENTS*" $line]} {
+    break
+  } elseif {$in_components && [regexp {^\s*-\s+(\S+)\s+(\S+)} $line -> name master]} {
+    dict set placed_masters [string map {\\ {}} $name] $master
+  }
+}
+close $def
+
+set repair_buffers 0
+set repair_diodes 0
+set restored_sizes 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$inst getPlacementStatus] in {LOCKED FIRM FIXED}} {
+    continue
+  }
+  set name [$inst getName]
+  if {[dict exists $placed_masters $name]} {
+    set placed [dict get $placed_masters $name]
+    if {$placed ne [$master getName] && [regsub {_\d+$} $placed {}] eq [regsub {_\d+$} [$master getName] {}]} {
+      $inst swapMaster [[ord::get_db] findMaster $placed]
+      incr restored_sizes
+    }
+  } elseif {[string match "*__diode_*" [$master getName]]} {
+    odb::dbInst_destroy $inst
+    incr repair_diodes
+  } elseif {[is_buffer $inst] && [output_net $inst] ne "NULL" && ![llength [[output_net $inst] getBTerms]]} {
+    bypass $inst
+    incr repair_buffers
+  }
+}
+
+# inverter pairs of those repairs: a first inverter with the inverters that it alone drives
+proc is_inverter {inst} {
+  regexp {__(clk)?inv_\d+$} [[$inst getMaster] getName]
+}
+set repair_pairs 0
+set pairs {}
+foreach inst [$block getInsts] {
+  if {![is_inverter $inst] || [dict exists $placed_masters [$inst getName]] || [$inst getPlacementStatus] in {LOCKED FIRM FIXED}} {
+    continue
+  }
+  set input [[$inst findITerm A] getNet]
+  set output [output_net $inst]
+  if {$input eq "NULL" || $output eq "NULL" || [llength [$output getBTerms]]} {
+    continue
+  }
+  set source [driver_iterm $input]
+  if {$source ne "" && [is_inverter [$source getInst]] && ![dict exists $placed_masters [[$source getInst] getName]]} {
+    continue
+  }
+  set seconds {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set load [$iterm getInst]
+    set load_output [output_net $load]
+    if {![is_inverter $load] || [dict exists $placed_masters [$load getName]] || [$load getPlacementStatus] in {LOCKED FIRM FIXED}
+        || $load_output eq "NULL" || [llength [$load_output getBTerms]]} {
+      set seconds {}
+      break
+    }
+    lappend seconds $load
+  }
+  if {[llength $seconds]} {
+    lappend pairs $inst $seconds
+  }
+}
+foreach {inst seconds} $pairs {
+  set input [[$inst findITerm A] getNet]
+  set output [output_net $inst]
+  foreach second $seconds {
+    set second_output [output_net $second]
+    foreach iterm [$second_output getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      set kept [$load isDoNotTouch]
+      $load setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $input
+      $load setDoNotTouch $kept
+    }
+    odb::dbInst_destroy $second
+    odb::dbNet_destroy $second_output
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  incr repair_pairs
+}
+utl::info FLW 88 "revision A's later repairs taken back: $repair_buffers buffers, $repair_pairs inverter pairs, $repair_diodes diodes, $restored_sizes cells to their placed size"
+
 read_timing_views
 read_constraints
 set_wire_values
@@ -131,8 +237,10 @@ utl::info FLW 81 "$displaced cells displaced from the strip"
 # connect to, and the others move only as far as the density needs. Spreading every cell evenly
 # instead, with revision A's repair cells taken out, brought the band over the notch to 52% but left
 # the elbow at 61%, since the placer keeps room for the wires round the notch's corner, and the
-# repairs after it then added more area than revision A's cells had held.
-global_placement -incremental -density $place_density
+# repairs after it then added more area than revision A's cells had held. The cells need 0.62 of the
+# sites that the placer may fill, above the density asked for, so it stops at 5% overflow rather than
+# its usual 10%. That spreads the fullest bins a little further.
+global_placement -incremental -density $place_density -overflow 0.05
 
 # The nets from an SRAM pin register to its inv_16 also carry the register's scan output. Where the
 # next flop of the chain now stands further from the net's driver than the chain stitching allows,

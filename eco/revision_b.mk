@@ -41,8 +41,9 @@ $(REVB)/grid/grid.odb: $(REVB)/floorplan/floorplan.odb $(REVB)/grid/inputs.sha
 revb-place: $(REVB)/place/place.def
 $(REVB)/place/inputs.sha: FORCE
 	$(call stamp,eco/place.tcl $(FLOW_COMMON))
-$(REVB)/place/place.odb: $(REVB)/grid/grid.odb $(REVB)/place/inputs.sha build/place/chains.txt
-	$(call revb_layout,eco/place.tcl,build/place/place.log) > /dev/null || (tail -20 $(REVB)/place/place.log; exit 1)
+$(REVB)/place/place.odb: $(REVB)/grid/grid.odb $(REVB)/place/inputs.sha build/place/chains.txt build/place/place.def
+	$(call revb_layout,eco/place.tcl,build/place/place.log,REVISION_A_PLACED_DEF=$(CURDIR)/build/place/place.def) \
+	  > /dev/null || (tail -20 $(REVB)/place/place.log; exit 1)
 	cp build/place/chains.txt $(REVB)/place/chains.txt
 $(REVB)/place/place.def: $(REVB)/place/place.odb flow/place_def.tcl
 	$(call revb_layout,flow/place_def.tcl,build/place/place_def.log) > /dev/null || (tail -20 $(REVB)/place/place_def.log; exit 1)
