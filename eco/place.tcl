@@ -100,7 +100,7 @@ utl::info FLW 80 "[dict size $tree] clock tree buffers removed"
 
 # Revision A's repairs after placement (tree, timing, hold, slew and antennas) were made for its own
 # places, and revision B's steps from the tree on repeat them for the new places. Kept, they put about
-# 25,000 um2 more on revision B's placed layout than revision A's placement held, and filled the bands
+# 29,000 um2 more on revision B's placed layout than revision A's placement held, and filled the bands
 # over the floorplan's limit. So the buffers, inverter pairs and diodes that they added go, and the
 # cells that they resized get their placed size back. The logic that they restructured stays, since
 # the ECO must keep it, and so do the SRAM pin buffers fixed above.

@@ -203,6 +203,14 @@ both modes. Overflow is what global routing reported, and DRC is the detailed ro
      - not a layout run
      - not a layout run
      - total net capacitance 722.6 pF (A) at ss, equal to sign-off's
+   * - ``20_revision_b_placed_cells``, revision B
+     - full sign-off, SIGNOFF PASS; own checks pass but for the elbow band
+     - +1.036, sign-off
+     - 0
+     - +0.081, sign-off
+     - 6 gcell edges short of free tracks near (1766, 1297) um
+     - 0 (0 in the GDS)
+     - 690,192 of cells (sign-off)
 
 The routed layouts of the last runs are in ``layout.png`` (revision A) and ``layout_b.png``
 (revision B), drawn without the power grid. The placement
