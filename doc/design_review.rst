@@ -198,13 +198,14 @@ that section. Its findings are B1 to B11.
        elbow come to about 60% and 62% at placement, before the tree and the
        repairs add about 22,000 um2.
      - high
-     - Not closed. With revision A's repairs taken out and every cell spread
-       evenly, the elbow stayed at 61% (the placer keeps room for routes at
-       the corner), capping that room failed global routing, and the repairs
-       after the tree then added 120,000 um2. Revision A's repairs stay, and
-       the bands stand at 62.8% and 63.1%, open with their cause: the same
-       cells on nine tenths of the free sites.
-     - ``make check-floorplan-b``, record of the second ECO round
+     - Not closed. Revision A's repairs after its placement are taken back
+       before revision B is placed, which leaves revision A's placed area,
+       and the placement runs to 5% overflow. The band over the notch comes
+       to 59.6% and the elbow to 60.5%. Even balanced, the two bands would
+       hold 60.1%, since the rest of the free area is channels kept for
+       routing, so the elbow stays open with that cause.
+     - ``make check-floorplan-b``, records of the second ECO round and of
+       revision B placed on revision A's placed cells
    * - B4
      - About 31,000 um2 of displaced logic had no checked destination, and a
        band average hides full spots.
@@ -248,8 +249,8 @@ that section. Its findings are B1 to B11.
        get a new tree, so their hold and latency were not derived again.
      - medium
      - The sample port's slack of both revisions is compared in the
-       floorplan document (hold at ff 0.257 ns on A, 0.232 ns on B, with a
-       minimum input delay of 0). Sign-off gives a clock latency of 3.98 ns
+       floorplan document (hold at ff 0.229 ns on A, 0.161 ns on B, with a
+       minimum input delay of 0). Sign-off gives a clock latency of 3.92 ns
        and a port skew of 0.17 ns on B against 3.89 ns and 0.21 ns on A, and
        its clocks check holds the port registers to the mean arrival.
      - sign-off slack and clocks, floorplan document (revision B, pins)

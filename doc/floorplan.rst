@@ -590,28 +590,39 @@ east of ``u_sb1``, which take logic but lie outside both measured bands.
      - 55.5%
 
 The clock tree (2,026 buffers and 28,176 um2 with the clk_dsp trunk) is taken out before the
-placement, since it must be built again for the moved sinks. That leaves about 655,700 um2, 54.4% of
-the free area. On revision A the bands stood 1.11 and 1.15 times over the whole, so the same spread
-gives about 60% and 63% on revision B, and the placement comes to 62.8% and 63.1% (see below).
-Revision B therefore misses the 60% band limit, since the same cells stand on nine tenths of the
-free sites. The miss stays open with these figures.
+placement, since it must be built again for the moved sinks. Revision A's repairs after its
+placement (setup, hold, slew and antenna repairs on the tree and the global routes) were made for
+its own places, and revision B's steps from the tree on repeat them, so their buffers, inverter
+pairs and diodes are taken out too and the cells that they resized get their placed size back. The
+cones that they rebuilt stay, since the ECO keeps the logic. That leaves the 632,100 um2 of
+revision A's placement, 52.5% of revision B's free area. On revision A the bands stood 1.11 and
+1.15 times over the whole, so the same spread gives about 58% and 60% on revision B, and the
+placement comes to 59.6% and 60.5% (see below).
 
-We tried three ways round it on the revision A database of the first run. Taking every repair cell
-of revision A out (11,095 buffers and 1,898 inverter pairs, 90,946 um2) and spreading all cells
-evenly from revision A's places brought the band over the notch to 52.1% at placement, but the
-elbow stayed at 61.3%, because the placer keeps room round the notch's corner for the wires between
-the west leg and the band over the notch and fills the elbow's rows instead. Holding that room to
-60% brought the elbow to 59.9%, but global routing then failed round ``u_sb0`` (2,464 nets across
-2,103 tracks). Without the cap, the repairs after the tree added about 120,000 um2 to a placement
-that timing had not shaped (the elbow came to 70.1% before routing), and 14 pins broke the slew
-limit on wires that detoured round the corner. So revision A's repairs stay, and only the tree goes.
+The elbow therefore misses the 60% band limit by half a point. The two bands hold 465,100 um2 of
+cells on 773,300 um2, so even spread evenly between them they would stand at 60.1%. The rest of the
+free area is the channels beside the SRAMs and along the edges, which soft blockages keep for
+routing. The miss stays open with these figures.
+
+We tried three other ways round it on the revision A database of the first run. Taking every repair
+cell of revision A out (11,095 buffers and 1,898 inverter pairs, 90,946 um2), those of its placement
+included, and spreading all cells evenly from revision A's places brought the band over the notch to
+52.1% at placement, but the elbow stayed at 61.3%, because the placer keeps room round the notch's
+corner for the wires between the west leg and the band over the notch and fills the elbow's rows
+instead. Holding that room to 60% brought the elbow to 59.9%, but global routing then failed round
+``u_sb0`` (2,464 nets across 2,103 tracks). Without the cap, the repairs after the tree added about
+120,000 um2 to a placement that timing had not shaped (the elbow came to 70.1% before routing), and
+14 pins broke the slew limit on wires that detoured round the corner. Keeping every repair of
+revision A and taking out only the tree gave 62.8% and 63.1%.
 
 Placement of the displaced cells
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The cells in the strip are unplaced, and global placement runs in its incremental mode from revision
 A's places: the unplaced cells start among the cells they connect to, and the others move only as
-far as the density needs. The SRAM pin cells stay fixed where they are. Detailed placement then
+far as the density needs. The placer finds that the cells need 0.62 of the sites that it may fill,
+above the density that the flow asks for, so it runs to 5% overflow instead of its usual 10%, which
+spreads the fullest bins a little further. The SRAM pin cells stay fixed where they are. Detailed placement then
 legalizes every cell in the rows, which now end at the new core edge. The first row above the new
 edge has no row below it east of the notch, so like the row on revision A's edge it takes a tap
 between each two of its own (46 taps).
@@ -623,11 +634,11 @@ the SRAM pin inverters at revision A's places, which lie outside the strip. Taki
 left three registers driving their inverter at 0.40 ns. Where the next flop of the chain now stands
 more than 25 um from the cell that drives an inverter's net, the chain leaves through a buffer of
 its own, as revision A's chain stitching does. On the present revision A database that fixes 167
-buffers and adds 6.
+buffers and adds 48.
 
 The step also counts the nets of up to eight pins that run round the notch's corner, with a pin in
-the west leg below the new core edge and another east of the notch's west edge. There are 182, and
-the longest spans 865 um of pins.
+the west leg below the new core edge and another east of the notch's west edge. There are 187, and
+the longest spans 838 um of pins.
 
 .. list-table:: Revision B's placement against the floorplan check
    :header-rows: 1
@@ -638,19 +649,19 @@ the longest spans 865 um of pins.
      - limit
    * - utilization of the free area
      - 47.2%
-     - 54.9%
+     - 52.5%
      - 46% to 60%
    * - band over the notch
      - 52.5%
-     - 62.8%
+     - 59.6%
      - 60%
    * - elbow
      - 54.3%
-     - 63.1%
+     - 60.5%
      - 60%
    * - fullest bin of 100 um, of its free sites
      - 62.1%
-     - 71.4%
+     - 68.9%
      - 69% on revision B
 
 For revision B the floorplan check also measures the cells in bins of 100 um over the whole core,
@@ -669,29 +680,29 @@ x = 1,767.1 um). Each pin keeps its 0.3 um setback, so its met2 shape spans y = 
 instead of 873.42 to 874.42 um. The pins of the west and north edges are not touched.
 
 The sample capture registers stand closer to their pins and hang on a new tree, so their port
-timing was compared with revision A's. The input delay is 4.3 ns at most and 0 at least, and both
-revisions keep about a quarter of a nanosecond of hold at ff. At sign-off, clk_dsp reaches the port
-registers of revision B at 3.98 ns on average against 3.89 ns on revision A, with a port skew of
-0.17 ns against 0.21 ns.
+timing was compared with revision A's. The input delay is 4.3 ns at most and 0 at least, and
+revision B keeps 0.16 ns of hold at ff against 0.23 ns on revision A. At sign-off, clk_dsp reaches
+the port registers of revision B at 3.92 ns on average against 3.89 ns on revision A, with a port
+skew of 0.17 ns against 0.21 ns.
 
-.. list-table:: Sample port, worst slack from smp_* (flow's extraction)
+.. list-table:: Sample port, worst slack from smp_* (flow's extraction, one corner a session)
    :header-rows: 1
 
    * - check
      - revision A
      - revision B
    * - setup at ss
-     - 3.886 ns
-     - 3.521 ns
+     - 3.914 ns
+     - 3.477 ns
    * - hold at ss
-     - 0.784 ns
-     - 0.854 ns
+     - 0.765 ns
+     - 0.532 ns
    * - setup at ff
-     - 6.251 ns
-     - 6.187 ns
+     - 6.282 ns
+     - 6.130 ns
    * - hold at ff
-     - 0.257 ns
-     - 0.232 ns
+     - 0.229 ns
+     - 0.161 ns
 
 Power grid and feeds
 ~~~~~~~~~~~~~~~~~~~~
@@ -761,5 +772,6 @@ constants on ``scan_en`` and ``scan_mode``, extracts the routes, finds every net
 tenth of the 0.75 ns limit, and routes those nets again ahead of all others. On that layout it found
 the scan enable net and one other. On the present layout the flow's detour rule routed 45 nets
 again, the new step 3 more, and one net stays at 0.70 ns on the flow's extraction. Sign-off's slew,
-load and fanout checks then pass (``--only electrical,frozen,slack``), with setup at +0.912 ns and
-hold at +0.090 ns.
+load and fanout checks then passed (``--only electrical,frozen,slack``), with setup at +0.912 ns and
+hold at +0.090 ns. On the present layout, placed on revision A's placed cells, the detour rule routes
+39 nets again and the new step none, and sign-off gives +1.036 ns of setup and +0.081 ns of hold.

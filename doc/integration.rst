@@ -168,7 +168,7 @@ The port budgets count from the mean clock arrival at the block's port
 registers. The top level's tree must therefore clock the filter's and the
 fabric's registers at that arrival after the block's clock pin, for the
 4.3 ns and 10 ns budgets to hold. At ss the filter's registers must see
-clk_dsp about 3.89 ns after the block's clock pin on revision A and 3.98 ns
+clk_dsp about 3.89 ns after the block's clock pin on revision A and 3.92 ns
 on revision B. Before the block's clk_dsp trunk this was about 4.9 ns.
 Revision B's trees are built again by its ECO, so a top level balanced for
 one revision is checked again for the other.
@@ -183,22 +183,22 @@ one revision is checked again for the other.
      - clk_sys, revision B
    * - ss_100C_1v60
      - 3.89
-     - 3.98
+     - 3.92
      - 2.72
-     - 2.72
+     - 2.46
    * - tt_025C_1v80
      - 2.15
-     - 2.20
+     - 2.17
      - 1.55
-     - 1.54
+     - 1.39
    * - ff_n40C_1v95
      - 1.42
-     - 1.45
+     - 1.43
      - 1.04
-     - 1.03
+     - 0.93
 
 The arrivals are the same in both modes. At ss the clk_dsp port registers
-lie within 0.21 ns of the mean on revision A and 0.16 ns on revision B, and
+lie within 0.21 ns of the mean on revision A and 0.17 ns on revision B, and
 the clk_sys ones within 0.05 ns on both.
 
 Each reset pin is asynchronous, held low at least 40 ns, and released in
@@ -318,10 +318,10 @@ both, since the scan flops keep their data and scan arcs in either mode.
      - 8.57
    * - ss_100C_1v60
      - B
-     - 3.67 to 4.13
-     - 10.72
-     - 2.22 to 2.46
-     - 8.95
+     - 3.48 to 4.02
+     - 10.67
+     - 1.96 to 2.18
+     - 8.15
    * - tt_025C_1v80
      - A
      - 1.99 to 2.24
@@ -330,10 +330,10 @@ both, since the scan flops keep their data and scan arcs in either mode.
      - 4.66
    * - tt_025C_1v80
      - B
-     - 2.04 to 2.32
-     - 5.52
-     - 1.25 to 1.39
-     - 4.86
+     - 1.95 to 2.23
+     - 5.41
+     - 1.11 to 1.23
+     - 4.42
    * - ff_n40C_1v95
      - A
      - 1.33 to 1.49
@@ -342,10 +342,10 @@ both, since the scan flops keep their data and scan arcs in either mode.
      - 3.03
    * - ff_n40C_1v95
      - B
-     - 1.35 to 1.53
-     - 3.54
-     - 0.84 to 0.93
-     - 3.23
+     - 1.31 to 1.47
+     - 3.55
+     - 0.75 to 0.83
+     - 2.87
 
 The insertion runs from the earliest to the latest clock arrival that the
 model gives for either edge. The shift models give the same figures, except
@@ -355,11 +355,11 @@ The mean arrivals at the port registers under Clocks and resets are
 sign-off's, which times the block with a buf_4 driving each input pin. At
 the clock pins that driver adds 0.24 ns to clk_sys at ss, which has a
 clkbuf_16 and a long wire on its pin, and 0.07 ns to clk_dsp, whose pin
-drives the trunk's hub close by. The models leave the driver out, so the
-top level's own clock driver adds its delay on top of the model's
-insertion. Less that driver, sign-off's arrival at the clk_sys port
-registers is 2.48 ns at ss on revision A, inside the model's 2.28 to
-2.50 ns.
+drives the trunk's hub close by. On revision B the driver adds 0.32 ns to
+clk_sys. The models leave the driver out, so the top level's own clock
+driver adds its delay on top of the model's insertion. Less that driver,
+sign-off's arrival at the clk_sys port registers is about 2.48 ns at ss on
+revision A and 2.14 ns on revision B, inside each model's range.
 
 The SPEF files are extracted by OpenROAD from the final DEF with the kit's
 rules for each corner, as sign-off extracts the layout. The router's own
@@ -377,13 +377,13 @@ registers comes within 5 ps of the figure on sign-off's parasitics.
      - revision B
    * - ss_100C_1v60
      - 722.6
-     - 727.2
+     - 722.3
    * - tt_025C_1v80
      - 661.2
-     - 665.8
+     - 661.0
    * - ff_n40C_1v95
      - 583.3
-     - 585.8
+     - 581.5
 
 The SRAMs' timing rests on their typical view, so every model figure is an
 estimate.
@@ -452,10 +452,10 @@ notch top edge, at y = 873.12 um in revision A and 979.20 um in revision B.
      - 23.465
    * - ss_100C_1v60
      - B
-     - 5.367
-     - 6.216
-     - 31.747
-     - 23.425
+     - 6.039
+     - 6.396
+     - 32.085
+     - 23.547
    * - tt_025C_1v80
      - A
      - 5.132
@@ -464,10 +464,10 @@ notch top edge, at y = 873.12 um in revision A and 979.20 um in revision B.
      - 26.413
    * - tt_025C_1v80
      - B
-     - 4.861
-     - 7.928
-     - 31.018
-     - 26.366
+     - 5.189
+     - 8.051
+     - 31.186
+     - 26.440
    * - ff_n40C_1v95
      - A
      - 4.764
@@ -476,10 +476,10 @@ notch top edge, at y = 873.12 um in revision A and 979.20 um in revision B.
      - 27.642
    * - ff_n40C_1v95
      - B
-     - 4.581
-     - 8.634
-     - 30.713
-     - 27.622
+     - 4.793
+     - 8.725
+     - 30.819
+     - 27.676
 
 The top level of the check clocks the filter 4.0 ns after its clock pin at
 every corner, which is the block's port register arrival at ss. At tt and

@@ -11,7 +11,7 @@ from a clean checkout, and the figures of both stand in the README's targets
 table with the run and commit that made them. With the release bars, that
 run gave SIGNOFF PASS on both revisions (run record on the release sign-off).
 One project target stands open: revision B's logic band density at
-placement, 62.8% and 63.1% against the floorplan's 60%, listed in the
+placement in the elbow, 60.5% against the floorplan's 60%, listed in the
 pending list with its cause. Revision A is signed off. Revision B is not,
 since that check of the project's own fails, and it is released from its
 best routed layout, which routes clean and passes every sign-off check.

@@ -22,31 +22,31 @@ scan chains, SRAM places and west and north pins. The release notes are in
 
 Revision A's figures come from the sign-off run of `runs/13_closure_signoff.rst`
 (sources of commit `3c15a99`), revision B's from
-`runs/16_revision_b_signoff.rst` (sources of commit `977329d`), both at 8
+`runs/20_revision_b_placed_cells.rst` (sources of commit `819b712`), both at 8
 layout threads. Slack that involves an SRAM rests on the kit's typical-only
 view with a 10% derate and is an estimate, and so are power and IR drop,
 where each SRAM counts as 2.5 mW.
 
 | target | specification | revision A | revision B | status |
 |---|---|---|---|---|
-| clk_dsp at ss, 1.60 V, 100 C, 5% OCV, 0.35 ns uncertainty | 12.207 ns | setup slack +1.046 ns, both modes | setup slack +0.912 ns, both modes | met |
+| clk_dsp at ss, 1.60 V, 100 C, 5% OCV, 0.35 ns uncertainty | 12.207 ns | setup slack +1.046 ns, both modes | setup slack +1.036 ns, both modes | met |
 | clk_sys, asynchronous, 0.6 ns uncertainty | 20 ns | within the same slack | within the same slack | met |
 | scan shift | 50 ns on both clocks | shift mode timed at every corner | the same | met |
-| hold at ff, 0.05 ns uncertainty | 0 ns | +0.064 ns, both modes | +0.090 ns, both modes | met |
+| hold at ff, 0.05 ns uncertainty | 0 ns | +0.064 ns, both modes | +0.081 ns, both modes | met |
 | samples and mark | 4.3 ns input delay | budget and slack checks pass | the same | met |
 | packet streams | 10 ns input and output delay | budget and slack checks pass | the same | met |
 | modes | func and shift, full scan, clock gating | 8 chains, 9,921 scan flops, 5 clock gates | the same chains, in revision A's order | met |
 | outline | L, bounding box about 3:2; locked goal die_area_um2 at most 4,421,300 | 2,531.84 by 1,746.24 um, 1.45:1, 4,421,200 um2 | the same box, notch 106.08 um taller | met |
 | starting utilization | 42%, and about 47% for revision B | 41.7% at the floorplan | 46.3% at the outline | met |
-| band density at placement | at most 60% (the floorplan's own limit) | 52.5% north-east, 54.3% elbow | 62.8% north-east, 63.1% elbow; fullest 100 um bin 71.4% against 69% | revision B open |
+| band density at placement | at most 60% (the floorplan's own limit) | 52.5% north-east, 54.3% elbow | 59.6% north-east, 60.5% elbow; fullest 100 um bin 68.9% against 69% | revision B open (elbow) |
 | pins | packets west, clocks and test north, samples on the notch top | floorplan check passes | the same pins, the samples moved north at the same x | met |
 | layers | signals met1 to met4, grid met4 and met5 | routing and floorplan checks pass | the same | met |
 | static IR drop | 3% per rail | 0.65% | 0.68% | met |
 | cycles per channel update, per acquisition hypothesis | at most 2,304 | 2,304, 2,304 | the same RTL | met |
-| cells | about 60,000 as placed (the first plan's 38,000 left out most of what the layout adds) | 43,623 after synthesis, 60,166 placed | the same 43,623 synthesized, 64,286 placed | as planned |
-| clk_dsp insertion delay at ss, skew | none set; the filter must match it | 3.89 ns, 0.37 ns | 3.98 ns, 0.39 ns | |
-| power on the workload at tt | none set | 122.9 mW, 29.6 mW of it clock | 122.9 mW, 29.3 mW of it clock | |
-| SRAM address and mask pin slew | 0.08 ns, what the inv_16 at the pin gives | at most 0.076 ns on all 167 pins | at most 0.075 ns on all 167 pins | met |
+| cells | about 60,000 as placed (the first plan's 38,000 left out most of what the layout adds) | 43,623 after synthesis, 60,166 placed | the same 43,623 synthesized, 60,770 placed | as planned |
+| clk_dsp insertion delay at ss, skew | none set; the filter must match it | 3.89 ns, 0.37 ns | 3.92 ns, 0.38 ns | |
+| power on the workload at tt | none set | 122.9 mW, 29.6 mW of it clock | 122.4 mW, 28.9 mW of it clock | |
+| SRAM address and mask pin slew | 0.08 ns, what the inv_16 at the pin gives | at most 0.076 ns on all 167 pins | at most 0.076 ns on all 167 pins | met |
 | revision comparison | no SRAM moved, no kept pin moved | | 142 items pass, and the check fails on a seeded bad copy | met |
 | sign-off | SIGNOFF PASS and the project's own checks | SIGNOFF PASS; own checks pass | SIGNOFF PASS; own checks pass but for the floorplan check's density items | revision A signed off; revision B not signed off (band density) |
 
@@ -65,8 +65,8 @@ own check passes. Revision B is not signed off. The sign-off command gives
 SIGNOFF PASS on its layout with the same limits, and the comparison of the
 two databases finds no SRAM moved and no pin moved on the kept edges, but
 one of the project's own checks fails: revision B's placement stands over
-the floorplan's 60% limit on logic band density. Three placements that
-spread the cells further missed, so the item stands in `signoff/pending`
+the floorplan's 60% limit on logic band density in the elbow (60.5%). Four
+placements missed, so the item stands in `signoff/pending`
 with its best figure and cause, and the views and the release go on from
 revision B's routed layout. The RTL and the outline are frozen (the
 specification, section RTL freeze), and the outline is a locked goal of
@@ -74,8 +74,8 @@ sign-off: die_area_um2, the bounding box, at most 4,421,300 um2.
 `make signoff` with the release bars (`SIGNOFF_FLAGS=--release`) from a
 fresh clone of commit `977329d` rebuilt both revisions, gave SIGNOFF PASS on
 both with the same figures to the last digit, and ran every own check with
-the result above (`runs/17_release_signoff.rst`). The layout scripts have
-not changed since that commit.
+the result above (`runs/17_release_signoff.rst`). That run came before
+revision B was placed on revision A's placed cells (run 20).
 
 Closed:
 
@@ -109,12 +109,14 @@ Closed:
 
 Open:
 
-- Revision B's band density at placement: 62.8% over the notch and 63.1% at
-  the elbow against the floorplan's 60%, and the fullest 100 um bin at 71.4%
-  against 69%. The same cells stand on nine tenths of revision A's free
-  sites, and three placements that spread them further missed
-  (`runs/15_revision_b_second_eco.rst`). Revision B routes with no violation
-  and passes its sign-off.
+- Revision B's elbow band at placement: 60.5% against the floorplan's 60%.
+  The band over the notch (59.6%) and the fullest 100 um bin (68.9%
+  against 69%) are met since revision B is placed on revision A's placed
+  cells (`runs/20_revision_b_placed_cells.rst`). The two bands hold 60.1% of
+  their area even if spread evenly between them, because the rest of the
+  free area is channels kept for routing, and four placements missed
+  (`runs/15_revision_b_second_eco.rst`, run 20). Revision B routes with no
+  violation and passes its sign-off.
 - The estimate on the global routes can still read low where the step's
   last incremental reroute detours a net after the last setup repair. A
   trial without the 37 chain buffers read +0.066 ns there and +1.051 ns at
