@@ -211,6 +211,14 @@ both modes. Overflow is what global routing reported, and DRC is the detailed ro
      - 6 gcell edges short of free tracks near (1766, 1297) um
      - 0 (0 in the GDS)
      - 690,192 of cells (sign-off)
+   * - ``21_release_signoff``, both revisions from a fresh clone
+     - full sign-off with the release bars, SIGNOFF PASS on both; own checks pass but for the elbow band
+     - +1.046 (A), +1.036 (B), sign-off
+     - 0
+     - +0.064 (A), +0.081 (B), sign-off
+     - as runs 13 and 20
+     - 0 (0 in the GDS)
+     - 683,870 (A), 690,192 (B) of cells
 
 The routed layouts of the last runs are in ``layout.png`` (revision A) and ``layout_b.png``
 (revision B), drawn without the power grid. The placement

@@ -72,10 +72,9 @@ revision B's routed layout. The RTL and the outline are frozen (the
 specification, section RTL freeze), and the outline is a locked goal of
 sign-off: die_area_um2, the bounding box, at most 4,421,300 um2.
 `make signoff` with the release bars (`SIGNOFF_FLAGS=--release`) from a
-fresh clone of commit `977329d` rebuilt both revisions, gave SIGNOFF PASS on
+fresh clone of commit `6b99667` rebuilt both revisions, gave SIGNOFF PASS on
 both with the same figures to the last digit, and ran every own check with
-the result above (`runs/17_release_signoff.rst`). That run came before
-revision B was placed on revision A's placed cells (run 20).
+the result above (`runs/21_release_signoff.rst`).
 
 Closed:
 
@@ -136,14 +135,14 @@ design, bench, coverage, mutants), revision A's flow through placement, the
 floorplan check on the placed layout and on a seeded bad one, the
 equivalence proof, sign-off's early run and the four-state check after reset
 with its bad case, and ends with one line that counts them. It took
-4 minutes 40 seconds on a clean clone of commit `cbe36f6`, at 8 threads. `.ci/run` installs what they need and calls it.
+4 minutes 25 seconds on a clean clone of commit `6b99667`, at 8 threads. `.ci/run` installs what they need and calls it.
 
 | command | what it does |
 |---|---|
 | `make place` | synthesis, floorplan, scan flop swap, power grid, placement and scan chains |
 | `make gds` | revision A, every stage to the GDS |
 | `make revision-b` | revision B, the ECO's stages on revision A's final layout, to the GDS |
-| `make signoff` | both revisions from a clean checkout, the sign-off command on each, then the project's own checks on both (50 minutes at 8 cores; `SIGNOFF_FLAGS=--release` adds the release bars) |
+| `make signoff` | both revisions from a clean checkout, the sign-off command on each, then the project's own checks on both (47 minutes at 8 cores; `SIGNOFF_FLAGS=--release` adds the release bars) |
 | `make views`, `make check-views` | the hand-off views of both revisions and their check |
 | `make compare-revisions` | the comparison of the two final layouts |
 | `make cell-causes` | revision A's cells by the step that added them |
