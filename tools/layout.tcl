@@ -16,3 +16,10 @@ proc detailed_route_first {nets args} {
 proc repair_hold_to_margin {hold_margin setup_margin} {
   repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -hold_missed_only
 }
+
+# repair_timing -setup that changes only the cells of paths that miss the margin, a few at a time,
+# each change timed. Without -few_cells the repair on the global routes sizes all cells together
+# before detailed routing, and upsizes thousands of cells on paths that already meet the margin.
+proc repair_setup_failing_paths {setup_margin} {
+  repair_timing -setup -setup_margin $setup_margin -few_cells
+}
