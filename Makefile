@@ -29,7 +29,7 @@ include tools/tools.mk
 
 FLOW_COMMON := flow/settings.tcl flow/common.tcl tools/layout.tcl $(SDC_FILES) tools/tools.mk
 
-.PHONY: all synth floorplan scan grid place cts groute route final gds views check-views picture cell-causes check-scan check-scan-bad sram-pin-slew signoff check-floorplan check-floorplan-bad equivalence early ci clean FORCE
+.PHONY: all synth floorplan scan grid place cts groute route final gds views check-views picture cell-causes area-causes check-scan check-scan-bad sram-pin-slew signoff check-floorplan check-floorplan-bad equivalence early ci clean FORCE
 all: gds
 
 # Each stage depends on a stamp of its inputs' content, which is rewritten only when that content
@@ -168,6 +168,12 @@ cell-causes: build/final/mouflon_trk.def
 	CHECK_DESIGN=build/final/mouflon_trk.odb CHECK_REPORT=build/final/cell_causes.rpt \
 	  $(call layout,scripts/cell_causes.tcl,build/final/cell_causes.log) > /dev/null || (tail -3 build/final/cell_causes.log; exit 1)
 	cat build/final/cell_causes.rpt
+
+# cell area of the placed layout by cause, logic band and setup slack at placement
+area-causes: build/place/place.odb
+	CHECK_DESIGN=build/place/place.odb CHECK_REPORT=build/place/area_causes.rpt \
+	  $(call layout,scripts/area_causes.tcl,build/place/area_causes.log) > /dev/null || (tail -3 build/place/area_causes.log; exit 1)
+	cat build/place/area_causes.rpt
 
 # the project's own check of the placed design against the floorplan and scan targets
 check-floorplan: build/place/place.odb

@@ -102,8 +102,11 @@ utl::info FLW 80 "[dict size $tree] clock tree buffers removed"
 # places, and revision B's steps from the tree on repeat them for the new places. Kept, they put about
 # 29,000 um2 more on revision B's placed layout than revision A's placement held, and filled the bands
 # over the floorplan's limit. So the buffers, inverter pairs and diodes that they added go, and the
-# cells that they resized get their placed size back. The logic that they restructured stays, since
-# the ECO must keep it, and so do the SRAM pin buffers fixed above.
+# cells that they resized get their placed size back. The repeaters that revision A's placement put
+# in while it spread the cells and after it (rebuffer, load_slew and max_length) go as well, about
+# 45,000 um2: they were sized for revision A's wires, and the repair after revision B's placement
+# buffers its own. The logic that the repairs restructured stays, since the ECO must keep it, and so
+# do the SRAM pin buffers fixed above.
 set placed_masters {}
 set def [open $::env(REVISION_A_PLACED_DEF)]
 set in_components 0
@@ -112,7 +115,8 @@ while {[gets $def line] >= 0} {
     set in_components 1
   } elseif {[string match "END COMPONENTS*" $line]} {
     break
-  } elseif {$in_components && [regexp {^\s*-\s+(\S+)\s+(\S+)} $line -> name master]} {
+  } elseif {$in_components && [regexp {^\s*-\s+(\S+)\s+(\S+)} $line -> name master]
+      && ![regexp {^(rebuffer|load_slew|max_length)} $name]} {
     dict set placed_masters [string map {\\ {}} $name] $master
   }
 }
@@ -142,65 +146,71 @@ foreach inst [$block getInsts] {
   }
 }
 
-# inverter pairs of those repairs: a first inverter with the inverters that it alone drives
+# inverter pairs of those repairs: a first inverter with the inverters that it alone drives, until
+# no such pair is left, since placement's repairs chain several pairs on one net
 proc is_inverter {inst} {
   regexp {__(clk)?inv_\d+$} [[$inst getMaster] getName]
 }
 set repair_pairs 0
-set pairs {}
-foreach inst [$block getInsts] {
-  if {![is_inverter $inst] || [dict exists $placed_masters [$inst getName]] || [$inst getPlacementStatus] in {LOCKED FIRM FIXED}} {
-    continue
-  }
-  set input [[$inst findITerm A] getNet]
-  set output [output_net $inst]
-  if {$input eq "NULL" || $output eq "NULL" || [llength [$output getBTerms]]} {
-    continue
-  }
-  set source [driver_iterm $input]
-  if {$source ne "" && [is_inverter [$source getInst]] && ![dict exists $placed_masters [[$source getInst] getName]]} {
-    continue
-  }
-  set seconds {}
-  foreach iterm [$output getITerms] {
-    if {[$iterm isOutputSignal]} {
+while 1 {
+  set pairs {}
+  foreach inst [$block getInsts] {
+    if {![is_inverter $inst] || [dict exists $placed_masters [$inst getName]] || [$inst getPlacementStatus] in {LOCKED FIRM FIXED}} {
       continue
     }
-    set load [$iterm getInst]
-    set load_output [output_net $load]
-    if {![is_inverter $load] || [dict exists $placed_masters [$load getName]] || [$load getPlacementStatus] in {LOCKED FIRM FIXED}
-        || $load_output eq "NULL" || [llength [$load_output getBTerms]]} {
-      set seconds {}
-      break
+    set input [[$inst findITerm A] getNet]
+    set output [output_net $inst]
+    if {$input eq "NULL" || $output eq "NULL" || [llength [$output getBTerms]]} {
+      continue
     }
-    lappend seconds $load
-  }
-  if {[llength $seconds]} {
-    lappend pairs $inst $seconds
-  }
-}
-foreach {inst seconds} $pairs {
-  set input [[$inst findITerm A] getNet]
-  set output [output_net $inst]
-  foreach second $seconds {
-    set second_output [output_net $second]
-    foreach iterm [$second_output getITerms] {
+    set source [driver_iterm $input]
+    if {$source ne "" && [is_inverter [$source getInst]] && ![dict exists $placed_masters [[$source getInst] getName]]} {
+      continue
+    }
+    set seconds {}
+    foreach iterm [$output getITerms] {
       if {[$iterm isOutputSignal]} {
         continue
       }
       set load [$iterm getInst]
-      set kept [$load isDoNotTouch]
-      $load setDoNotTouch 0
-      $iterm disconnect
-      $iterm connect $input
-      $load setDoNotTouch $kept
+      set load_output [output_net $load]
+      if {![is_inverter $load] || [dict exists $placed_masters [$load getName]] || [$load getPlacementStatus] in {LOCKED FIRM FIXED}
+          || $load_output eq "NULL" || [llength [$load_output getBTerms]]} {
+        set seconds {}
+        break
+      }
+      lappend seconds $load
     }
-    odb::dbInst_destroy $second
-    odb::dbNet_destroy $second_output
+    if {[llength $seconds]} {
+      lappend pairs $inst $seconds
+    }
   }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $output
-  incr repair_pairs
+  foreach {inst seconds} $pairs {
+    set input [[$inst findITerm A] getNet]
+    set output [output_net $inst]
+    foreach second $seconds {
+      set second_output [output_net $second]
+      foreach iterm [$second_output getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        set load [$iterm getInst]
+        set kept [$load isDoNotTouch]
+        $load setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $input
+        $load setDoNotTouch $kept
+      }
+      odb::dbInst_destroy $second
+      odb::dbNet_destroy $second_output
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr repair_pairs
+  }
+  if {![llength $pairs]} {
+    break
+  }
 }
 utl::info FLW 88 "revision A's later repairs taken back: $repair_buffers buffers, $repair_pairs inverter pairs, $repair_diodes diodes, $restored_sizes cells to their placed size"
 

@@ -11,7 +11,7 @@ REVB_LINKS := flow tools constraints eco scripts
 revb_layout = cd $(REVB) && $(3) $(call layout,$(1),$(2))
 
 .PHONY: revision-b revb-floorplan revb-grid revb-place revb-cts revb-groute revb-route revb-final \
-  check-floorplan-b check-scan-b check-x-netlist-b sram-pin-slew-b picture-b early-b
+  area-causes-b check-floorplan-b check-scan-b check-x-netlist-b sram-pin-slew-b picture-b early-b
 
 revision-b: $(REVB)/final/mouflon_trk.gds
 
@@ -95,6 +95,11 @@ $(REVB)/final/layout.png: $(REVB)/final/mouflon_trk.def scripts/picture.tcl
 # revision B has nine tenths of the free area, so no bin may pass 69%.
 REVB_BIN_SIZE := 100
 REVB_BIN_LIMIT := 0.69
+area-causes-b: $(REVB)/place/place.odb
+	CHECK_DESIGN=$(REVB)/place/place.odb CHECK_REPORT=$(REVB)/place/area_causes.rpt \
+	  $(call layout,scripts/area_causes.tcl,$(REVB)/place/area_causes.log) > /dev/null || (tail -3 $(REVB)/place/area_causes.log; exit 1)
+	cat $(REVB)/place/area_causes.rpt
+
 check-floorplan-b: $(REVB)/place/place.odb
 	CHECK_DESIGN=$(REVB)/place/place.odb CHECK_REVISION=B CHECK_TARGET_UTILIZATION=$(REVB_UTILIZATION) \
 	  CHECK_CHAINS=build/place/chains.txt CHECK_BIN_SIZE=$(REVB_BIN_SIZE) CHECK_BIN_LIMIT=$(REVB_BIN_LIMIT) \

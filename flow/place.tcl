@@ -230,6 +230,8 @@ buffer_bare_ports
 # and a tie net buffered across the die once broke the slew limit at sign-off.
 repair_tie_fanout
 
+source flow/scan_enable_tree.tcl
+
 # scan_en is held by case analysis in both modes, so its net is buffered as a port under case analysis
 estimate_parasitics -placement
 repair_design_with_case_ports -max_wire_length $max_wire_length

@@ -76,12 +76,21 @@ set feed_length 3.2
 set padded_cells {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
 
 # placement; repairs also cut every wire longer than the limit. The timing holds scan_en constant in
-# both modes, so after placement no repair sees the slew on its 1,100 buffers, and the cut is what
-# keeps those wires within the slew limit that sign-off measures.
+# both modes, so after placement no repair sees the slew on the wires of its tree, and the cut is
+# what keeps them within the slew limit that sign-off measures.
 set max_wire_length 800
 set place_density 0.55
 set logic_band_limit 0.60
 set driver_distance_limit 25.0
+
+# scan_en tree: leaf buffers for at most 64 loads within 300 um of half perimeter, then buffers for
+# at most 12 of those within 800 um times their level
+set scan_tree_leaf_loads 64
+set scan_tree_leaf_span 300.0
+set scan_tree_fanout 12
+set scan_tree_span 800.0
+set scan_tree_buffers {sky130_fd_sc_hd__buf_6 sky130_fd_sc_hd__buf_8}
+set scan_tree_inverter sky130_fd_sc_hd__inv_4
 
 # scan chains, by clock port, the grid of the curve that orders them (2^10 steps a side), and the
 # longest hop that a register at an SRAM pin drives without a buffer of its own

@@ -38,6 +38,7 @@ set placed [netlist_instances $placed_netlist]
 # placement's from the later ones.
 set causes {
   port      "port buffers"                        "placement, global routing"  "*_port_buffer*"
+  scan_en   "planned scan_en tree"                "placement (scan_en)"        "scan_en_tree_*"
   chain     "chain buffers"                       "placement (chains)"         "scan_in_buffer_*, *_scan_buffer"
   spread    "slew and load, while spreading"      "placement (global)"         "rebuffer*, placed"
   length    "wire-length cut"                     "placement, tree, routes"    "max_length*"
@@ -68,6 +69,7 @@ proc cause_of {inst} {
     return tie
   }
   switch -glob -- $name {
+    scan_en_tree_* {return scan_en}
     *_port_buffer* {return port}
     scan_in_buffer_* - *_scan_buffer {return chain}
     clkbuf_* - clock_* {return clock}
