@@ -9,6 +9,11 @@ proc repair_timing {args} {
   flow_repair_timing -skip_pin_swap {*}$args
 }
 
+# The setup repair on the global routes that changes only the cells of failing paths keeps revision
+# A's area down. On revision B's placement it left the estimate 2.3 ns under the margin on the
+# rotator's multiplier, so revision B's repair there takes all cells, as in release 1.0.
+set ::setup_repair_all_cells 1
+
 source $::env(REVISION_B_STEP)
 
 if {[info exists ::env(REVISION_B_AFTER)]} {

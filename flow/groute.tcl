@@ -15,12 +15,25 @@ foreach {layer adjustment} $routing_adjustments {
 
 global_route -congestion_report_file build/groute/congestion.rpt
 
+# Setup repair on the global routes changes only the cells of failing paths, unless the step that
+# sources this one asks for all cells (revision B's ECO does).
+if {![info exists ::setup_repair_all_cells]} {
+  set ::setup_repair_all_cells 0
+}
+proc repair_setup_on_routes {} {
+  if {$::setup_repair_all_cells} {
+    repair_timing -setup -setup_margin $::setup_margin
+  } else {
+    repair_setup_failing_paths $::setup_margin
+  }
+}
+
 # repair on the routes' parasitics, then route again round the cells that moved. Setup repair here
 # changes only the cells of paths that miss the margin: sizing all cells together before detailed
 # routing upsized thousands of cells on paths that already met it (the run record on area recovery).
 estimate_parasitics -global_routing
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
-repair_setup_failing_paths $setup_margin
+repair_setup_on_routes
 repair_hold_to_margin $hold_margin $setup_margin
 
 # Hold cells can land on long wires, so the limits are repaired once more.
@@ -34,7 +47,7 @@ global_route -congestion_report_file build/groute/congestion.rpt
 # margins, which on these routes would buffer hundreds of nets blind to timing.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_setup_failing_paths $setup_margin
+repair_setup_on_routes
 repair_hold_to_margin $hold_margin $setup_margin
 repair_design -max_wire_length $max_wire_length
 buffer_bare_ports
