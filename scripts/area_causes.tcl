@@ -14,17 +14,7 @@ set_wire_values
 estimate_parasitics -placement
 set block [ord::get_db_block]
 
-proc netlist_instances {file} {
-  set names {}
-  set in [open $file]
-  while {[gets $in line] >= 0} {
-    if {[regexp {^\s*(sky130_\w+)\s+\\?(\S+)\s*\(} $line -> master name]} {
-      dict set names [string map {\\ ""} $name] $master
-    }
-  }
-  close $in
-  return $names
-}
+source scripts/netlist_instances.tcl
 set synthesized [netlist_instances $netlist]
 set db [ord::get_db]
 

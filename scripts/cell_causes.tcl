@@ -13,19 +13,7 @@ if {[info exists ::env(CHECK_PLACED)]} {
   set placed_netlist $::env(CHECK_PLACED)
 }
 
-# Instance names of a written netlist. The database keeps the brackets of an escaped name escaped,
-# so names are compared without backslashes.
-proc netlist_instances {file} {
-  set names {}
-  set in [open $file]
-  while {[gets $in line] >= 0} {
-    if {[regexp {^\s*(sky130_\w+)\s+\\?(\S+)\s*\(} $line -> master name]} {
-      dict set names [string map {\\ ""} $name] $master
-    }
-  }
-  close $in
-  return $names
-}
+source scripts/netlist_instances.tcl
 set synthesized [netlist_instances $synth_netlist]
 set placed [netlist_instances $placed_netlist]
 
