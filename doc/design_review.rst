@@ -198,14 +198,16 @@ that section. Its findings are B1 to B11.
        elbow come to about 60% and 62% at placement, before the tree and the
        repairs add about 22,000 um2.
      - high
-     - Not closed. Revision A's repairs after its placement are taken back
-       before revision B is placed, which leaves revision A's placed area,
-       and the placement runs to 5% overflow. The band over the notch comes
-       to 59.6% and the elbow to 60.5%. Even balanced, the two bands would
-       hold 60.1%, since the rest of the free area is channels kept for
-       routing, so the elbow stays open with that cause.
-     - ``make check-floorplan-b``, records of the second ECO round and of
-       revision B placed on revision A's placed cells
+     - Closed in release 1.1. Revision A's repairs after its placement are
+       taken back before revision B is placed, and the placement runs to 5%
+       overflow; release 1.0 left the band over the notch at 59.6% and the
+       elbow at 60.5%. Revision B now also takes back the repeaters of
+       revision A's placement and buffers its own wires after placing, and
+       revision A's scan_en tree is planned: the bands stand at 56.8% and
+       57.9%, the fullest 100 um bin at 66.7%.
+     - ``make check-floorplan-b``, records of the second ECO round, of
+       revision B placed on revision A's placed cells and of the area
+       recovery
    * - B4
      - About 31,000 um2 of displaced logic had no checked destination, and a
        band average hides full spots.

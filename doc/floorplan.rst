@@ -589,40 +589,51 @@ east of ``u_sb1``, which take logic but lie outside both measured bands.
      - 49.9% (on A's free area)
      - 55.5%
 
-The clock tree (2,026 buffers and 28,176 um2 with the clk_dsp trunk) is taken out before the
-placement, since it must be built again for the moved sinks. Revision A's repairs after its
+The clock tree (2,026 buffers and 28,176 um2 with the clk_dsp trunk in run 13) is taken out before
+the placement, since it must be built again for the moved sinks. Revision A's repairs after its
 placement (setup, hold, slew and antenna repairs on the tree and the global routes) were made for
 its own places, and revision B's steps from the tree on repeat them, so their buffers, inverter
 pairs and diodes are taken out too and the cells that they resized get their placed size back. The
-cones that they rebuilt stay, since the ECO keeps the logic. That leaves the 632,100 um2 of
-revision A's placement, 52.5% of revision B's free area. On revision A the bands stood 1.11 and
-1.15 times over the whole, so the same spread gives about 58% and 60% on revision B, and the
-placement comes to 59.6% and 60.5% (see below).
+cones that they rebuilt stay, since the ECO keeps the logic.
 
-The elbow therefore misses the 60% band limit by half a point. The two bands hold 465,100 um2 of
-cells on 773,300 um2, so even spread evenly between them they would stand at 60.1%. The rest of the
-free area is the channels beside the SRAMs and along the edges, which soft blockages keep for
-routing. The miss stays open with these figures.
+Until release 1.0 the repeaters of revision A's own placement stayed. They are the largest part
+that the layout adds at placement (62,100 um2 on data nets, most of them on nets with 3 ns of slack
+or more at the end of placement, run record on area recovery), and they were sized for revision A's
+wires. Kept, they left 632,100 um2 on revision B's placement, and its bands came to 59.6% and 60.5%
+(run 20): the two bands held 465,100 um2 of cells on 773,300 um2, 60.1% even if spread evenly,
+because the rest of the free area is the channels beside the SRAMs and along the edges, which soft
+blockages keep for routing.
 
-We tried three other ways round it on the revision A database of the first run. Taking every repair
-cell of revision A out (11,095 buffers and 1,898 inverter pairs, 90,946 um2), those of its placement
-included, and spreading all cells evenly from revision A's places brought the band over the notch to
-52.1% at placement, but the elbow stayed at 61.3%, because the placer keeps room round the notch's
-corner for the wires between the west leg and the band over the notch and fills the elbow's rows
-instead. Holding that room to 60% brought the elbow to 59.9%, but global routing then failed round
-``u_sb0`` (2,464 nets across 2,103 tracks). Without the cap, the repairs after the tree added about
-120,000 um2 to a placement that timing had not shaped (the elbow came to 70.1% before routing), and
-14 pins broke the slew limit on wires that detoured round the corner. Keeping every repair of
-revision A and taking out only the tree gave 62.8% and 63.1%.
+Since release 1.1 the placement step takes back revision A's placement repeaters as well (8,288
+buffers and 1,265 inverter pairs in all, with revision A's later repairs), and after the placement
+revision B's own repair buffers for its own wires (3,953 buffers in 2,921 nets). The placed layout
+then needs 0.575 of the sites that the placer may fill, against 0.619, and the bands stand at 56.8%
+and 57.9% with the fullest bin at 66.7% (run record on area recovery). The placement of revision A
+is the same as in release 1.0 but for the scan_en tree.
+
+We tried three other ways round the bands on the revision A database of the first run, before
+release 1.0. Taking every repair cell of revision A out (11,095 buffers and 1,898 inverter pairs,
+90,946 um2) and spreading all cells evenly from revision A's places, instead of the incremental
+placement, brought the band over the notch to 52.1% at placement, but the elbow stayed at 61.3%,
+because the placer keeps room round the notch's corner for the wires between the west leg and the
+band over the notch and fills the elbow's rows instead. Holding that room to 60% brought the elbow
+to 59.9%, but global routing then failed round ``u_sb0`` (2,464 nets across 2,103 tracks). Without
+the cap, the repairs after the tree added about 120,000 um2 to a placement that timing had not
+shaped (the elbow came to 70.1% before routing), and 14 pins broke the slew limit on wires that
+detoured round the corner. Keeping every repair of revision A and taking out only the tree gave
+62.8% and 63.1%. Release 1.1 also tried a denser placement of revision A (0.60 instead of 0.55):
+revision B's bands then passed, but its global routing failed with 1,947 nets across a cut for 1,764
+tracks.
 
 Placement of the displaced cells
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The cells in the strip are unplaced, and global placement runs in its incremental mode from revision
 A's places: the unplaced cells start among the cells they connect to, and the others move only as
-far as the density needs. The placer finds that the cells need 0.62 of the sites that it may fill,
-above the density that the flow asks for, so it runs to 5% overflow instead of its usual 10%, which
-spreads the fullest bins a little further. The SRAM pin cells stay fixed where they are. Detailed placement then
+far as the density needs. The placer found in release 1.0 that the cells need 0.62 of the sites
+that it may fill (0.575 in release 1.1), above the density that the flow asks for, so it runs to 5%
+overflow instead of its usual 10%, which spreads the fullest bins a little further. The repair
+after it then buffers revision B's own wires for the slew and load limits. The SRAM pin cells stay fixed where they are. Detailed placement then
 legalizes every cell in the rows, which now end at the new core edge. The first row above the new
 edge has no row below it east of the notch, so like the row on revision A's edge it takes a tap
 between each two of its own (46 taps).
@@ -633,35 +644,39 @@ of ``u_sb0`` broke the 0.08 ns limit. The placement step therefore fixes the buf
 the SRAM pin inverters at revision A's places, which lie outside the strip. Taking them out instead
 left three registers driving their inverter at 0.40 ns. Where the next flop of the chain now stands
 more than 25 um from the cell that drives an inverter's net, the chain leaves through a buffer of
-its own, as revision A's chain stitching does. On the present revision A database that fixes 167
-buffers and adds 48.
+its own, as revision A's chain stitching does. In release 1.1 that fixes 167 buffers and adds 49.
 
 The step also counts the nets of up to eight pins that run round the notch's corner, with a pin in
-the west leg below the new core edge and another east of the notch's west edge. There are 187, and
-the longest spans 838 um of pins.
+the west leg below the new core edge and another east of the notch's west edge. There are 185, and
+the longest spans 871 um of pins (release 1.1).
 
 .. list-table:: Revision B's placement against the floorplan check
    :header-rows: 1
 
    * - figure
      - revision A placed
-     - revision B placed
+     - revision B placed, release 1.0 (run 20)
+     - revision B placed, release 1.1
      - limit
    * - utilization of the free area
-     - 47.2%
+     - 47.2% (47.0% in release 1.1)
      - 52.5%
+     - 50.3%
      - 46% to 60%
    * - band over the notch
-     - 52.5%
+     - 52.5% (52.3%)
      - 59.6%
+     - 56.8%
      - 60%
    * - elbow
-     - 54.3%
+     - 54.3% (54.1%)
      - 60.5%
+     - 57.9%
      - 60%
    * - fullest bin of 100 um, of its free sites
      - 62.1%
      - 68.9%
+     - 66.7%
      - 69% on revision B
 
 For revision B the floorplan check also measures the cells in bins of 100 um over the whole core,
@@ -680,7 +695,8 @@ x = 1,767.1 um). Each pin keeps its 0.3 um setback, so its met2 shape spans y = 
 instead of 873.42 to 874.42 um. The pins of the west and north edges are not touched.
 
 The sample capture registers stand closer to their pins and hang on a new tree, so their port
-timing was compared with revision A's. The input delay is 4.3 ns at most and 0 at least, and
+timing was compared with revision A's (layouts of release 1.0, runs 13 and 20). The input delay
+is 4.3 ns at most and 0 at least, and
 revision B keeps 0.16 ns of hold at ff against 0.23 ns on revision A. At sign-off, clk_dsp reaches
 the port registers of revision B at 3.92 ns on average against 3.89 ns on revision A, with a port
 skew of 0.17 ns against 0.21 ns.

@@ -13,9 +13,12 @@ The block is delivered in two revisions. Revision A ships with the current
 stepping. Revision B is for the next stepping, whose filter grows by a second
 subband path, and its notch is taller to make room. Both have the same RTL,
 netlist and scan chains, so everything below holds for both unless a
-paragraph says otherwise. Revision A's figures come from its closure sign-off
-(run 13) and the views built from its layout. Revision B's come from its
-sign-off (run 16) and the views built from its layout.
+paragraph says otherwise. The clock arrivals under Clocks and resets come
+from release 1.1's sign-off of both revisions (run record on area
+recovery). The other figures, the timing models' below included, come from
+release 1.0's layouts (runs 13, 16 and 19) and the views built from them;
+release 1.1's views were built again from its layouts and pass the same
+view check, and their figures are not restated here.
 
 Outline and abutment
 ====================
@@ -168,7 +171,7 @@ The port budgets count from the mean clock arrival at the block's port
 registers. The top level's tree must therefore clock the filter's and the
 fabric's registers at that arrival after the block's clock pin, for the
 4.3 ns and 10 ns budgets to hold. At ss the filter's registers must see
-clk_dsp about 3.89 ns after the block's clock pin on revision A and 3.92 ns
+clk_dsp about 3.86 ns after the block's clock pin on revision A and 3.88 ns
 on revision B. Before the block's clk_dsp trunk this was about 4.9 ns.
 Revision B's trees are built again by its ECO, so a top level balanced for
 one revision is checked again for the other.
@@ -182,23 +185,23 @@ one revision is checked again for the other.
      - clk_sys, revision A
      - clk_sys, revision B
    * - ss_100C_1v60
-     - 3.89
-     - 3.92
-     - 2.72
+     - 3.86
+     - 3.88
      - 2.46
+     - 2.39
    * - tt_025C_1v80
-     - 2.15
-     - 2.17
-     - 1.55
-     - 1.39
+     - 2.13
+     - 2.14
+     - 1.40
+     - 1.36
    * - ff_n40C_1v95
+     - 1.41
      - 1.42
-     - 1.43
-     - 1.04
      - 0.93
+     - 0.91
 
 The arrivals are the same in both modes. At ss the clk_dsp port registers
-lie within 0.21 ns of the mean on revision A and 0.17 ns on revision B, and
+lie within 0.11 ns of the mean on revision A and 0.19 ns on revision B, and
 the clk_sys ones within 0.05 ns on both.
 
 Each reset pin is asynchronous, held low at least 40 ns, and released in

@@ -1,4 +1,99 @@
 =================
+Release 1.1 notes
+=================
+
+Release 1.1 recovers cell area on both revisions of Mouflon-TRK and closes
+revision B's band density, which release 1.0 left open at 60.5% in the
+elbow. The RTL, the constraints and their limits, the outline, the SRAM
+places, the pins, the scan chains, the floorplan's bands, channels and
+blockages, and the setup margin of 0.3 ns are those of release 1.0. The run
+record on area recovery holds the table of where the area sits, the trials
+that were not kept, and the figures before and after.
+
+What changed
+============
+
+- The scan_en net gets a tree planned from the places of its loads: groups
+  of at most 64 loads within 300 um under a buf_6, and those under buf_8 up
+  to the port's buffer. It takes 380 cells and 2,300 um2 at the final
+  layout, where the repair's small repeaters took 1,006 and 6,400 um2. The
+  timing holds scan_en constant in both modes, so only the slew and load
+  limits bound it, and sign-off's electrical check passes.
+- Revision A's setup repair on the global routes changes only the cells of
+  the paths that miss the margin. Sizing all cells together before
+  detailed routing upsized thousands of cells on paths that already met the
+  margin. Revision B keeps release 1.0's repair there, since the limited one
+  left its global routes 2.3 ns under the margin.
+- Revision B's placement takes back revision A's placement repeaters as
+  well as its later repairs, and buffers for its own wires after placing.
+  Its placed layout needs 0.575 of the sites that the placer may fill,
+  against 0.619.
+- ``make area-causes`` and ``make area-causes-b`` give the cell area of a
+  placed layout by cause, logic band and setup slack at placement.
+
+Why
+===
+
+Half of revision A's 683,871 um2 of cells are registers, which the frozen
+RTL fixes. The largest part that the layout added was the repeaters that
+global placement put in while it spread the cells (about 52,000 um2 at the
+final layout), most of them on nets with 3 ns or more of slack at the end of
+placement; revision B carried them into its smaller core. The scan_en
+repeaters and the setup repair's upsizing on paths that met the margin were
+the other causes that the logs showed plainly. A denser placement, a
+placement that keeps none of its repairs, and synthesis at high effort were
+tried and not kept: revision B's routing failed on each, or revision A's
+area rose.
+
+Results
+=======
+
+Both revisions give SIGNOFF PASS, with the release bars from a fresh
+clone, and every own check passes on both.
+
+.. list-table:: Sign-off figures
+   :header-rows: 1
+
+   * - figure
+     - A, 1.0
+     - A, 1.1
+     - B, 1.0
+     - B, 1.1
+   * - cell area
+     - 683,871 um2
+     - 674,451 um2
+     - 690,192 um2
+     - 686,487 um2
+   * - bands at placement
+     - 52.5%, 54.3%
+     - 52.3%, 54.1%
+     - 59.6%, 60.5%
+     - 56.8%, 57.9%
+   * - setup at ss, hold at ff
+     - +1.046, +0.064 ns
+     - +0.484, +0.013 ns
+     - +1.036, +0.081 ns
+     - +0.368, +0.053 ns
+   * - clk_dsp insertion, skew
+     - 3.89, 0.37 ns
+     - 3.86, 0.39 ns
+     - 3.92, 0.38 ns
+     - 3.88, 0.47 ns
+   * - power, of it clock
+     - 122.9, 29.6 mW
+     - 122.5, 29.4 mW
+     - 122.4, 28.9 mW
+     - 123.2, 29.7 mW
+
+Open in release 1.1: the clk_dsp skew on both revisions (the trunk's taps
+are balanced on estimates that do not hold to sign-off's extraction), and
+revision B's global routing, which ends with 9 gcell edges short of free
+tracks at the notch's inner corner while detailed routing closes clean. Both
+stand in the pending list with their figures. Revision A's hold slack at ff
+is +0.013 ns. The hand-off views of both revisions were built again from
+release 1.1's layouts and their check passes.
+
+=================
 Release 1.0 notes
 =================
 

@@ -219,6 +219,15 @@ both modes. Overflow is what global routing reported, and DRC is the detailed ro
      - as runs 13 and 20
      - 0 (0 in the GDS)
      - 683,870 (A), 690,192 (B) of cells
+   * - ``22_area_recovery``, both revisions, release 1.1
+     - full sign-off of both with ``--record``, SIGNOFF PASS on both; every own check passes; the
+       release run from a fresh clone
+     - +0.484 (A), +0.368 (B), sign-off
+     - 0
+     - +0.013 (A), +0.053 (B), sign-off
+     - A none; B 9 gcell edges short of free tracks near (1256, 938) um
+     - 0 (0 in the GDS)
+     - 674,451 (A), 686,487 (B) of cells (sign-off)
 
 The routed layouts of the last runs are in ``layout.png`` (revision A) and ``layout_b.png``
 (revision B), drawn without the power grid. The placement

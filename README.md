@@ -9,72 +9,68 @@ pseudorange, Doppler and carrier phase over a 32-bit packet port. It is one
 flat sky130 block, `mouflon_trk`, with eight SRAM macros in an L-shaped
 outline, running at 81.92 MHz.
 
-This is release 1.0. It holds two revisions of the block. Revision A is for
+This is release 1.1. It holds two revisions of the block. Revision A is for
 the current stepping. Revision B is for the next one, whose filter grows by
 a second subband path: the notch's top edge stands 106.08 um higher, and the
 layout was made by an ECO on revision A's final database, with the same RTL,
-scan chains, SRAM places and west and north pins. The release notes are in
-`doc/release.rst`.
+scan chains, SRAM places and west and north pins. Release 1.1 recovers cell
+area on both revisions and brings revision B's band density under the
+floorplan's limit. The release notes are in `doc/release.rst`.
 
 ![Routed layout of revision A](runs/layout.png)
 
 ## Targets and results
 
-Revision A's figures come from the sign-off run of `runs/13_closure_signoff.rst`
-(sources of commit `3c15a99`), revision B's from
-`runs/20_revision_b_placed_cells.rst` (sources of commit `819b712`), both at 8
-layout threads. Slack that involves an SRAM rests on the kit's typical-only
-view with a 10% derate and is an estimate, and so are power and IR drop,
-where each SRAM counts as 2.5 mW.
+The figures of both revisions come from the sign-off runs of
+`runs/22_area_recovery.rst` (sources of commit `f9946d1`, at 8 layout
+threads), and the release run of the same record rebuilt both from a fresh
+clone with the same figures. Slack that involves an SRAM rests on the kit's
+typical-only view with a 10% derate and is an estimate, and so are power and
+IR drop, where each SRAM counts as 2.5 mW.
 
 | target | specification | revision A | revision B | status |
 |---|---|---|---|---|
-| clk_dsp at ss, 1.60 V, 100 C, 5% OCV, 0.35 ns uncertainty | 12.207 ns | setup slack +1.046 ns, both modes | setup slack +1.036 ns, both modes | met |
+| clk_dsp at ss, 1.60 V, 100 C, 5% OCV, 0.35 ns uncertainty | 12.207 ns, and at least 0.3 ns of setup slack for this release | setup slack +0.484 ns (func), +15.90 ns (shift) | setup slack +0.368 ns (func), +16.40 ns (shift) | met |
 | clk_sys, asynchronous, 0.6 ns uncertainty | 20 ns | within the same slack | within the same slack | met |
 | scan shift | 50 ns on both clocks | shift mode timed at every corner | the same | met |
-| hold at ff, 0.05 ns uncertainty | 0 ns | +0.064 ns, both modes | +0.081 ns, both modes | met |
+| hold at ff, 0.05 ns uncertainty | 0 ns | +0.013 ns, both modes | +0.053 ns, both modes | met |
 | samples and mark | 4.3 ns input delay | budget and slack checks pass | the same | met |
 | packet streams | 10 ns input and output delay | budget and slack checks pass | the same | met |
 | modes | func and shift, full scan, clock gating | 8 chains, 9,921 scan flops, 5 clock gates | the same chains, in revision A's order | met |
 | outline | L, bounding box about 3:2; locked goal die_area_um2 at most 4,421,300 | 2,531.84 by 1,746.24 um, 1.45:1, 4,421,200 um2 | the same box, notch 106.08 um taller | met |
 | starting utilization | 42%, and about 47% for revision B | 41.7% at the floorplan | 46.3% at the outline | met |
-| band density at placement | at most 60% (the floorplan's own limit) | 52.5% north-east, 54.3% elbow | 59.6% north-east, 60.5% elbow; fullest 100 um bin 68.9% against 69% | revision B open (elbow) |
+| band density at placement | at most 60% (the floorplan's own limit); this release 59% on revision B | 52.3% north-east, 54.1% elbow | 56.8% north-east, 57.9% elbow; fullest 100 um bin 66.7% against 69% | met |
+| global routing | no gcell edge short of free tracks (this release's target) | none | 9 short at the notch's inner corner after the last incremental reroute; detailed routing clean | revision B open |
 | pins | packets west, clocks and test north, samples on the notch top | floorplan check passes | the same pins, the samples moved north at the same x | met |
 | layers | signals met1 to met4, grid met4 and met5 | routing and floorplan checks pass | the same | met |
 | static IR drop | 3% per rail | 0.65% | 0.68% | met |
 | cycles per channel update, per acquisition hypothesis | at most 2,304 | 2,304, 2,304 | the same RTL | met |
-| cells | about 60,000 as placed (the first plan's 38,000 left out most of what the layout adds) | 43,623 after synthesis, 60,166 placed | the same 43,623 synthesized, 60,770 placed | as planned |
-| clk_dsp insertion delay at ss, skew | none set; the filter must match it | 3.89 ns, 0.37 ns | 3.92 ns, 0.38 ns | |
-| power on the workload at tt | none set | 122.9 mW, 29.6 mW of it clock | 122.4 mW, 28.9 mW of it clock | |
-| SRAM address and mask pin slew | 0.08 ns, what the inv_16 at the pin gives | at most 0.076 ns on all 167 pins | at most 0.076 ns on all 167 pins | met |
+| cell area | lower than release 1.0's 683,871 um2 on revision A | 674,451 um2, 59,870 cells | 686,487 um2, 59,577 cells (release 1.0: 690,192) | met |
+| clk_dsp insertion delay and skew at ss | no larger than release 1.0's: 3.89 and 0.37 ns on A, 3.92 and 0.38 ns on B | 3.86 ns, 0.39 ns | 3.88 ns, 0.47 ns | insertion met, skew open on both |
+| power on the workload at tt | recorded | 122.5 mW, 29.4 mW of it clock (release 1.0: 122.9, 29.6) | 123.2 mW, 29.7 mW of it clock (release 1.0: 122.4, 28.9) | |
+| SRAM address and mask pin slew | 0.08 ns, what the inv_16 at the pin gives | own check passes on all 167 pins | the same | met |
 | revision comparison | no SRAM moved, no kept pin moved | | 142 items pass, and the check fails on a seeded bad copy | met |
-| sign-off | SIGNOFF PASS and the project's own checks | SIGNOFF PASS; own checks pass | SIGNOFF PASS; own checks pass but for the floorplan check's density items | revision A signed off; revision B not signed off (band density) |
+| sign-off | SIGNOFF PASS and the project's own checks | SIGNOFF PASS; own checks pass | SIGNOFF PASS; own checks pass | signed off; two items open (below) |
 
-The first plan counted 38,000 cells, about 3,000 of them for the layout.
-Synthesis gives 43,623 at a twiddle width of 12, mostly for the flops of the
-packet port and the tracker (`runs/place_twiddle_width.rst`), and the layout
-adds about 18,000, two thirds of them for the slew and load limits at ss
-(`runs/12_repair_cells.rst`). The clk_dsp tree reaches the registers through
-a trunk of its own (`runs/10_clock_trunk.rst`).
+Synthesis gives 43,623 cells at a twiddle width of 12, mostly for the flops
+of the packet port and the tracker (`runs/place_twiddle_width.rst`); half
+the cell area is registers. The layout adds about 16,000 cells. Release 1.1
+plans the scan_en tree from its loads' places, keeps revision A's setup
+repair on the global routes to the paths that miss the margin, and lets
+revision B buffer its own placement instead of carrying revision A's
+placement repeaters (`runs/22_area_recovery.rst`, with the table of where
+the area sits). The clk_dsp tree reaches the registers through a trunk of
+its own (`runs/10_clock_trunk.rst`).
 
 ## Status
 
-Revision A is signed off: the sign-off command gives SIGNOFF PASS on its
-routed layout with the locked limits, the outline goal included, and every
-own check passes. Revision B is not signed off. The sign-off command gives
-SIGNOFF PASS on its layout with the same limits, and the comparison of the
-two databases finds no SRAM moved and no pin moved on the kept edges, but
-one of the project's own checks fails: revision B's placement stands over
-the floorplan's 60% limit on logic band density in the elbow (60.5%). Four
-placements missed, so the item stands in `signoff/pending`
-with its best figure and cause, and the views and the release go on from
-revision B's routed layout. The RTL and the outline are frozen (the
-specification, section RTL freeze), and the outline is a locked goal of
-sign-off: die_area_um2, the bounding box, at most 4,421,300 um2.
-`make signoff` with the release bars (`SIGNOFF_FLAGS=--release`) from a
-fresh clone of commit `6b99667` rebuilt both revisions, gave SIGNOFF PASS on
-both with the same figures to the last digit, and ran every own check with
-the result above (`runs/21_release_signoff.rst`).
+Both revisions are signed off: the sign-off command gives SIGNOFF PASS on
+each routed layout with the locked limits, the outline goal included, and
+every own check passes on both, revision B's band density included. The RTL
+and the outline are frozen (the specification, section RTL freeze), and the
+outline is a locked goal of sign-off: die_area_um2, the bounding box, at
+most 4,421,300 um2. The testbench (`tb/`, `tests/cases/bench/`) stands in
+the locked files beside the limits, and sign-off's lock check compares it.
 
 Closed:
 
@@ -87,42 +83,39 @@ Closed:
   throughput figures at 2,304 cycles. Coverage is 99.5% of lines and 99.4%
   of branches, and the mutant check catches 26 of 30 over all modules and 18
   of 20 in control logic.
-- Revision A's flow from synthesis to GDS: scan chains, the clk_dsp trunk,
-  timing repair with a setup margin taken from the gap between the flow's
-  estimate and sign-off, routing, fill, equivalence of the placed netlist
-  with the RTL, the scan shift simulation and the four-state check after
-  reset.
+- Revision A's flow from synthesis to GDS: scan chains, a planned scan_en
+  tree, the clk_dsp trunk, timing repair with a setup margin taken from the
+  gap between the flow's estimate and sign-off, routing, fill, equivalence of
+  the placed netlist with the RTL, the scan shift simulation and the
+  four-state check after reset.
 - Revision B's ECO (`eco/`, `make revision-b`), its sign-off configuration
   with a frozen table, and the comparison of the two final layouts
-  (`make compare-revisions`).
+  (`make compare-revisions`). Revision B's bands at placement stand at 56.8%
+  and 57.9%, under the floorplan's 60% with a point of room under 59%.
+- The cell area by cause, band and slack (`make area-causes`,
+  `make area-causes-b`) and by the step that added it (`make cell-causes`).
 - The hand-off views of both revisions (`make views`, checked by
   `make check-views`): GDS, abstract, Liberty at ss, tt and ff for the
   functional and scan shift modes, SPEF at each corner, an SDC for each mode,
   the netlist and a pin table.
-  The parasitics are extracted by OpenROAD as sign-off extracts them, so the
-  models' clock insertion agrees with sign-off's arrival once the pin driver
-  that sign-off adds is taken off (`runs/19_view_extraction.rst`).
-- Slack that does not move with unrelated changes: on the closure flow, a
-  change to scan paths alone moves functional setup at sign-off by 0.005 ns
-  (`runs/18_scan_change_on_closure_flow.rst`).
 
-Open:
+Open, each a row of `signoff/pending`:
 
-- Revision B's elbow band at placement: 60.5% against the floorplan's 60%.
-  The band over the notch (59.6%) and the fullest 100 um bin (68.9%
-  against 69%) are met since revision B is placed on revision A's placed
-  cells (`runs/20_revision_b_placed_cells.rst`). The two bands hold 60.1% of
-  their area even if spread evenly between them, because the rest of the
-  free area is channels kept for routing, and four placements missed
-  (`runs/15_revision_b_second_eco.rst`, run 20). Revision B routes with no
-  violation and passes its sign-off.
-- The estimate on the global routes can still read low where the step's
-  last incremental reroute detours a net after the last setup repair. A
-  trial without the 37 chain buffers read +0.066 ns there and +1.051 ns at
-  sign-off (`runs/18_scan_change_on_closure_flow.rst`).
-- The flow's own final figures and the SRAM pin slew check use the router's
-  extraction, which reads long wires with less coupling than sign-off's. The
-  views no longer do (`runs/19_view_extraction.rst`).
+- clk_dsp skew: 0.39 ns on revision A and 0.47 ns on revision B at sign-off,
+  over release 1.0's 0.37 and 0.38 ns. The trunk balances its taps on the
+  placement's estimate, and tap arrivals at sign-off differ from the
+  estimates by about 0.07 ns from tap to tap; no balance on the routed
+  layout is built yet.
+- Revision B's global routing ends with 9 gcell edges short of free tracks
+  at the notch's inner corner after its last incremental reroute; detailed
+  routing closes them with no violation.
+
+Other weaknesses: revision A's hold slack at ff is +0.013 ns, positive but
+close to zero; the flow's own final figures and the SRAM pin slew check use
+the router's extraction, which reads long wires with less coupling than
+sign-off's (`runs/19_view_extraction.rst`); the estimate on the global
+routes can read low where the last incremental reroute detours a net
+(`runs/18_scan_change_on_closure_flow.rst`).
 
 ## Using the repository
 
@@ -135,7 +128,7 @@ design, bench, coverage, mutants), revision A's flow through placement, the
 floorplan check on the placed layout and on a seeded bad one, the
 equivalence proof, sign-off's early run and the four-state check after reset
 with its bad case, and ends with one line that counts them. It took
-4 minutes 25 seconds on a clean clone of commit `6b99667`, at 8 threads. `.ci/run` installs what they need and calls it.
+5 minutes 36 seconds on a clean clone of commit `d5abafe`, at 8 threads. `.ci/run` installs what they need and calls it.
 
 | command | what it does |
 |---|---|
@@ -146,6 +139,7 @@ with its bad case, and ends with one line that counts them. It took
 | `make views`, `make check-views` | the hand-off views of both revisions and their check |
 | `make compare-revisions` | the comparison of the two final layouts |
 | `make cell-causes` | revision A's cells by the step that added them |
+| `make area-causes`, `make area-causes-b` | the cell area of a placed layout by cause, logic band and slack at placement |
 | `make unit` | the five unit testbenches |
 | `python3 tests/cases/bench/generate.py` | regenerates the bench's expected values from the model |
 
