@@ -395,3 +395,33 @@ Open
 
 The routed layouts are in ``layout.png`` and ``layout_b.png``. Slack that touches an SRAM, power and
 IR drop rest on the SRAMs' typical views and are estimates.
+
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release`` ran from a fresh clone of ``f9946d1`` with the sign-off's
+files beside it, at 8 layout threads and 8 cores, in 55 minutes. It rebuilt both revisions from
+synthesis; both layouts equal those of the runs above (the same DEF of revision B, byte for byte,
+and the same figures of revision A). The record check compared the figures with
+``runs/signoff.csv``::
+
+  figures: ... cell_area_um2=6.7445e+05 power_mw=122.49 period_ns=12.207 setup_slack_ns=0.48383
+    hold_slack_ns=0.013182
+  SIGNOFF PASS mouflon_trk: 31 passed; not applicable: frozen, levels, faults
+  figures: ... cell_area_um2=6.8649e+05 power_mw=123.21 period_ns=12.207 setup_slack_ns=0.36843
+    hold_slack_ns=0.052735
+  SIGNOFF PASS mouflon_trk_b: 32 passed; not applicable: levels, faults
+  pass  check-floorplan
+  pass  check-scan
+  pass  check-x
+  pass  check-x-netlist
+  pass  sram-pin-slew          (167 pins, worst slew 0.075 ns against the flow's 0.08 ns)
+  pass  check-floorplan-b
+  pass  check-scan-b
+  pass  check-x-netlist-b
+  pass  sram-pin-slew-b        (167 pins, worst slew 0.075 ns)
+  pass  compare-revisions      (142 items)
+  pass  compare-revisions-bad
+
+``make views`` and ``make check-views`` ran on the same layouts (built again at 6 layout threads in
+another clone from the same sources) and every one of the view check's 56 items passed.
