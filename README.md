@@ -128,7 +128,7 @@ design, bench, coverage, mutants), revision A's flow through placement, the
 floorplan check on the placed layout and on a seeded bad one, the
 equivalence proof, sign-off's early run and the four-state check after reset
 with its bad case, and ends with one line that counts them. It took
-5 minutes 36 seconds on a clean clone of commit `d5abafe`, at 8 threads. `.ci/run` installs what they need and calls it.
+4 minutes 58 seconds on a clean clone of commit `15dda6e`, at 8 threads. `.ci/run` installs what they need and calls it.
 
 | command | what it does |
 |---|---|
