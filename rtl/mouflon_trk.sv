@@ -588,6 +588,7 @@ module mouflon_trk
     .rst_sys_n(rst_sys_sync_n),
     .fifo_dsp_rst_n(fifo_dsp_rst_n),
     .fifo_sys_rst_n(fifo_sys_rst_n),
+    .scan_en(scan_en),
     .pkt_in_valid(pkt_in_valid),
     .pkt_in_ready(pkt_in_ready),
     .pkt_in_data(pkt_in_data),

@@ -10,6 +10,7 @@ module trk_port (
   input  logic rst_sys_n,
   input  logic fifo_dsp_rst_n,
   input  logic fifo_sys_rst_n,
+  input  logic scan_en,
 
   input  logic pkt_in_valid,
   output logic pkt_in_ready,
@@ -127,6 +128,7 @@ module trk_port (
   trk_port_fifo u_fifo_in (
     .wr_clk(clk_sys),
     .wr_rst_n(fifo_sys_rst_n),
+    .scan_en(scan_en),
     .wr_en(in_write),
     .wr_publish(in_publish),
     .wr_data(in_write_data),
@@ -143,6 +145,7 @@ module trk_port (
   trk_port_collect u_collect (
     .clk(clk_dsp),
     .rst_n(rst_dsp_n),
+    .scan_en(scan_en),
     .fifo_valid(in_valid),
     .fifo_data(in_data),
     .fifo_ok(in_read_ok),
@@ -245,6 +248,7 @@ module trk_port (
   trk_port_fifo u_fifo_out (
     .wr_clk(clk_dsp),
     .wr_rst_n(fifo_dsp_rst_n),
+    .scan_en(scan_en),
     .wr_en(out_write),
     .wr_publish(out_publish),
     .wr_data(out_write_data),
@@ -261,6 +265,7 @@ module trk_port (
   trk_port_outbuf u_outbuf (
     .clk(clk_sys),
     .rst_n(rst_sys_n),
+    .scan_en(scan_en),
     .fifo_valid(out_valid),
     .fifo_data(out_data),
     .fifo_ok(out_read_ok),

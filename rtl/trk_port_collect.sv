@@ -8,6 +8,7 @@ module trk_port_collect
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
   input  logic fifo_valid,
   input  logic [32:0] fifo_data,
@@ -88,11 +89,23 @@ module trk_port_collect
   assign good = header_ok & word_q[32] & (count_q == final_index);
 
   // ------------------------------------------------------------------
-  // collection
-  always_ff @(posedge clk) begin
-    if (consume) begin
-      buffer[count_q] <= word_q[31:0];
+  // collection, one clock gate for each word
+  for (genvar word = 0; word < 16; word++) begin : g_word
+    logic word_clk;
+    logic [31:0] stored;
+
+    trk_clock_gate u_cg (
+      .clk(clk),
+      .en(consume & (count_q == 4'(word))),
+      .scan_en(scan_en),
+      .gclk(word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      stored <= word_q[31:0];
     end
+
+    assign buffer[word] = stored;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

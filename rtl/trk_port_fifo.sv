@@ -6,6 +6,7 @@
 module trk_port_fifo (
   input  logic wr_clk,
   input  logic wr_rst_n,
+  input  logic scan_en,
   input  logic wr_en,
   input  logic wr_publish,
   input  logic [32:0] wr_data,
@@ -51,11 +52,23 @@ module trk_port_fifo (
   logic load;
 
   // ------------------------------------------------------------------
-  // write end
-  always_ff @(posedge wr_clk) begin
-    if (wr_en) begin
-      storage[wr_pointer[3:0]] <= wr_data;
+  // write end, one clock gate for each word
+  for (genvar word = 0; word < 16; word++) begin : g_word
+    logic word_clk;
+    logic [32:0] stored;
+
+    trk_clock_gate u_cg (
+      .clk(wr_clk),
+      .en(wr_en & (wr_pointer[3:0] == 4'(word))),
+      .scan_en(scan_en),
+      .gclk(word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      stored <= wr_data;
     end
+
+    assign storage[word] = stored;
   end
 
   assign wr_shown_next = wr_shown + 5'd1;

@@ -6,6 +6,7 @@
 module trk_port_outbuf (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
   input  logic fifo_valid,
   input  logic [32:0] fifo_data,
@@ -70,10 +71,22 @@ module trk_port_outbuf (
   // copy into the buffer
   assign ends = word_q[32] | (fill_q == 4'd15);
 
-  always_ff @(posedge clk) begin
-    if (consume) begin
-      buffer[fill_q] <= word_q[31:0];
+  for (genvar word = 0; word < 16; word++) begin : g_word
+    logic word_clk;
+    logic [31:0] stored;
+
+    trk_clock_gate u_cg (
+      .clk(clk),
+      .en(consume & (fill_q == 4'(word))),
+      .scan_en(scan_en),
+      .gclk(word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      stored <= word_q[31:0];
     end
+
+    assign buffer[word] = stored;
   end
 
   // ------------------------------------------------------------------

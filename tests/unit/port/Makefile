@@ -12,7 +12,7 @@ run:
 
 lint:
 	cd $(ROOT) && $(VERILATOR) --lint-only -Wall tests/unit/port/lint.vlt \
-	  rtl/trk_pkg.sv rtl/trk_sync.sv rtl/trk_port_*.sv rtl/trk_port.sv --top-module trk_port
+	  rtl/trk_pkg.sv rtl/trk_sync.sv rtl/trk_clock_gate.sv tests/unit/models/sky130_fd_sc_hd__sdlclkp_4.sv rtl/trk_port_*.sv rtl/trk_port.sv --top-module trk_port
 
 cases:
 	python3 gen_cases.py

@@ -1,6 +1,8 @@
 rtl/trk_pkg.sv
 rtl/trk_sync.sv
 rtl/trk_reset_sync.sv
+rtl/trk_clock_gate.sv
+tests/unit/models/sky130_fd_sc_hd__sdlclkp_4.sv
 rtl/trk_port_fifo.sv
 rtl/trk_port_framer.sv
 rtl/trk_port_collect.sv

@@ -8,7 +8,7 @@ mkdir -p "$build"
 python3 tests/unit/port/gen_cases.py
 
 ${VERILATOR:-verilator} --lint-only -Wall tests/unit/port/lint.vlt \
-  rtl/trk_pkg.sv rtl/trk_sync.sv rtl/trk_port_*.sv rtl/trk_port.sv --top-module trk_port
+  rtl/trk_pkg.sv rtl/trk_sync.sv rtl/trk_clock_gate.sv tests/unit/models/sky130_fd_sc_hd__sdlclkp_4.sv rtl/trk_port_*.sv rtl/trk_port.sv --top-module trk_port
 
 ${VERILATOR:-verilator} --binary --timing --timescale 1ps/1ps --assert --x-initial unique \
   -Wno-fatal -Wno-lint -Wno-style --top-module tb -Mdir "$build/obj" -o tb_port \

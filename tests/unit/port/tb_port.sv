@@ -189,6 +189,7 @@ module tb;
     .rst_sys_n(rst_sys_sync),
     .fifo_dsp_rst_n(fifo_dsp_rst),
     .fifo_sys_rst_n(fifo_sys_rst),
+    .scan_en(1'b0),
     .pkt_in_valid(pkt_in_valid),
     .pkt_in_ready(pkt_in_ready),
     .pkt_in_data(pkt_in_data),
