@@ -188,7 +188,37 @@ foreach row_entries [list $north_row $west_row_a $west_row_b] {
   }
 }
 
-# sinks of clk_dsp, and the clock gates on it
+# Bank gates, which hold one register bank each, stand at the centre of their registers and join the
+# leaf trees as sinks. The unit gates at the top level feed the trunk.
+proc is_unit_gate {inst} {
+  regexp {^u_cg_\w+\.u_icg$} [$inst getName]
+}
+set bank_gates {}
+foreach inst [$block getInsts] {
+  if {![string match "*sdlclkp*" [[$inst getMaster] getName]] || [is_unit_gate $inst]} {
+    continue
+  }
+  set sx 0.0
+  set sy 0.0
+  set count 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [iterm_xy $iterm] x y
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+      incr count
+    }
+  }
+  if {$count} {
+    lassign [clear_of_macros [expr {$sx / $count}] [expr {$sy / $count}]] x y
+    $inst setLocation [dbu $x] [dbu $y]
+    $inst setPlacementStatus PLACED
+  }
+  lappend bank_gates $inst
+}
+utl::info FLW 79 "[llength $bank_gates] bank clock gates placed at their registers"
+
+# sinks of clk_dsp, and the unit gates on it
 set clock_net [$block findNet clk_dsp]
 set gates {}
 set root_sinks {}
@@ -196,7 +226,7 @@ foreach iterm [$clock_net getITerms] {
   if {[$iterm isOutputSignal]} {
     continue
   }
-  if {[string match "*sdlclkp*" [[[$iterm getInst] getMaster] getName]]} {
+  if {[is_unit_gate [$iterm getInst]]} {
     lappend gates [$iterm getInst]
   } else {
     lappend root_sinks $iterm
@@ -364,6 +394,24 @@ foreach gate $gates {
   set offset [expr {$offset + 1}]
 }
 
+# Clock pins of the registers that these sinks clock, through bank gates
+proc behind_gates {iterms} {
+  set pins {}
+  foreach iterm $iterms {
+    set inst [$iterm getInst]
+    if {[string match "*sdlclkp*" [[$inst getMaster] getName]]} {
+      foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$load isInputSignal]} {
+          lappend pins $load
+        }
+      }
+    } else {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+
 # From each source at the hub, a chain to a tap at the centre of each column of each region.
 set taps {}
 foreach {label sinks} $sources {
@@ -386,7 +434,7 @@ foreach {label sinks} $sources {
     lappend trunk_cells $tap
     set tap_net [drive_with $tap $iterms]
     dict set taps [$tap getName] [dict create net $tap_net input [$tap findITerm A] source $label \
-        registers $iterms sinks [lmap iterm $iterms {sta::db_to_sta_pin $iterm}]]
+        registers $iterms sinks [lmap iterm [behind_gates $iterms] {sta::db_to_sta_pin $iterm}]]
     set first [trunk_chain "clock_trunk_${label}_${region}_$column" $hub $centre [$tap findITerm A]]
     $first connect $source_net
   }
@@ -399,6 +447,81 @@ detailed_placement
 clock_tree_synthesis -clk_nets [concat clk_sys [lmap {name tap} $taps {[dict get $tap net] getName}]] \
     -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
+
+# A bank gate is a sink of its leaf tree, so its registers see the clock a gate's delay after those
+# of the same tree. Each gate moves up the tree, one buffer at a time, while that brings its registers
+# nearer the median of the tree's other registers.
+proc pin_arrival {iterm} {
+  set path [sta::vertex_worst_arrival_path_rf [lindex [[sta::db_to_sta_pin $iterm] vertices] 0] rise max]
+  if {$path eq "NULL"} {
+    return ""
+  }
+  expr {[$path arrival] * 1e9}
+}
+proc mean_arrival {iterms} {
+  set sum 0.0
+  set count 0
+  foreach iterm $iterms {
+    set arrival [pin_arrival $iterm]
+    if {$arrival ne ""} {
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+  }
+  expr {$count ? $sum / $count : ""}
+}
+proc median {values} {
+  set values [lsort -real $values]
+  lindex $values [expr {[llength $values] / 2}]
+}
+estimate_parasitics -placement
+set hoisted 0
+set gate_references {}
+dict for {name tap} $taps {
+  set arrivals {}
+  foreach iterm [dict get $tap registers] {
+    if {![string match "*sdlclkp*" [[[$iterm getInst] getMaster] getName]]} {
+      set arrival [pin_arrival $iterm]
+      if {$arrival ne ""} {
+        lappend arrivals $arrival
+      }
+    }
+  }
+  if {![llength $arrivals]} {
+    continue
+  }
+  foreach iterm [dict get $tap registers] {
+    if {[string match "*sdlclkp*" [[[$iterm getInst] getMaster] getName]]} {
+      dict set gate_references [$iterm getInst] [median $arrivals]
+    }
+  }
+}
+dict for {gate reference} $gate_references {
+  set clock_pin [$gate findITerm CLK]
+  set registers [behind_gates [list $clock_pin]]
+  for {set step 0} {$step < 3} {incr step} {
+    set late [expr {[mean_arrival $registers] - $reference}]
+    set driver [driver_iterm [$clock_pin getNet]]
+    if {$driver eq "" || ![string match "*clkbuf*" [[[$driver getInst] getMaster] getName]]
+        || [string match "clock_*" [[$driver getInst] getName]]} {
+      break
+    }
+    set from [$clock_pin getNet]
+    set to [[[$driver getInst] findITerm A] getNet]
+    $clock_pin disconnect
+    $clock_pin connect $to
+    estimate_parasitics -placement
+    set moved [expr {[mean_arrival $registers] - $reference}]
+    if {abs($moved) >= abs($late)} {
+      $clock_pin disconnect
+      $clock_pin connect $from
+      estimate_parasitics -placement
+      break
+    }
+    incr hoisted
+  }
+}
+utl::info FLW 81 "bank gates moved up $hoisted buffers in their leaf trees"
 
 # The builder would give the SRAM clock pins a tree of their own, which came out up to 1.5 ns early.
 # Each pin gets instead a copy of the leaf buffer of its own source nearest to it, placed at the pin,

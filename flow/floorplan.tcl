@@ -122,8 +122,13 @@ if {$rule_height < $fit_height} {
   utl::warn FLW 1 "the macro rows set the height ([format %.1f $fit_height] um against [format %.1f $rule_height] um from the cell area)"
 }
 
-if {abs($die_width - $frozen_die_width) > 0.005 || abs($die_height - $frozen_die_height) > 0.005} {
+# A netlist that needs less area than the frozen one keeps the frozen outline at a lower utilization.
+if {abs($die_width - $frozen_die_width) > 0.005 || $die_height - $frozen_die_height > 0.005} {
   utl::error FLW 2 "the netlist gives an outline of [format %.2f $die_width] by [format %.2f $die_height] um, not the frozen $frozen_die_width by $frozen_die_height um"
+}
+if {$die_height < $frozen_die_height - 0.005} {
+  utl::warn FLW 3 "the netlist would fit [format %.2f $die_height] um of height, and keeps the frozen [format %.2f $frozen_die_height] um"
+  set die_height $frozen_die_height
 }
 
 set notch_x [expr {$die_width / 2}]
