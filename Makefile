@@ -29,7 +29,7 @@ include tools/tools.mk
 
 FLOW_COMMON := flow/settings.tcl flow/common.tcl tools/layout.tcl $(SDC_FILES) tools/tools.mk
 
-.PHONY: all synth floorplan scan grid place cts groute route final gds views check-views picture cell-causes area-causes check-scan check-scan-bad sram-pin-slew signoff check-floorplan check-floorplan-bad equivalence early ci clean FORCE
+.PHONY: all synth floorplan scan grid place cts groute route final gds views check-views picture cell-causes clock-power area-causes check-scan check-scan-bad sram-pin-slew signoff check-floorplan check-floorplan-bad equivalence early ci clean FORCE
 all: gds
 
 # Each stage depends on a stamp of its inputs' content, which is rewritten only when that content
@@ -168,6 +168,22 @@ cell-causes: build/final/mouflon_trk.def
 	CHECK_DESIGN=build/final/mouflon_trk.odb CHECK_REPORT=build/final/cell_causes.rpt \
 	  $(call layout,scripts/cell_causes.tcl,build/final/cell_causes.log) > /dev/null || (tail -3 build/final/cell_causes.log; exit 1)
 	cat build/final/cell_causes.rpt
+
+# Clock power by part and the register banks that load under one enable, on the final layout with
+# the workload's activity and the typical extraction that the last sign-off run wrote. Two passes:
+# the first takes each register's clock pin power with its other pins still.
+POWER_RUN := build/signoff/mouflon_trk
+clock-power: build/final/mouflon_trk.def
+	@test -f $(POWER_RUN)/activity/activity.tcl -a -f $(POWER_RUN)/parasitics/tt_025C_1v80.spef || \
+	  { echo "clock-power needs a sign-off run of this layout in $(POWER_RUN)"; exit 1; }
+	for pass in clock_pins report; do \
+	  POWER_PASS=$$pass CHECK_DESIGN=build/final/mouflon_trk.def CHECK_REPORT=build/final/clock_power.rpt \
+	  CLOCK_PINS_TSV=build/final/clock_pins.tsv TYPICAL_LIB=$(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib \
+	  POWER_SPEF=$(POWER_RUN)/parasitics/tt_025C_1v80.spef POWER_ACTIVITY=$(POWER_RUN)/activity/activity.tcl \
+	  openroad -exit -no_splash -threads $(LAYOUT_THREADS) -log build/final/clock_power_$$pass.log scripts/clock_power.tcl \
+	  > /dev/null || { tail -3 build/final/clock_power_$$pass.log; exit 1; }; \
+	done
+	head -30 build/final/clock_power.rpt
 
 # cell area of the placed layout by cause, logic band and setup slack at placement
 area-causes: build/place/place.odb
