@@ -331,6 +331,7 @@ module mouflon_trk
   trk_sched u_sched (
     .clk(clk_dsp),
     .rst_n(rst_dsp_sync_n),
+    .scan_en(scan_en),
     .cfg_run(cfg_run),
     .cfg_acq_en(cfg_acq_en),
     .cfg_slot_valid(cfg_slot_valid),

@@ -9,6 +9,7 @@ module trk_sched
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
   input  logic cfg_run,
   input  logic cfg_acq_en,
@@ -152,10 +153,12 @@ module trk_sched
   logic [3:0] kept_chan [QUEUE_DEPTH];
   logic [31:0] kept_period [QUEUE_DEPTH];
   logic [QUEUE_DEPTH-1:0] append;
+  logic [QUEUE_DEPTH-1:0] moved;
 
   always_comb begin
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      if (pop && i >= int'(pop_index) && i < QUEUE_DEPTH - 1) begin
+      moved[i] = pop && i >= int'(pop_index) && i < QUEUE_DEPTH - 1;
+      if (moved[i]) begin
         kept_valid[i] = entry_valid[i+1];
         kept_sync[i] = entry_sync[i+1];
         kept_slot[i] = entry_slot[i+1];
@@ -192,20 +195,30 @@ module trk_sched
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      if (append[i]) begin
-        entry_sync[i] <= win_done_sync;
-        entry_slot[i] <= win_done_slot;
-        entry_chan[i] <= win_done_chan;
-        entry_period[i] <= win_done_period;
+  // entry fields, one clock gate for each entry
+  for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_entry
+    logic entry_clk;
+    logic [38:0] stored;
+
+    trk_clock_gate u_cg (
+      .clk(clk),
+      .en(append[entry] | moved[entry]),
+      .scan_en(scan_en),
+      .gclk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (append[entry]) begin
+        stored <= {win_done_sync, win_done_slot, win_done_chan, win_done_period};
       end else begin
-        entry_sync[i] <= kept_sync[i];
-        entry_slot[i] <= kept_slot[i];
-        entry_chan[i] <= kept_chan[i];
-        entry_period[i] <= kept_period[i];
+        stored <= {kept_sync[entry], kept_slot[entry], kept_chan[entry], kept_period[entry]};
       end
     end
+
+    assign entry_sync[entry] = stored[38];
+    assign entry_slot[entry] = stored[37:36];
+    assign entry_chan[entry] = stored[35:32];
+    assign entry_period[entry] = stored[31:0];
   end
 
   // oldest sync and oldest channel entries
@@ -300,13 +313,20 @@ module trk_sched
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (nco_req_valid && nco_rsp_valid) begin
-      held_phase <= nco_phase;
-      held_freq <= nco_freq;
-      held_rate <= nco_rate;
-      held_tau <= nco_tau;
-    end
+  logic held_clk;
+
+  trk_clock_gate u_cg_held (
+    .clk(clk),
+    .en(nco_req_valid & nco_rsp_valid),
+    .scan_en(scan_en),
+    .gclk(held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_phase <= nco_phase;
+    held_freq <= nco_freq;
+    held_rate <= nco_rate;
+    held_tau <= nco_tau;
   end
 
   // ------------------------------------------------------------------

@@ -4,6 +4,7 @@ BUILD ?= $(ROOT)/build/engine
 RTL := $(ROOT)/rtl
 CASES := $(ROOT)/tests/cases/engine
 PDK_ROOT ?= /opt/pdk
+GATE_RTL := $(RTL)/trk_clock_gate.sv $(ROOT)/tests/unit/models/sky130_fd_sc_hd__sdlclkp_4.sv
 SRAM_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog
 CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
 MACROS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x1024_8
@@ -11,8 +12,8 @@ MACROS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8 sk
 VERILATOR ?= verilator
 SIM_FLAGS := --binary --timing --assert -j 1 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD
 
-FFT_RTL := $(RTL)/trk_pkg.sv $(RTL)/trk_twiddle_rom.sv $(RTL)/trk_fft_butterfly.sv $(RTL)/trk_fft.sv
-SCHED_RTL := $(RTL)/trk_pkg.sv $(RTL)/trk_sched.sv
+FFT_RTL := $(RTL)/trk_pkg.sv $(GATE_RTL) $(RTL)/trk_twiddle_rom.sv $(RTL)/trk_fft_butterfly.sv $(RTL)/trk_fft.sv
+SCHED_RTL := $(RTL)/trk_pkg.sv $(GATE_RTL) $(RTL)/trk_sched.sv
 MODELS := $(addprefix $(BUILD)/models/,$(addsuffix .v,$(MACROS))) $(BUILD)/models/sky130_fd_sc_hd__inv_16.v
 
 .PHONY: all lint fft sched load cases

@@ -163,6 +163,7 @@ module tb;
   trk_sched u_sched (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(1'b0),
     .cfg_run(cfg_run),
     .cfg_acq_en(cfg_acq_en),
     .cfg_slot_valid(cfg_slot_valid),
