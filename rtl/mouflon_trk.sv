@@ -524,6 +524,7 @@ module mouflon_trk
   trk_pilot u_pilot (
     .clk(clk_pilot),
     .rst_n(rst_dsp_sync_n),
+    .scan_en(scan_en),
     .busy(pilot_busy),
     .cfg_track_gains(cfg_track_gains),
     .cfg_track_aiding(cfg_track_aiding),

@@ -8,6 +8,7 @@ module trk_pilot
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   output logic busy,
 
   input  logic [31:0] cfg_track_gains,
@@ -139,6 +140,7 @@ module trk_pilot
   trk_pilot_buffer u_buffer (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .list_clear(list_clear),
     .entry_valid(entry_valid),
     .entry_present(entry_present),

@@ -7,6 +7,7 @@
 module trk_pilot_buffer (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
   input  logic list_clear,
   input  logic entry_valid,
@@ -76,10 +77,19 @@ module trk_pilot_buffer (
   assign shift_in = entry_valid & pair_half;
   assign shift_out = in_valid;
 
-  always_ff @(posedge clk) begin
+  logic present_clk;
+
+  trk_clock_gate u_cg_present (
+    .clk(clk),
+    .en(shift_in | shift_out),
+    .scan_en(scan_en),
+    .gclk(present_clk)
+  );
+
+  always_ff @(posedge present_clk) begin
     if (shift_in) begin
       present <= {pilot_taken, pair_low, present[255:2]};
-    end else if (shift_out) begin
+    end else begin
       present <= {2'b00, present[255:2]};
     end
   end
@@ -168,15 +178,22 @@ module trk_pilot_buffer (
   assign base_count_u = in_first ? '0 : count_u;
   assign base_count_v = in_first ? '0 : count_v;
 
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      sum_u_i <= present[0] ? turned(in_lo, value_lo, 1'b0, base_u_i) : base_u_i;
-      sum_u_q <= present[0] ? turned(in_lo, value_lo, 1'b1, base_u_q) : base_u_q;
-      sum_v_i <= present[1] ? turned(in_hi, value_hi, 1'b0, base_v_i) : base_v_i;
-      sum_v_q <= present[1] ? turned(in_hi, value_hi, 1'b1, base_v_q) : base_v_q;
-      count_u <= base_count_u + {5'd0, present[0]};
-      count_v <= base_count_v + {5'd0, present[1]};
-    end
+  logic sum_clk;
+
+  trk_clock_gate u_cg_sum (
+    .clk(clk),
+    .en(in_valid),
+    .scan_en(scan_en),
+    .gclk(sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
+    sum_u_i <= present[0] ? turned(in_lo, value_lo, 1'b0, base_u_i) : base_u_i;
+    sum_u_q <= present[0] ? turned(in_lo, value_lo, 1'b1, base_u_q) : base_u_q;
+    sum_v_i <= present[1] ? turned(in_hi, value_hi, 1'b0, base_v_i) : base_v_i;
+    sum_v_q <= present[1] ? turned(in_hi, value_hi, 1'b1, base_v_q) : base_v_q;
+    count_u <= base_count_u + {5'd0, present[0]};
+    count_v <= base_count_v + {5'd0, present[1]};
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

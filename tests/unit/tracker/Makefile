@@ -9,7 +9,8 @@ VERILATOR ?= verilator
 
 UNIT := trk_pilot_mult trk_pilot_round trk_pilot_atan trk_pilot_scan trk_pilot_buffer trk_pilot_merge \
         trk_pilot_channels trk_pilot_report trk_pilot_datapath trk_pilot
-UNIT_RTL := $(ROOT)/rtl/trk_pkg.sv $(foreach m,$(UNIT),$(ROOT)/rtl/$(m).sv)
+UNIT_RTL := $(ROOT)/rtl/trk_pkg.sv $(ROOT)/rtl/trk_clock_gate.sv $(ROOT)/tests/unit/models/sky130_fd_sc_hd__sdlclkp_4.sv \
+            $(foreach m,$(UNIT),$(ROOT)/rtl/$(m).sv)
 RTL := $(UNIT_RTL) $(ROOT)/rtl/trk_sram_driver.sv $(ROOT)/rtl/trk_sram.sv
 SRAMS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_1kbyte_1rw1r_8x1024_8
 KIT_MODELS := $(foreach m,$(SRAMS),$(MODELS)/$(m).v) $(MODELS)/sky130_fd_sc_hd__inv_16.v

@@ -110,6 +110,7 @@ module tb;
   trk_pilot u_dut (
     .clk(clk_pilot),
     .rst_n(rst_n),
+    .scan_en(1'b0),
     .busy(busy),
     .cfg_track_gains(cfg_track_gains),
     .cfg_track_aiding(cfg_track_aiding),
