@@ -463,6 +463,7 @@ module mouflon_trk
   trk_acq u_acq (
     .clk(clk_acq),
     .rst_n(rst_dsp_sync_n),
+    .scan_en(scan_en),
     .busy(acq_busy),
     .cfg_acq_en(cfg_acq_en),
     .cfg_acq_shift_min(cfg_acq_shift_min),

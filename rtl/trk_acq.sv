@@ -9,6 +9,7 @@ module trk_acq
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   output logic busy,
 
   input  logic cfg_acq_en,
@@ -259,6 +260,7 @@ module trk_acq
   trk_acq_search u_search (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .busy(search_busy),
     .cfg_acq_en(cfg_acq_en),
     .cfg_acq_shift_min(cfg_acq_shift_min),

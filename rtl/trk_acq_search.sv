@@ -9,6 +9,7 @@ module trk_acq_search
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   output logic busy,
 
   input  logic cfg_acq_en,
@@ -255,14 +256,27 @@ module trk_acq_search
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (hypothesis_start) begin
-      record_seq[write_pointer] <= chosen_seq;
-      record_shift[write_pointer] <= chosen_shift;
-      record_role[write_pointer] <= chosen_role;
-      record_rate[write_pointer] <= spectrum_rate;
-      record_period[write_pointer] <= job_period;
+  // record fields, one clock gate for each record
+  for (genvar record = 0; record < 2; record++) begin : g_record
+    logic record_clk;
+    logic [48:0] stored;
+
+    trk_clock_gate u_cg (
+      .clk(clk),
+      .en(hypothesis_start & (write_pointer == 1'(record))),
+      .scan_en(scan_en),
+      .gclk(record_clk)
+    );
+
+    always_ff @(posedge record_clk) begin
+      stored <= {chosen_seq, chosen_shift, chosen_role, spectrum_rate, job_period};
     end
+
+    assign record_seq[record] = stored[48];
+    assign record_shift[record] = stored[47:40];
+    assign record_role[record] = stored[39:38];
+    assign record_rate[record] = stored[37:32];
+    assign record_period[record] = stored[31:0];
   end
 
   // results
@@ -340,22 +354,48 @@ module trk_acq_search
   logic [15:0] lower_magnitude;
   logic [15:0] upper_magnitude;
 
-  always_ff @(posedge clk) begin
-    if (take_detection) begin
-      detection_seq <= record_seq[read_pointer];
-      detection_shift <= record_shift[read_pointer];
-      detection_rate <= record_rate[read_pointer];
-      detection_period <= record_period[read_pointer];
-      detection_position <= result_position;
-      detection_peak <= result_peak;
-      detection_noise_sum <= result_noise_sum;
-    end
-    if (lower_result) begin
-      lower_magnitude <= result_neighbour;
-    end
-    if (upper_result) begin
-      upper_magnitude <= result_neighbour;
-    end
+  logic detection_clk;
+  logic lower_clk;
+  logic upper_clk;
+
+  trk_clock_gate u_cg_detection (
+    .clk(clk),
+    .en(take_detection),
+    .scan_en(scan_en),
+    .gclk(detection_clk)
+  );
+
+  always_ff @(posedge detection_clk) begin
+    detection_seq <= record_seq[read_pointer];
+    detection_shift <= record_shift[read_pointer];
+    detection_rate <= record_rate[read_pointer];
+    detection_period <= record_period[read_pointer];
+    detection_position <= result_position;
+    detection_peak <= result_peak;
+    detection_noise_sum <= result_noise_sum;
+  end
+
+  // neighbour magnitudes
+  trk_clock_gate u_cg_lower (
+    .clk(clk),
+    .en(lower_result),
+    .scan_en(scan_en),
+    .gclk(lower_clk)
+  );
+
+  always_ff @(posedge lower_clk) begin
+    lower_magnitude <= result_neighbour;
+  end
+
+  trk_clock_gate u_cg_upper (
+    .clk(clk),
+    .en(upper_result),
+    .scan_en(scan_en),
+    .gclk(upper_clk)
+  );
+
+  always_ff @(posedge upper_clk) begin
+    upper_magnitude <= result_neighbour;
   end
 
   assign report_header = {REPORT_DETECTION, 4'd5, detection_resync, detection_seq, detection_rate,

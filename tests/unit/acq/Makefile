@@ -8,7 +8,8 @@ MODELS := $(BUILD)/models
 VERILATOR ?= verilator
 
 UNIT := trk_acq_lane trk_acq_magnitude trk_acq_peak trk_acq_detect trk_acq_search trk_acq_report trk_acq
-UNIT_RTL := $(ROOT)/rtl/trk_pkg.sv $(foreach m,$(UNIT),$(ROOT)/rtl/$(m).sv)
+UNIT_RTL := $(ROOT)/rtl/trk_pkg.sv $(ROOT)/rtl/trk_clock_gate.sv $(ROOT)/tests/unit/models/sky130_fd_sc_hd__sdlclkp_4.sv \
+            $(foreach m,$(UNIT),$(ROOT)/rtl/$(m).sv)
 RTL := $(UNIT_RTL) $(ROOT)/rtl/trk_sram_driver.sv $(ROOT)/rtl/trk_sram.sv
 SRAMS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x1024_8
 KIT_MODELS := $(foreach m,$(SRAMS),$(MODELS)/$(m).v) $(MODELS)/sky130_fd_sc_hd__inv_16.v

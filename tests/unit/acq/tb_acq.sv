@@ -111,6 +111,7 @@ module tb;
   trk_acq u_dut (
     .clk(clk_acq),
     .rst_n(rst_n),
+    .scan_en(1'b0),
     .busy(acq_busy),
     .cfg_acq_en(cfg_acq_en),
     .cfg_acq_shift_min(cfg_acq_shift_min),
