@@ -428,6 +428,7 @@ module mouflon_trk
   trk_rotator u_rotator (
     .clk(clk_rotator),
     .rst_n(rst_dsp_sync_n),
+    .scan_en(scan_en),
     .busy(rotator_busy),
     .ramp_busy(ramp_busy),
     .job_start(job_start),

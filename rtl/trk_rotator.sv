@@ -9,6 +9,7 @@ module trk_rotator
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   output logic busy,
   output logic ramp_busy,
 
@@ -91,16 +92,34 @@ module trk_rotator
     end
   end
 
+  // job rate
+  logic rate_clk;
+
+  trk_clock_gate u_cg_rate (
+    .clk(clk),
+    .en(rotator_job),
+    .scan_en(scan_en),
+    .gclk(rate_clk)
+  );
+
+  always_ff @(posedge rate_clk) begin
+    rate <= job_rate;
+    rate_skip <= (job_rate << 13) - (job_rate << 6);
+  end
+
   // bin m of lane 1 has m - 256 = k - 128, so its ramp base adds 128 tau
-  always_ff @(posedge clk) begin
-    if (rotator_job) begin
-      rate <= job_rate;
-      rate_skip <= (job_rate << 13) - (job_rate << 6);
-    end
-    if (channel_job) begin
-      ramp_neg_tau <= -$signed({1'b0, job_tau});
-      ramp_base_upper <= RAMP_ROUND + {1'b0, job_tau, 7'd0};
-    end
+  logic ramp_clk;
+
+  trk_clock_gate u_cg_ramp (
+    .clk(clk),
+    .en(channel_job),
+    .scan_en(scan_en),
+    .gclk(ramp_clk)
+  );
+
+  always_ff @(posedge ramp_clk) begin
+    ramp_neg_tau <= -$signed({1'b0, job_tau});
+    ramp_base_upper <= RAMP_ROUND + {1'b0, job_tau, 7'd0};
   end
 
   // ------------------------------------------------------------------
@@ -177,6 +196,7 @@ module trk_rotator
 
   trk_rotator_lane u_lane0 (
     .clk(clk),
+    .scan_en(scan_en),
     .load(rotator_job),
     .load_phase(job_phase),
     .load_freq(job_freq),
@@ -196,6 +216,7 @@ module trk_rotator
 
   trk_rotator_lane u_lane1 (
     .clk(clk),
+    .scan_en(scan_en),
     .load(rotator_job),
     .load_phase(job_phase),
     .load_freq(job_freq),

@@ -3,6 +3,7 @@ module trk_rotator_lane
   import trk_pkg::*;
 (
   input  logic clk,
+  input  logic scan_en,
 
   input  logic load,
   input  logic [31:0] load_phase,
@@ -34,14 +35,23 @@ module trk_rotator_lane
   assign skip_phase = phase + (freq << 7) + skip_offset;
   assign skip_freq = freq + (rate << 7);
 
-  always_ff @(posedge clk) begin
+  logic accumulator_clk;
+
+  trk_clock_gate u_cg_accumulator (
+    .clk(clk),
+    .en(load | skip | step),
+    .scan_en(scan_en),
+    .gclk(accumulator_clk)
+  );
+
+  always_ff @(posedge accumulator_clk) begin
     if (load) begin
       phase <= load_phase;
       freq <= load_freq;
     end else if (skip) begin
       phase <= skip_phase;
       freq <= skip_freq;
-    end else if (step) begin
+    end else begin
       phase <= phase + freq;
       freq <= freq + rate;
     end

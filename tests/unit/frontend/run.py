@@ -16,9 +16,15 @@ SRAM_MODEL = "sky130_sram_2kbyte_1rw1r_32x512_8"
 INVERTER_GUARD = "SKY130_FD_SC_HD__INV_16_FUNCTIONAL_V"
 
 RTL = {
-    "rotator": ["trk_pkg.sv", "trk_sram_driver.sv", "trk_sram.sv", "trk_phasor_rom.sv", "trk_rotator_cmul.sv",
-                "trk_rotator_lane.sv", "trk_rotator.sv"],
+    "rotator": ["trk_pkg.sv", "trk_sram_driver.sv", "trk_sram.sv", "trk_clock_gate.sv", "trk_phasor_rom.sv",
+                "trk_rotator_cmul.sv", "trk_rotator_lane.sv", "trk_rotator.sv"],
     "capture": ["trk_pkg.sv", "trk_sram_driver.sv", "trk_sram.sv", "trk_capture.sv"],
+}
+
+# behavioural model of the clock gate cell, for the benches whose unit has gates
+GATE_MODELS = {
+    "rotator": [HERE.parent / "models" / "sky130_fd_sc_hd__sdlclkp_4.sv"],
+    "capture": [],
 }
 
 
@@ -53,6 +59,7 @@ def cases_current(work):
 def build(bench, work, models):
     folder = work / bench
     sources = [str(ROOT / "rtl" / name) for name in RTL[bench]] + [str(path) for path in models]
+    sources += [str(path) for path in GATE_MODELS[bench]]
     sources.append(str(HERE / f"tb_{bench}.sv"))
     command = [*os.environ.get("VERILATOR", "verilator").split(), "--binary", "--timing", "--assert", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "--timescale", "1ns/1ps", "--top-module", f"tb_{bench}", "--Mdir", str(folder), "-o", f"tb_{bench}",

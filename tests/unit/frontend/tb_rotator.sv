@@ -78,6 +78,7 @@ module tb_rotator;
   trk_rotator dut (
     .clk(gated_clk),
     .rst_n(rst_n),
+    .scan_en(1'b0),
     .busy(busy),
     .ramp_busy(ramp_busy),
     .job_start(job_start),
