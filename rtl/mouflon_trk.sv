@@ -387,6 +387,7 @@ module mouflon_trk
   trk_fft u_fft (
     .clk(clk_fft),
     .rst_n(rst_dsp_sync_n),
+    .scan_en(scan_en),
     .busy(fft_busy),
     .job_start(job_start),
     .job_ready(job_ready),

@@ -10,6 +10,7 @@ module trk_fft
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   output logic busy,
 
   input  logic job_start,
@@ -391,16 +392,23 @@ module trk_fft
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (readout_data) begin
-      ro_k <= bitrev7(readout_out_word);
-      if (^readout_out_word) begin
-        ro_lo <= bank1_p1_rdata;
-        ro_hi <= bank0_p1_rdata;
-      end else begin
-        ro_lo <= bank0_p1_rdata;
-        ro_hi <= bank1_p1_rdata;
-      end
+  logic readout_clk;
+
+  trk_clock_gate u_cg_readout (
+    .clk(clk),
+    .en(readout_data),
+    .scan_en(scan_en),
+    .gclk(readout_clk)
+  );
+
+  always_ff @(posedge readout_clk) begin
+    ro_k <= bitrev7(readout_out_word);
+    if (^readout_out_word) begin
+      ro_lo <= bank1_p1_rdata;
+      ro_hi <= bank0_p1_rdata;
+    end else begin
+      ro_lo <= bank0_p1_rdata;
+      ro_hi <= bank1_p1_rdata;
     end
   end
 

@@ -224,6 +224,7 @@ module tb;
   trk_fft u_fft (
     .clk(clk_fft),
     .rst_n(rst_n),
+    .scan_en(1'b0),
     .busy(fft_busy),
     .job_start(job_start),
     .job_ready(job_ready),
