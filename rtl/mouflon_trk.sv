@@ -331,6 +331,7 @@ module mouflon_trk
   trk_sched u_sched (
     .clk(clk_dsp),
     .rst_n(rst_dsp_sync_n),
+    .scan_en(scan_en),
     .cfg_run(cfg_run),
     .cfg_acq_en(cfg_acq_en),
     .cfg_slot_valid(cfg_slot_valid),
@@ -386,6 +387,7 @@ module mouflon_trk
   trk_fft u_fft (
     .clk(clk_fft),
     .rst_n(rst_dsp_sync_n),
+    .scan_en(scan_en),
     .busy(fft_busy),
     .job_start(job_start),
     .job_ready(job_ready),
@@ -427,6 +429,7 @@ module mouflon_trk
   trk_rotator u_rotator (
     .clk(clk_rotator),
     .rst_n(rst_dsp_sync_n),
+    .scan_en(scan_en),
     .busy(rotator_busy),
     .ramp_busy(ramp_busy),
     .job_start(job_start),
@@ -462,6 +465,7 @@ module mouflon_trk
   trk_acq u_acq (
     .clk(clk_acq),
     .rst_n(rst_dsp_sync_n),
+    .scan_en(scan_en),
     .busy(acq_busy),
     .cfg_acq_en(cfg_acq_en),
     .cfg_acq_shift_min(cfg_acq_shift_min),
@@ -523,6 +527,7 @@ module mouflon_trk
   trk_pilot u_pilot (
     .clk(clk_pilot),
     .rst_n(rst_dsp_sync_n),
+    .scan_en(scan_en),
     .busy(pilot_busy),
     .cfg_track_gains(cfg_track_gains),
     .cfg_track_aiding(cfg_track_aiding),
