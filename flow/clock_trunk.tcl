@@ -330,12 +330,21 @@ dict for {key iterms} $groups {
   }
 }
 
-# A tap stands at the sink nearest the centre of its column, which is never on a macro.
-proc nearest_point {points} {
-  lassign [centroid $points] cx cy
+# A tap stands at the sink nearest the middle of its own sinks' extent, since the farthest sink sets
+# the latest arrival of its leaf tree. A sink is never on a macro.
+proc tap_point {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [iterm_xy $iterm] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set cx [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set cy [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
   set best {}
   set distance 1e9
-  foreach {x y} $points {
+  foreach x $xs y $ys {
     if {abs($x - $cx) + abs($y - $cy) < $distance} {
       set distance [expr {abs($x - $cx) + abs($y - $cy)}]
       set best [list $x $y]
@@ -394,15 +403,22 @@ foreach gate $gates {
   set offset [expr {$offset + 1}]
 }
 
-# Clock pins of the registers that these sinks clock, through bank gates
+# Clock pins of the registers that these sinks clock, through bank gates and the trees behind them
 proc behind_gates {iterms} {
   set pins {}
-  foreach iterm $iterms {
+  while {[llength $iterms]} {
+    set iterm [lindex $iterms 0]
+    set iterms [lrange $iterms 1 end]
     set inst [$iterm getInst]
-    if {[string match "*sdlclkp*" [[$inst getMaster] getName]]} {
-      foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+    set master [[$inst getMaster] getName]
+    if {[string match "*sdlclkp*" $master] || [regexp {__clk(buf|inv)_} $master]} {
+      set output [output_iterm $inst]
+      if {$output eq "" || [$output getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$output getNet] getITerms] {
         if {[$load isInputSignal]} {
-          lappend pins $load
+          lappend iterms $load
         }
       }
     } else {
@@ -429,7 +445,7 @@ foreach {label sinks} $sources {
     if {$source ne $label} {
       continue
     }
-    set centre [nearest_point [dict get $centres "$region $column"]]
+    set centre [tap_point $iterms]
     set tap [trunk_cell "clock_tap_${label}_${region}_$column" $trunk_master $centre]
     lappend trunk_cells $tap
     set tap_net [drive_with $tap $iterms]
@@ -444,13 +460,17 @@ global_connect
 detailed_placement
 
 # leaf trees below the taps; clk_sys keeps a tree of its own
-clock_tree_synthesis -clk_nets [concat clk_sys [lmap {name tap} $taps {[dict get $tap net] getName}]] \
+# A bank gate's registers get a tree of their own behind the gate.
+set gated_nets [lmap gate $bank_gates {[[$gate findITerm GCLK] getNet] getName}]
+clock_tree_synthesis -clk_nets [concat clk_sys [lmap {name tap} $taps {[dict get $tap net] getName}] $gated_nets] \
     -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
 
-# A bank gate is a sink of its leaf tree, so its registers see the clock a gate's delay after those
-# of the same tree. Each gate moves up the tree, one buffer at a time, while that brings its registers
-# nearer the median of the tree's other registers.
+# A bank gate is a sink of its tree, and its registers sit below it in a tree of their own, so they
+# see the clock later than the registers beside the gate. Each gate moves up its tree to the net at
+# which its registers come nearest the median of the other registers there: those of its tap for
+# clk_dsp, no higher than the tap's own output, and all of clk_sys for clk_sys. Moving a gate from
+# one net to the one above makes it earlier by the buffer between them.
 proc pin_arrival {iterm} {
   set path [sta::vertex_worst_arrival_path_rf [lindex [[sta::db_to_sta_pin $iterm] vertices] 0] rise max]
   if {$path eq "NULL"} {
@@ -474,54 +494,101 @@ proc median {values} {
   set values [lsort -real $values]
   lindex $values [expr {[llength $values] / 2}]
 }
+proc is_gate {iterm} {
+  string match "*sdlclkp*" [[[$iterm getInst] getMaster] getName]
+}
 estimate_parasitics -placement
-set hoisted 0
+
+# the median arrival that each gate's registers aim at
 set gate_references {}
 dict for {name tap} $taps {
   set arrivals {}
   foreach iterm [dict get $tap registers] {
-    if {![string match "*sdlclkp*" [[[$iterm getInst] getMaster] getName]]} {
+    if {![is_gate $iterm]} {
       set arrival [pin_arrival $iterm]
       if {$arrival ne ""} {
         lappend arrivals $arrival
       }
     }
   }
-  if {![llength $arrivals]} {
-    continue
-  }
   foreach iterm [dict get $tap registers] {
-    if {[string match "*sdlclkp*" [[[$iterm getInst] getMaster] getName]]} {
+    if {[is_gate $iterm] && [llength $arrivals]} {
       dict set gate_references [$iterm getInst] [median $arrivals]
     }
   }
 }
-dict for {gate reference} $gate_references {
-  set clock_pin [$gate findITerm CLK]
-  set registers [behind_gates [list $clock_pin]]
-  for {set step 0} {$step < 3} {incr step} {
-    set late [expr {[mean_arrival $registers] - $reference}]
-    set driver [driver_iterm [$clock_pin getNet]]
-    if {$driver eq "" || ![string match "*clkbuf*" [[[$driver getInst] getMaster] getName]]
-        || [string match "clock_*" [[$driver getInst] getName]]} {
-      break
-    }
-    set from [$clock_pin getNet]
-    set to [[[$driver getInst] findITerm A] getNet]
-    $clock_pin disconnect
-    $clock_pin connect $to
-    estimate_parasitics -placement
-    set moved [expr {[mean_arrival $registers] - $reference}]
-    if {abs($moved) >= abs($late)} {
-      $clock_pin disconnect
-      $clock_pin connect $from
-      estimate_parasitics -placement
-      break
-    }
-    incr hoisted
+set system_gates {}
+foreach gate $bank_gates {
+  if {![dict exists $gate_references $gate] && [clock_port [[$gate findITerm CLK] getNet]] eq "clk_sys"} {
+    lappend system_gates $gate
   }
 }
-utl::info FLW 81 "bank gates moved up $hoisted buffers in their leaf trees"
+set gated {}
+foreach iterm [behind_gates [lmap gate $system_gates {$gate findITerm CLK}]] {
+  dict set gated $iterm 1
+}
+set arrivals {}
+foreach inst [$block getInsts] {
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL" || [dict exists $gated $clock_pin]
+      || ![regexp {__s(e?)df} [[$inst getMaster] getName]] || [clock_port [$clock_pin getNet]] ne "clk_sys"} {
+    continue
+  }
+  set arrival [pin_arrival $clock_pin]
+  if {$arrival ne ""} {
+    lappend arrivals $arrival
+  }
+}
+if {[llength $arrivals]} {
+  foreach gate $system_gates {
+    dict set gate_references $gate [median $arrivals]
+  }
+}
+
+set hoisted 0
+set lateness {}
+dict for {gate reference} $gate_references {
+  set clock_pin [$gate findITerm CLK]
+  set late [expr {[mean_arrival [behind_gates [list $clock_pin]]] - $reference}]
+  set net [$clock_pin getNet]
+  set arrival [pin_arrival $clock_pin]
+  set best_net $net
+  set best_late $late
+  set steps 0
+  set best_steps 0
+  while {1} {
+    set driver [driver_iterm $net]
+    if {$driver eq "" || ![regexp {__clk(buf|inv)_} [[[$driver getInst] getMaster] getName]]
+        || [string match "clock_tap_*" [[$driver getInst] getName]]} {
+      break
+    }
+    set input [[$driver getInst] findITerm A]
+    set up [pin_arrival $input]
+    if {$up eq "" || $arrival eq ""} {
+      break
+    }
+    set late [expr {$late - ($arrival - $up)}]
+    set net [$input getNet]
+    set arrival $up
+    incr steps
+    if {abs($late) < abs($best_late)} {
+      set best_late $late
+      set best_net $net
+      set best_steps $steps
+    }
+  }
+  if {$best_net ne [$clock_pin getNet]} {
+    $clock_pin disconnect
+    $clock_pin connect $best_net
+    incr hoisted $best_steps
+  }
+}
+estimate_parasitics -placement
+dict for {gate reference} $gate_references {
+  lappend lateness [expr {[mean_arrival [behind_gates [list [$gate findITerm CLK]]]] - $reference}]
+}
+utl::info FLW 81 [format "bank gates moved up %d buffers in their trees; their registers are %.3f to %.3f ns late" \
+    $hoisted [tcl::mathfunc::min 0 {*}$lateness] [tcl::mathfunc::max 0 {*}$lateness]]
 
 # The builder would give the SRAM clock pins a tree of their own, which came out up to 1.5 ns early.
 # Each pin gets instead a copy of the leaf buffer of its own source nearest to it, placed at the pin,

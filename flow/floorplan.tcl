@@ -130,6 +130,10 @@ if {$die_height < $frozen_die_height - 0.005} {
   utl::warn FLW 3 "the netlist would fit [format %.2f $die_height] um of height, and keeps the frozen [format %.2f $frozen_die_height] um"
   set die_height $frozen_die_height
 }
+set frozen_free_area [expr {0.75 * $die_width * $die_height - $macro_area - $halo_area}]
+if {$cell_area / $frozen_free_area < $least_utilization} {
+  utl::error FLW 4 "the netlist fills [format %.1f [expr {100 * $cell_area / $frozen_free_area}]]% of the frozen outline's free area, below [format %.0f [expr {100 * $least_utilization}]]%"
+}
 
 set notch_x [expr {$die_width / 2}]
 set notch_y [expr {$die_height / 2}]

@@ -15,6 +15,8 @@ set netlist build/synth/mouflon_trk.v
 
 # floorplan: outline
 set target_utilization 0.42
+# A netlist that fills less of the frozen outline than this asks for a new outline.
+set least_utilization 0.38
 set macro_halo 10.0
 set revision_b_share 0.1
 
