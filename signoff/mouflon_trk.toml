@@ -85,7 +85,7 @@ reason = "IRQ_EN and the clk_dsp end's out-of-reset level, through two-flop sync
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_port.u_fifo_in.storage", "u_port.u_fifo_out.storage"]
+from = ["u_port.u_fifo_in.g_word*.stored", "u_port.u_fifo_out.g_word*.stored"]
 to = ["u_port.u_fifo_in.rd_data", "u_port.u_fifo_out.rd_data"]
 reason = "a FIFO word is written before its pointer is published and read only once the synchronized pointer shows it"
 

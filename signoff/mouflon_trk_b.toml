@@ -5,8 +5,8 @@ design = "design.json"
 # Revision B's own targets, which the project's floorplan check measures on the placed layout
 # (make check-floorplan-b): the notch's top edge raised by a tenth of the frozen outline's free area
 # over the notch's width, rounded up to whole rows (39 rows, 106.08 um), with no macro or halo in the
-# strip; utilization of the free area between 46% and 60% at placement (46.3% at the outline, about
-# 47%); each band of logic at most 60% at placement, and each 100 um bin of the core at most 69% of
+# strip; utilization of the free area between 46% and 60% at placement (44.1% at the outline, since
+# the bank clock gates took out the enable multiplexers); each band of logic at most 60% at placement, and each 100 um bin of the core at most 69% of
 # its free sites; every chain in revision A's order. The scan shift, the four-state check after reset
 # and the SRAM pin slew run on the final layout (make check-scan-b check-x-netlist-b sram-pin-slew-b).
 
@@ -106,7 +106,7 @@ reason = "IRQ_EN and the clk_dsp end's out-of-reset level, through two-flop sync
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_port.u_fifo_in.storage", "u_port.u_fifo_out.storage"]
+from = ["u_port.u_fifo_in.g_word*.stored", "u_port.u_fifo_out.g_word*.stored"]
 to = ["u_port.u_fifo_in.rd_data", "u_port.u_fifo_out.rd_data"]
 reason = "a FIFO word is written before its pointer is published and read only once the synchronized pointer shows it"
 
