@@ -228,8 +228,8 @@ dict for {name inst} $registers {
   if {$d eq "NULL" || $q eq "NULL" || [$d getNet] eq "NULL" || [$q getNet] eq "NULL"} {
     continue
   }
-  # A register with an enable pin holds its value inside the cell; its hold logic is then the part of
-  # its own power above that of the same register without the enable, which is not split out here.
+  # A register with an enable pin holds its value inside the cell. Its hold logic is then counted as
+  # the register's power beyond its clock pin, which also holds the switching of its output.
   if {[$dbinst findITerm DE] ne "NULL"} {
     set polarity 1
     set select_iterm [$dbinst findITerm DE]
@@ -312,6 +312,7 @@ proc bank_label {names} {
 }
 
 set rows {}
+set members_out {}
 dict for {key members} $banks {
   set names [lmap member $members {lindex $member 0}]
   set width [llength $members]
@@ -319,6 +320,7 @@ dict for {key members} $banks {
   set clock_pins 0.0
   set leaf 0.0
   set hold 0.0
+  set hold_mux 0.0
   set sx 0.0; set sy 0.0
   set x0 1e9; set y0 1e9; set x1 -1e9; set y1 -1e9
   foreach member $members {
@@ -329,6 +331,9 @@ dict for {key members} $banks {
     }
     if {$mux ne ""} {
       set hold [expr {$hold + [lindex [dict get $power $mux] 3]}]
+      set hold_mux [expr {$hold_mux + [lindex [dict get $power $mux] 3]}]
+    } else {
+      set hold [expr {$hold + [lindex [dict get $power $name] 3] - [dict get $register_clock $name]}]
     }
     set box [[sta::sta_to_db_inst [dict get $registers $name]] getBBox]
     set x [microns [$box xMin]]
@@ -338,7 +343,11 @@ dict for {key members} $banks {
     set x1 [expr {max($x1, $x)}]; set y1 [expr {max($y1, $y)}]
   }
   set gate [expr {$gate_base + $gate_slope * $rate + $mean_leaf}]
-  set saving [expr {($clock_pins + $leaf) * (1 - $rate) + $hold - $gate}]
+  # Only a separate multiplexer goes with the gate; an enable register's own data power stays.
+  set saving [expr {($clock_pins + $leaf) * (1 - $rate) + $hold_mux - $gate}]
+  foreach name $names {
+    lappend members_out [list $name $width $rate $saving]
+  }
   lappend rows [list [bank_label $names] $width $rate $clock_pins $hold $leaf $gate $saving \
       [format "%.0f,%.0f" [expr {$sx / $width}] [expr {$sy / $width}]] [format "%.0fx%.0f" [expr {$x1 - $x0}] [expr {$y1 - $y0}]]]
 }
@@ -375,12 +384,12 @@ dict for {key members} $banks {
   foreach member $members {
     if {[lindex $member 1] ne ""} {
       set per_bit_hold [expr {$per_bit_hold + [lindex [dict get $power [lindex $member 1]] 3]}]
-      incr muxes
     }
+    incr muxes
   }
 }
 set per_bit_hold [expr {$muxes ? $per_bit_hold / $muxes : 0.0}]
-puts $out [format "Mean per register: clock pin %.2f uW, tree share %.2f uW, hold multiplexer %.2f uW" \
+puts $out [format "Mean per banked register: clock pin %.2f uW, tree share %.2f uW, separate hold multiplexer %.2f uW" \
     $per_bit_clock $mean_leaf $per_bit_hold]
 puts $out "Least width at which a gate pays, by load rate (mean figures):"
 foreach rate {0.05 0.25 0.5 0.75 0.9 1.0} {
@@ -389,3 +398,12 @@ foreach rate {0.05 0.25 0.5 0.75 0.9 1.0} {
   puts $out [format "  load %.2f: %s" $rate [expr {$per_bit > 0 ? int(ceil($gate / $per_bit)) : "never"}]]
 }
 close $out
+
+# each banked register with its bank's width, load rate and predicted saving, for a later layout's
+# prediction over the banks that it gates
+set table [open $::env(CHECK_REPORT).banks.tsv w]
+puts $table "register\tbank_width\tload_rate\tbank_saving_uw"
+foreach member $members_out {
+  puts $table [join $member \t]
+}
+close $table
