@@ -5,8 +5,9 @@ Design review
 The plan was reviewed twice before and during design. Each reviewer had
 only the requirements and the plan, worked concrete cases through it, and
 reported faults with a failing case. The first review's findings are R1 to
-R13, a second review added cases S1 to S6, and a review of revision B's
-floorplan gave B1 to B11, at the end. The tables give each case, the
+R13, a second review added cases S1 to S6, a review of revision B's
+floorplan gave B1 to B11, and a review of the register bank clock gates gave
+G1 to G4, at the end. The tables give each case, the
 fix, and the test or run that covers it. Test runs are those of the
 verification plan, and unit tests are named by their folder under
 ``tests/unit``.
@@ -275,3 +276,69 @@ that section. Its findings are B1 to B11.
      - A strap fed from one end has the worst drop of one twice as long fed
        from both ends, and the cut straps are half the die wide.
      - sign-off ir
+
+Register bank clock gates
+-------------------------
+
+The clock gates of release 1.2 (the specification, section Clocks, resets
+and crossings) were reviewed before their layout by a reviewer outside the
+change, who had the requirements, the specification and the change. The
+review worked six cases through the RTL, ran the unit testbenches, the
+top-level testbench, the four-state check and the scan shift simulation on
+the changed design, and timed the gates' enables at the clock tree stage. It
+found two serious faults and two minor ones. The six cases held: every enable
+is a registered bit or a short decode of one (at least 3.05 ns of setup slack
+at the gates at ss), each enable is the old load condition of its bank from
+registers of the bank's own domain, no configuration write reaches a gated
+bank, a closed gate holds its bank exactly where the multiplexer held it in
+capture, the four-state check finds no unknown output with every gate latch
+unknown at power-up, and revision B's ECO rebuilds the tree through every
+gate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The FIFO crossing entry of both sign-off configurations named
+       ``u_port.u_fifo_in.storage``, which is a wire once each word stands
+       behind its own gate, so sign-off found 1,056 crossings with no entry.
+     - high
+     - The entry names the word registers ``g_word*.stored`` of both FIFOs.
+     - sign-off crossings on both revisions
+   * - G2
+     - The bank gates had no tree behind them, so a gate drove up to 256
+       clock pins, with slews of up to 3.1 ns at ss against 0.75 ns.
+     - high
+     - The tree builder builds a tree behind each gate, and each gate then
+       moves up its own tree to the net at which its registers come nearest
+       the median arrival of their neighbours (its tap's registers for
+       clk_dsp, all of clk_sys for clk_sys). The clock slew passes. Some
+       gated registers still stand up to 1.2 ns after their neighbours,
+       which the open skew item of the run record gives.
+     - sign-off electrical and clocks on both revisions, run record Bank
+       clock gates
+   * - G3
+     - Without the enable multiplexers the netlist fills 39.7% of the frozen
+       outline's free area (44.1% on revision B), below the 42% that the
+       outline was derived from, and the floorplan accepted any smaller
+       netlist with a warning.
+     - low
+     - The floorplan keeps the frozen outline for a smaller netlist but
+       stops below 38%, and the specification and revision B's
+       configuration give the new figures.
+     - ``make floorplan``, ``make check-floorplan-b`` (utilization)
+   * - G4
+     - The specification and the review record did not describe the gates,
+       and no record gave the power report that the RTL freeze rule asks
+       for as the reason for the change.
+     - low
+     - The specification lists the 81 gates with their enables, and the run
+       record Bank clock gates gives the report before and after.
+     - document
+
