@@ -171,12 +171,14 @@ The port budgets count from the mean clock arrival at the block's port
 registers. The top level's tree must therefore clock the filter's and the
 fabric's registers at that arrival after the block's clock pin, for the
 4.3 ns and 10 ns budgets to hold. At ss the filter's registers must see
-clk_dsp about 3.86 ns after the block's clock pin on revision A and 3.88 ns
-on revision B. Before the block's clk_dsp trunk this was about 4.9 ns.
+clk_dsp about 3.84 ns after the block's clock pin on revision A with the
+bank clock gates and 3.88 ns on release 1.1's revision B. Before the block's
+clk_dsp trunk this was about 4.9 ns.
 Revision B's trees are built again by its ECO, so a top level balanced for
 one revision is checked again for the other.
 
-.. list-table:: Mean clock arrival at the port registers, at sign-off (ns)
+.. list-table:: Mean clock arrival at the port registers, at sign-off (ns;
+   revision A with the bank gates, revision B of release 1.1)
    :header-rows: 1
 
    * - corner
@@ -185,24 +187,23 @@ one revision is checked again for the other.
      - clk_sys, revision A
      - clk_sys, revision B
    * - ss_100C_1v60
-     - 3.86
+     - 3.84
      - 3.88
-     - 2.46
+     - 2.65
      - 2.39
    * - tt_025C_1v80
-     - 2.13
+     - 2.12
      - 2.14
-     - 1.40
+     - 1.48
      - 1.36
    * - ff_n40C_1v95
-     - 1.41
+     - 1.40
      - 1.42
-     - 0.93
+     - 0.98
      - 0.91
 
-The arrivals are the same in both modes. At ss the clk_dsp port registers
-lie within 0.11 ns of the mean on revision A and 0.19 ns on revision B, and
-the clk_sys ones within 0.05 ns on both.
+The arrivals are the same in both modes. At ss the port registers lie
+within 0.17 ns of the mean on revision A and 0.19 ns on revision B.
 
 Each reset pin is asynchronous, held low at least 40 ns, and released in
 either order. The filter's samples count from the first mark after RUN is
@@ -217,7 +218,9 @@ and chain 7 on clk_sys (1,261 flops), each from ``scan_in[i]`` to
 runs at 20 MHz on both clocks with ``scan_en`` and ``scan_mode`` high, and
 takes 1,261 cycles. ``scan_mode`` bypasses the reset synchronizers, so the
 reset pins must be held high while shifting. The SRAMs are deselected while
-``scan_en`` is high and are not tested by the chains.
+``scan_en`` is high and are not tested by the chains. ``scan_en`` opens
+every clock gate, the 81 bank gates included, so shift needs no enable
+from the top level.
 
 Hand-off views
 ==============

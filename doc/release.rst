@@ -1,4 +1,45 @@
 =================
+Release 1.2 notes
+=================
+
+Release 1.2 cuts the clock power of both revisions of Mouflon-TRK by gating
+the register banks that rarely load. The constraints and their limits, the
+outline, the SRAM places, the pins, the scan chains and their 9,921 flops,
+the setup margin of 0.3 ns and the floorplan's bands are those of release
+1.1, and the function does not change. The run record Bank clock gates holds
+the power report that gave the reason for the RTL change, the prediction,
+the trials and the figures before and after.
+
+What changed
+============
+
+- 81 clock gates hold 3,233 flops in the RTL, each behind
+  ``trk_clock_gate`` with its test enable on scan_en: one for each word of
+  the port's two FIFOs, collector and output buffer, and one for each bank
+  of the sequencer, pilot buffer, correlator search, rotator and engine
+  readout that the power report showed loading on under a tenth of the
+  cycles. The flops behind them lost their enable multiplexers. The
+  specification lists each gate and the condition that opens it.
+- The clock tree takes the five unit gates as its sources as before. Each
+  bank gate stands at the centre of its registers, joins its leaf tree as a
+  sink, gets a tree of its own behind it, and moves up its tree to the net
+  at which its registers come nearest the median of their neighbours.
+- A tap stands at the sink nearest the middle of its own sinks' extent.
+- The floorplan keeps the frozen outline for the smaller netlist and stops
+  below 38% of its free area.
+- ``make clock-power`` gives the clock power by part and the register banks
+  with their load rate and predicted saving, on a signed-off layout.
+- The unit testbenches tie scan_en low and use a behavioural model of the
+  gate cell.
+
+Why
+===
+
+On release 1.1's workload, the clock took 29.4 mW and the registers' own
+clock pins 32.5 mW of revision A's 122.5 mW. 4,759 flops held their value
+with an enable and took every clock edge, and most of them load on under
+one cycle in a hundred. Gating a bank pays from one flop at such a rate.
+
 Release 1.1 notes
 =================
 
@@ -11,7 +52,7 @@ record on area recovery holds the table of where the area sits, the trials
 that were not kept, and the figures before and after.
 
 What changed
-============
+------------
 
 - The scan_en net gets a tree planned from the places of its loads: groups
   of at most 64 loads within 300 um under a buf_6, and those under buf_8 up
@@ -32,7 +73,7 @@ What changed
   placed layout by cause, logic band and setup slack at placement.
 
 Why
-===
+---
 
 Half of revision A's 683,871 um2 of cells are registers, which the frozen
 RTL fixes. The largest part that the layout added was the repeaters that
@@ -46,7 +87,7 @@ tried and not kept: revision B's routing failed on each, or revision A's
 area rose.
 
 Results
-=======
+-------
 
 Both revisions give SIGNOFF PASS, with the release bars from a fresh
 clone, and every own check passes on both.
@@ -95,7 +136,7 @@ release 1.1's layouts and their check passes.
 
 =================
 Release 1.0 notes
-=================
+-----------------
 
 Release 1.0 delivers Mouflon-TRK in two revisions from one repository.
 Revision A is the block for the current stepping. Revision B is the same
@@ -112,7 +153,7 @@ since that check of the project's own fails, and it is released from its
 best routed layout, which routes clean and passes every sign-off check.
 
 Contents
-========
+--------
 
 .. list-table::
    :header-rows: 1
@@ -153,7 +194,7 @@ for scan shift, the final netlist, SPEF at each corner, an SDC for each mode,
 and a pin table. The integration notes describe them.
 
 Rebuilding
-==========
+----------
 
 The machine needs the sky130 PDK with the sky130_fd_sc_hd cells and the
 kit's SRAM macros, OpenROAD and its flow scripts, KLayout, Verilator, the
@@ -178,7 +219,7 @@ Every run of the layout is repeatable at a fixed thread count, and the
 figures in ``runs/`` were made at 8 layout threads.
 
 Known weaknesses
-================
+----------------
 
 The README lists what stands open, with its figure and cause. Apart from
 those items:

@@ -1,19 +1,19 @@
 name,figure,value
 mouflon_trk,bench_hypothesis_cycles,2304
 mouflon_trk,bench_symbol_cycles,2304
-mouflon_trk,cell_area_um2,674451
+mouflon_trk,cell_area_um2,661902
 mouflon_trk,core_area_um2,4.3745e+06
 mouflon_trk,die_area_um2,4.4212e+06
 mouflon_trk,excepted_endpoints,3732
 mouflon_trk,exceptions,10
-mouflon_trk,hold_slack_ns,0.013182
+mouflon_trk,hold_slack_ns,0.064412
 mouflon_trk,max_delays_ns,93.3105
 mouflon_trk,period_ns,12.207
-mouflon_trk,power_mw,122.485
-mouflon_trk,setup_slack_ns,0.483831
-mouflon_trk,synth_cells,43623
-mouflon_trk,timed_endpoints,53338
-mouflon_trk,wire_length_um,3.53312e+06
+mouflon_trk,power_mw,106.419
+mouflon_trk,setup_slack_ns,0.477996
+mouflon_trk,synth_cells,43727
+mouflon_trk,timed_endpoints,47364
+mouflon_trk,wire_length_um,3.37526e+06
 mouflon_trk_b,bench_hypothesis_cycles,2304
 mouflon_trk_b,bench_symbol_cycles,2304
 mouflon_trk_b,cell_area_um2,686487

@@ -9,68 +9,69 @@ pseudorange, Doppler and carrier phase over a 32-bit packet port. It is one
 flat sky130 block, `mouflon_trk`, with eight SRAM macros in an L-shaped
 outline, running at 81.92 MHz.
 
-This is release 1.1. It holds two revisions of the block. Revision A is for
-the current stepping. Revision B is for the next one, whose filter grows by
-a second subband path: the notch's top edge stands 106.08 um higher, and the
-layout was made by an ECO on revision A's final database, with the same RTL,
-scan chains, SRAM places and west and north pins. Release 1.1 recovers cell
-area on both revisions and brings revision B's band density under the
-floorplan's limit. The release notes are in `doc/release.rst`.
+This is the work towards release 1.2, which gates the register banks that
+rarely load: 81 clock gates in the RTL hold 3,233 flops that took every
+clock edge before (`runs/23_bank_clock_gates.rst`). The block holds two
+revisions. Revision A is for the current stepping. Revision B is for the
+next one, whose filter grows by a second subband path: the notch's top edge
+stands 106.08 um higher, and the layout is made by an ECO on revision A's
+final database, with the same RTL, scan chains, SRAM places and west and
+north pins. At this commit revision A with the bank gates passes every
+sign-off check but the mutant bar, and revision B does not route (see
+Status). Release 1.1 (commit `b42a774`) signs both
+revisions off without the bank gates and builds from its commit. The release
+notes are in `doc/release.rst`.
 
 ![Routed layout of revision A](runs/layout.png)
 
 ## Targets and results
 
-The figures of both revisions come from the sign-off runs of
-`runs/22_area_recovery.rst` (sources of commit `f9946d1`, at 8 layout
-threads), and the release run of the same record rebuilt both from a fresh
-clone with the same figures. Slack that involves an SRAM rests on the kit's
-typical-only view with a 10% derate and is an estimate, and so are power and
-IR drop, where each SRAM counts as 2.5 mW.
+Revision A's figures come from its sign-off run recorded in
+`runs/signoff.csv` (sources of commit `15e2276`, at 8 layout threads; run
+record `runs/23_bank_clock_gates.rst`). Revision B's are release 1.1's
+(commit `b42a774`, `runs/22_area_recovery.rst`), since its layout with the
+bank gates does not sign off yet. Slack that involves an SRAM rests on the
+kit's typical-only view with a 10% derate and is an estimate, and so are
+power and IR drop, where each SRAM counts as 2.5 mW.
 
-| target | specification | revision A | revision B | status |
+| target | specification | revision A (release 1.2 work) | revision B (release 1.1) | status |
 |---|---|---|---|---|
-| clk_dsp at ss, 1.60 V, 100 C, 5% OCV, 0.35 ns uncertainty | 12.207 ns, and at least 0.3 ns of setup slack for this release | setup slack +0.484 ns (func), +15.90 ns (shift) | setup slack +0.368 ns (func), +16.40 ns (shift) | met |
-| clk_sys, asynchronous, 0.6 ns uncertainty | 20 ns | within the same slack | within the same slack | met |
-| scan shift | 50 ns on both clocks | shift mode timed at every corner | the same | met |
-| hold at ff, 0.05 ns uncertainty | 0 ns | +0.013 ns, both modes | +0.053 ns, both modes | met |
-| samples and mark | 4.3 ns input delay | budget and slack checks pass | the same | met |
-| packet streams | 10 ns input and output delay | budget and slack checks pass | the same | met |
-| modes | func and shift, full scan, clock gating | 8 chains, 9,921 scan flops, 5 clock gates | the same chains, in revision A's order | met |
+| clk_dsp at ss, 1.60 V, 100 C, 5% OCV, 0.35 ns uncertainty | 12.207 ns, and at least 0.3 ns of setup slack | setup slack +0.478 ns (func), +15.10 ns (shift) | +0.368 ns (func), +16.40 ns (shift) | met on A |
+| clk_sys, asynchronous, 0.6 ns uncertainty | 20 ns | within the same slack | within the same slack | met on A |
+| scan shift | 50 ns on both clocks | shift mode timed at every corner | the same | met on A |
+| hold at ff, 0.05 ns uncertainty | 0 ns | +0.064 ns, both modes | +0.053 ns, both modes | met on A |
+| samples and mark | 4.3 ns input delay | budget and slack checks pass | the same | met on A |
+| packet streams | 10 ns input and output delay | budget and slack checks pass | the same | met on A |
+| modes | func and shift, full scan, clock gating | 8 chains, 9,921 scan flops, 5 unit gates and 81 bank gates | 8 chains, 5 unit gates | met on A |
 | outline | L, bounding box about 3:2; locked goal die_area_um2 at most 4,421,300 | 2,531.84 by 1,746.24 um, 1.45:1, 4,421,200 um2 | the same box, notch 106.08 um taller | met |
-| starting utilization | 42%, and about 47% for revision B | 41.7% at the floorplan | 46.3% at the outline | met |
-| band density at placement | at most 60% (the floorplan's own limit); this release 59% on revision B | 52.3% north-east, 54.1% elbow | 56.8% north-east, 57.9% elbow; fullest 100 um bin 66.7% against 69% | met |
-| global routing | no gcell edge short of free tracks (this release's target) | none | 9 short at the notch's inner corner after the last incremental reroute; detailed routing clean | revision B open |
-| pins | packets west, clocks and test north, samples on the notch top | floorplan check passes | the same pins, the samples moved north at the same x | met |
-| layers | signals met1 to met4, grid met4 and met5 | routing and floorplan checks pass | the same | met |
-| static IR drop | 3% per rail | 0.65% | 0.68% | met |
-| cycles per channel update, per acquisition hypothesis | at most 2,304 | 2,304, 2,304 | the same RTL | met |
-| cell area | lower than release 1.0's 683,871 um2 on revision A | 674,451 um2, 59,870 cells | 686,487 um2, 59,577 cells (release 1.0: 690,192) | met |
-| clk_dsp insertion delay and skew at ss | no larger than release 1.0's: 3.89 and 0.37 ns on A, 3.92 and 0.38 ns on B | 3.86 ns, 0.39 ns | 3.88 ns, 0.47 ns | insertion met, skew open on both |
-| power on the workload at tt | recorded | 122.5 mW, 29.4 mW of it clock (release 1.0: 122.9, 29.6) | 123.2 mW, 29.7 mW of it clock (release 1.0: 122.4, 28.9) | |
+| starting utilization | 42%, and about 47% for revision B; the frozen outline is kept | 39.7% at the floorplan (the bank gates took out the enable multiplexers) | 46.3% at the outline | below the 42% that set the outline |
+| band density at placement | at most 60% (the floorplan's own limit); 59% on revision B | 51.0% north-east, 51.4% elbow | 56.8% north-east, 57.9% elbow; fullest 100 um bin 66.7% against 69% | met |
+| static IR drop | 3% per rail | 0.61% | 0.68% | met |
+| cycles per channel update, per acquisition hypothesis | at most 2,304 | 2,304, 2,304 | 2,304, 2,304 | met |
+| power on the workload at tt | lower than release 1.1's (122.49 mW on A, 123.21 mW on B), within 20% of the predicted saving | 106.4 mW, 24.1 mW of it clock (release 1.1: 122.5, 29.4); predicted 109.9 mW | 123.2 mW, 29.7 mW of it clock | A lower; saving 27% over the prediction (cause in the run record) |
+| cell area | no larger than release 1.1's (674,451 um2 on A, 686,487 um2 on B) | 661,902 um2, 61,186 cells | 686,487 um2 | met on A |
+| clk_dsp insertion delay and skew at ss | at most 3.89 and 0.37 ns on A, 3.92 and 0.38 ns on B | 3.84 ns, 1.23 ns | 3.88 ns, 0.47 ns | insertion met on A, skew open |
+| global routing | no gcell edge short of free tracks | none | 9 short at the notch's inner corner | open on B |
 | SRAM address and mask pin slew | 0.08 ns, what the inv_16 at the pin gives | own check passes on all 167 pins | the same | met |
-| revision comparison | no SRAM moved, no kept pin moved | | 142 items pass, and the check fails on a seeded bad copy | met |
-| sign-off | SIGNOFF PASS and the project's own checks | SIGNOFF PASS; own checks pass | SIGNOFF PASS; own checks pass | signed off; two items open (below) |
+| sign-off | SIGNOFF PASS and the project's own checks | SIGNOFF OPEN (mutants 25 of 30 against 85%, listed); own checks pass | release 1.1: SIGNOFF PASS | open on both |
 
-Synthesis gives 43,623 cells at a twiddle width of 12, mostly for the flops
-of the packet port and the tracker (`runs/place_twiddle_width.rst`); half
-the cell area is registers. The layout adds about 16,000 cells. Release 1.1
-plans the scan_en tree from its loads' places, keeps revision A's setup
-repair on the global routes to the paths that miss the margin, and lets
-revision B buffer its own placement instead of carrying revision A's
-placement repeaters (`runs/22_area_recovery.rst`, with the table of where
-the area sits). The clk_dsp tree reaches the registers through a trunk of
-its own (`runs/10_clock_trunk.rst`).
+Synthesis gives 43,735 cells with the bank gates, mostly for the flops of
+the packet port and the tracker (`runs/place_twiddle_width.rst`); half the
+cell area is registers. The clk_dsp tree reaches the registers through a
+trunk of its own (`runs/10_clock_trunk.rst`), with the five unit gates at
+its hub and each bank gate in its leaf tree (`runs/23_bank_clock_gates.rst`).
 
 ## Status
 
-Both revisions are signed off: the sign-off command gives SIGNOFF PASS on
-each routed layout with the locked limits, the outline goal included, and
-every own check passes on both, revision B's band density included. The RTL
-and the outline are frozen (the specification, section RTL freeze), and the
-outline is a locked goal of sign-off: die_area_um2, the bounding box, at
-most 4,421,300 um2. The testbench (`tb/`, `tests/cases/bench/`) stands in
-the locked files beside the limits, and sign-off's lock check compares it.
+Revision A with the bank gates passes every check of the sign-off command
+but the mutant bar (25 of 30 caught against 85%), which stands in
+`signoff/pending`, so sign-off gives SIGNOFF OPEN, and its own checks pass.
+Revision B with the bank gates is not signed off at this commit. The RTL and the outline are frozen (the
+specification, section RTL freeze); the bank gates are a clock gating change
+under that rule, with the power report of the run record as its reason. The
+outline is a locked goal of sign-off: die_area_um2, the bounding box, at most
+4,421,300 um2. The testbench (`tb/`, `tests/cases/bench/`) stands in the
+locked files beside the limits, and sign-off's lock check compares it.
 
 Closed:
 
@@ -101,21 +102,34 @@ Closed:
 
 Open, each a row of `signoff/pending`:
 
-- clk_dsp skew: 0.39 ns on revision A and 0.47 ns on revision B at sign-off,
-  over release 1.0's 0.37 and 0.38 ns. The trunk balances its taps on the
-  placement's estimate, and tap arrivals at sign-off differ from the
-  estimates by about 0.07 ns from tap to tap; no balance on the routed
-  layout is built yet.
-- Revision B's global routing ends with 9 gcell edges short of free tracks
-  at the notch's inner corner after its last incremental reroute; detailed
-  routing closes them with no violation.
+- Mutants: 25 of 30 caught against 85% (release 1.1: 26 of 30). A
+  stuck-open word gate of the output buffer survives, and so does a
+  stuck-closed entry gate of the sequencer in the control draw, which still
+  passes its bar. Each changes an output only on a case that the locked
+  testbench never sends (a report of more than 6 words, a queue of four
+  windows).
+- clk_dsp skew: 1.23 ns on revision A against 0.37 ns. The registers behind
+  five bank gates see the clock 1.0 to 1.2 ns after their neighbours, since
+  the tree behind such a gate is deeper than the leaf tree beside it. A tree
+  of one buffer level behind each gate met the skew but not the insertion
+  delay, and revision B did not route with it.
+- Revision B with the bank gates: its global routing ends short in the
+  north edge strip near (1660, 1700) um, and the layout that did route
+  missed slew, setup and hold. Release 1.1's revision B is the signed-off
+  one.
 
-Other weaknesses: revision A's hold slack at ff is +0.013 ns, positive but
-close to zero; the flow's own final figures and the SRAM pin slew check use
-the router's extraction, which reads long wires with less coupling than
-sign-off's (`runs/19_view_extraction.rst`); the estimate on the global
-routes can read low where the last incremental reroute detours a net
-(`runs/18_scan_change_on_closure_flow.rst`).
+Not done for release 1.2 yet: the release run from a fresh clone, the views
+of release 1.2's layouts and the model figures of `doc/integration.rst`
+from them (its figures are release 1.0's), and revision B's layout picture
+(`runs/layout_b.png` is release 1.1's).
+
+Other weaknesses: the measured saving is 27% over the prediction, because
+the prediction gave each register only its share of the leaf net's
+switching (`runs/23_bank_clock_gates.rst`); the netlist fills 39.7% of the
+frozen outline's free area, under the 42% it was derived from; the flow's
+own final figures and the SRAM pin slew check use the router's extraction,
+which reads long wires with less coupling than sign-off's
+(`runs/19_view_extraction.rst`).
 
 ## Using the repository
 
@@ -128,7 +142,7 @@ design, bench, coverage, mutants), revision A's flow through placement, the
 floorplan check on the placed layout and on a seeded bad one, the
 equivalence proof, sign-off's early run and the four-state check after reset
 with its bad case, and ends with one line that counts them. It took
-4 minutes 58 seconds on a clean clone of commit `15dda6e`, at 8 threads. `.ci/run` installs what they need and calls it.
+@CI_TIME@ on a clean clone of commit @CI_COMMIT@, at 8 threads. `.ci/run` installs what they need and calls it.
 
 | command | what it does |
 |---|---|
@@ -139,6 +153,7 @@ with its bad case, and ends with one line that counts them. It took
 | `make views`, `make check-views` | the hand-off views of both revisions and their check |
 | `make compare-revisions` | the comparison of the two final layouts |
 | `make cell-causes` | revision A's cells by the step that added them |
+| `make clock-power` | revision A's clock power by part and its register banks, after a sign-off run |
 | `make area-causes`, `make area-causes-b` | the cell area of a placed layout by cause, logic band and slack at placement |
 | `make unit` | the five unit testbenches |
 | `python3 tests/cases/bench/generate.py` | regenerates the bench's expected values from the model |
