@@ -108,7 +108,7 @@ build/groute/groute.odb: build/cts/cts.odb build/groute/inputs.sha
 
 route: build/route/route.odb
 build/route/inputs.sha: FORCE
-	$(call stamp,flow/route.tcl flow/routed_hold.tcl $(FLOW_COMMON))
+	$(call stamp,flow/route.tcl $(FLOW_COMMON))
 build/route/route.odb: build/groute/groute.odb build/route/inputs.sha
 	$(call layout,flow/route.tcl,build/route/route.log) > /dev/null || (tail -20 build/route/route.log; exit 1)
 

@@ -67,7 +67,7 @@ $(REVB)/groute/groute.odb: $(REVB)/cts/cts.odb $(REVB)/groute/inputs.sha
 
 revb-route: $(REVB)/route/route.odb
 $(REVB)/route/inputs.sha: FORCE
-	$(call stamp,flow/route.tcl flow/routed_hold.tcl eco/flow_step.tcl eco/reroute.tcl $(FLOW_COMMON))
+	$(call stamp,flow/route.tcl eco/flow_step.tcl eco/reroute.tcl $(FLOW_COMMON))
 $(REVB)/route/route.odb: $(REVB)/groute/groute.odb $(REVB)/route/inputs.sha
 	$(call revb_layout,eco/flow_step.tcl,build/route/route.log,REVISION_B_STEP=flow/route.tcl REVISION_B_AFTER=eco/reroute.tcl) \
 	  > /dev/null || (tail -20 $(REVB)/route/route.log; exit 1)

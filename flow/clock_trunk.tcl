@@ -571,17 +571,6 @@ dict for {gate reference} $gate_references {
     set net [$input getNet]
     set arrival $up
     incr steps
-    # On revision B the output buffer's word gates moved up to clk_sys nets over 800 um away, whose
-    # long wires broke the slew limit, so a clk_sys gate moves only to nets driven from nearby.
-    set source [driver_iterm $net]
-    if {$source eq ""} {
-      break
-    }
-    lassign [iterm_xy $source] source_x source_y
-    lassign [iterm_xy $clock_pin] gate_x gate_y
-    if {$gate in $system_gates && abs($source_x - $gate_x) + abs($source_y - $gate_y) > $bank_gate_reach} {
-      break
-    }
     if {abs($late) < abs($best_late)} {
       set best_late $late
       set best_net $net

@@ -39,7 +39,5 @@ if {[llength $detoured]} {
       -output_drc build/route/drc.rpt -bottom_routing_layer met1 -top_routing_layer met4
 }
 
-source flow/routed_hold.tcl
-
 check_antennas -report_file build/route/antenna.rpt
 write_db $route_db

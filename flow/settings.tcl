@@ -110,8 +110,6 @@ set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_cluster_size 24
 set clock_cluster_diameter 60.0
-# A clk_sys bank gate moves up its tree only to a net driven within this distance.
-set bank_gate_reach 300.0
 
 # clk_dsp trunk: clkbuf_16 at most 800 um apart, from the pin to a hub 20 um below the north row's
 # halo and on to a tap in each column of each region. Columns are at most 650 um wide, and twice that
@@ -138,8 +136,6 @@ set setup_margin 0.3
 # Hold is repaired up to the margin and no further. Sign-off's hold slack has come out up to 0.073 ns
 # below what that repair reached on the global routes.
 set hold_margin 0.1
-# hold on the routed layout's extraction, which the last repair holds
-set routed_hold_margin 0.05
 
 # global routing: share of each layer's tracks held back from the router's estimate
 set routing_adjustments {
