@@ -334,6 +334,17 @@ gates it did not sign off in any trial:
      - 602 to 608 gcell edges short near (1656, 1684) um or (83, 1670) um
      - not routed
 
+   * - the same with the 300 um limit, and a hold repair on the routed extraction, 8 threads
+     - 40 gcell edges short near (1670, 1711) um
+     - detailed routing left 24 markers in the north edge strip, and the routed extraction stopped;
+       revision A with the same two changes failed sign-off's port skew on clk_sys (0.73 ns against
+       0.6: the reset synchronizer of the FIFOs' clk_sys end at 2.24 ns, the mean at 2.97 ns)
+
+The hold repair on the routed layout itself worked on the 6-thread layout of the third trial: the
+flow's extraction read -0.30 ns of hold, and the repair touched 112 nets, which routed again with no
+marker, to +0.055 ns. Both changes were taken back, since together they cost revision A its port
+skew, and the flow stands as in the sign-off below.
+
 The short edges lie in the strip between the north row of SRAMs and the north edge, where revision
 B's placement puts registers of the rotator, engine and capture with their repeaters, and where only
 met3 carries clock wires. Release 1.1's revision B had 9 short edges at the notch's inner corner and

@@ -228,6 +228,15 @@ both modes. Overflow is what global routing reported, and DRC is the detailed ro
      - A none; B 9 gcell edges short of free tracks near (1256, 938) um
      - 0 (0 in the GDS)
      - 674,451 (A), 686,487 (B) of cells (sign-off)
+   * - ``23_bank_clock_gates``, revision A with 81 bank clock gates
+     - full sign-off of revision A with ``--record``, SIGNOFF OPEN (mutants 25 of 30); own checks
+       pass; revision B not routed to sign-off
+     - +0.478, sign-off
+     - 0
+     - +0.064, sign-off
+     - none
+     - 0 (0 in the GDS)
+     - 661,902 of cells (sign-off)
 
 The routed layouts of the last runs are in ``layout.png`` (revision A) and ``layout_b.png``
 (revision B), drawn without the power grid. The placement
