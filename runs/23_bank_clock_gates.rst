@@ -340,6 +340,12 @@ gates it did not sign off in any trial:
        revision A with the same two changes failed sign-off's port skew on clk_sys (0.73 ns against
        0.6: the reset synchronizer of the FIFOs' clk_sys end at 2.24 ns, the mean at 2.97 ns)
 
+A last trial kept revision B's placement out of the strip between the north row and the north edge
+east of the notch's west edge (a soft blockage, and the 66 cells there placed again). The bands at
+placement stood at 55.3% and 56.5%, the fullest bin at 63.6%, and the first global route had no
+short edge; after the setup repair on the global routes, the routes of the port's corner at the west
+edge ran short instead (149 gcell edges near (0, 1628) um), and global routing stopped.
+
 The hold repair on the routed layout itself worked on the 6-thread layout of the third trial: the
 flow's extraction read -0.30 ns of hold, and the repair touched 112 nets, which routed again with no
 marker, to +0.055 ns. Both changes were taken back, since together they cost revision A its port
