@@ -460,9 +460,69 @@ global_connect
 detailed_placement
 
 # leaf trees below the taps; clk_sys keeps a tree of its own
-# A bank gate's registers get a tree of their own behind the gate.
-set gated_nets [lmap gate $bank_gates {[[$gate findITerm GCLK] getNet] getName}]
-clock_tree_synthesis -clk_nets [concat clk_sys [lmap {name tap} $taps {[dict get $tap net] getName}] $gated_nets] \
+# A bank gate alone would drive its registers with too slow an edge, and the tree builder put up to 27
+# buffers in four levels behind one gate, which made its registers 1.2 ns late. So each gate drives one
+# level of buffers instead, one at the centre of each group of its registers, the groups cut in
+# halves across their longer side until none holds more than a leaf cluster's registers or spans more
+# than 100 um.
+proc split_sinks {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [iterm_xy $iterm] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $iterms] <= $::bank_leaf_sinks && max($width, $height) <= $::bank_leaf_diameter} {
+    return [list $iterms]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -real -index 1 [lmap iterm $iterms {list $iterm [lindex [iterm_xy $iterm] $axis]}]]
+  set half [expr {[llength $sorted] / 2}]
+  concat [split_sinks [lmap pair [lrange $sorted 0 [expr {$half - 1}]] {lindex $pair 0}]] \
+      [split_sinks [lmap pair [lrange $sorted $half end] {lindex $pair 0}]]
+}
+set bank_master [$db findMaster $bank_leaf_buffer]
+set bank_buffers 0
+foreach gate $bank_gates {
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set registers [lmap iterm [$gated_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set iterm
+  }]
+  set group 0
+  set reach 0.0
+  lassign [iterm_xy [$gate findITerm GCLK]] gate_x gate_y
+  regsub -all {\W+} [regsub {\.u_icg$} [$gate getName] ""] _ label
+  foreach sinks [split_sinks $registers] {
+    lassign [centroid [concat {*}[lmap iterm $sinks {iterm_xy $iterm}]]] x y
+    set buffer [trunk_cell "clock_bank_${label}_$group" $bank_master [list $x $y]]
+    lappend trunk_cells $buffer
+    drive_with $buffer $sinks
+    [$buffer findITerm A] connect $gated_net
+    set reach [expr {max($reach, abs($x - $gate_x) + abs($y - $gate_y))}]
+    incr group
+    incr bank_buffers
+  }
+  # The gate cell drives like a clkbuf_4, so a bank spread far gets a trunk buffer beside the gate.
+  if {$reach > $bank_gate_reach} {
+    set buffer [trunk_cell "clock_bank_${label}_drive" $trunk_master [list $gate_x $gate_y]]
+    lappend trunk_cells $buffer
+    drive_with $buffer [lmap iterm [$gated_net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set iterm
+    }]
+    [$buffer findITerm A] connect $gated_net
+    incr bank_buffers
+  }
+}
+utl::info FLW 83 "$bank_buffers buffers behind [llength $bank_gates] bank gates"
+global_connect
+detailed_placement
+
+clock_tree_synthesis -clk_nets [concat clk_sys [lmap {name tap} $taps {[dict get $tap net] getName}]] \
     -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
 
@@ -668,7 +728,7 @@ for {set round 0} {$round < 4} {incr round} {
   }
   set added 0
   dict for {name arrival} $arrivals {
-    set count [expr {int(($latest - $arrival) / $pad_delay + 0.4)}]
+    set count [expr {int(($latest - $arrival) / $pad_delay)}]
     if {$round == 0} {
       utl::info FLW 72 [format "%-34s arrival %.3f ns, %d pads" $name $arrival $count]
     }
@@ -693,8 +753,9 @@ for {set round 0} {$round < 4} {incr round} {
 }
 utl::info FLW 74 "clk_dsp trunk: [llength $pads] pads"
 
-# Pads come in steps of about 0.2 ns. A tap still early by more than a tenth of that takes the smaller
-# size that brings it nearest the latest tap.
+# Pads come in steps of about 0.2 ns, and a tap takes only as many as keep it at or before the latest
+# tap, since rounding up put taps up to 0.15 ns after it. A tap still early by more than a tenth of a
+# step takes the smaller size that brings it nearest the latest tap.
 estimate_parasitics -placement
 set resized 0
 dict for {name tap} $taps {
