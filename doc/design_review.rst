@@ -315,12 +315,14 @@ gate.
      - The bank gates had no tree behind them, so a gate drove up to 256
        clock pins, with slews of up to 3.1 ns at ss against 0.75 ns.
      - high
-     - The tree builder builds a tree behind each gate, and each gate then
-       moves up its own tree to the net at which its registers come nearest
-       the median arrival of their neighbours (its tap's registers for
-       clk_dsp, all of clk_sys for clk_sys). The clock slew passes. Some
-       gated registers still stand up to 1.2 ns after their neighbours,
-       which the open skew item of the run record gives.
+     - Each gate drives one level of clkbuf_16, one for each group of at
+       most 24 of its registers within 100 um, and a gate whose groups stand
+       farther than 200 um away drives them through a clkbuf_16 beside it.
+       The tree builder's own trees behind the gates had up to four levels
+       and left registers 1.2 ns late. The gated registers stand within
+       0.1 ns of their neighbours, and the clock slew passes on revision A.
+       On revision B the output buffer's word gates, whose registers lie far
+       apart, still break the slew limit at their buffers' inputs (open).
      - sign-off electrical and clocks on both revisions, run record Bank
        clock gates
    * - G3

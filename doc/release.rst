@@ -22,9 +22,9 @@ What changed
   specification lists each gate and the condition that opens it.
 - The clock tree takes the five unit gates as its sources as before. Each
   bank gate stands at the centre of its registers, joins its leaf tree as a
-  sink, gets a tree of its own behind it, and moves up its tree to the net
-  at which its registers come nearest the median of their neighbours.
-- A tap stands at the sink nearest the middle of its own sinks' extent.
+  sink, and drives one level of clkbuf_16 placed among its registers.
+- A tap stands at the sink nearest the middle of its own sinks' extent, and
+  takes only the pads that keep it at or before the latest tap.
 - The floorplan keeps the frozen outline for the smaller netlist and stops
   below 38% of its free area.
 - ``make clock-power`` gives the clock power by part and the register banks

@@ -245,34 +245,40 @@ were measured by sign-off's slack, clocks, electrical and power checks:
      - 4.04, 0.35
      - gated registers within 0.1 ns of their neighbours; clock slew 161 ps on 124 pins
    * - the same with clkbuf_8 for groups of at most 24 within 100 um
-     - not signed off
-     - +0.571, +0.076 (the flow's own)
-     - taps balanced at 3.82 to 4.04
-     - revision B's global routing failed with 602 gcell edges short at (1656, 1684) um, and its
-       latest tap came to 4.20 ns before balancing
+     - 106.33
+     - +0.645, +0.080
+     - 4.00, 0.30
+     - clock slew 163 ps on 82 pins
+   * - clkbuf_16 for groups of at most 24 within 100 um, and a tap padded only up to the latest
+       tap (rounding the pads up had put taps up to 0.15 ns after it)
+     - see Results
+     - +0.618, +0.074
+     - 4.06, 0.41
+     - passes; kept
 
-The third trial is the one kept, for both revisions: it is the only one whose revision B routed, and
-it holds the insertion delay. Its registers behind five gates (the sequencer's NCO values and queue
-entries, and the rotator's rate register) still stand 1.0 to 1.2 ns after the other registers of
-their tap, because the tree that the builder makes behind such a gate (up to 27 buffers in four
-levels) is deeper than the leaf tree beside it, and a gate moves no higher than its tap's output.
-The fourth trial balanced every gate to within 0.1 ns of its neighbours and met the skew, but left
-the insertion delay 0.15 ns over and its revision B did not route.
+The last trial is the one kept. Its gated registers stand within 0.1 ns of their tap's median. The
+tree builder's trees behind the gates (second and third trials) held the insertion delay at 3.84 ns
+but left the registers of five gates (the sequencer's NCO values and queue entries, and the rotator's
+rate register) 1.0 to 1.2 ns after the other registers of their tap, since such a tree had up to 27
+buffers in four levels and a gate moves no higher than its tap's output. With one level of buffers
+the latest tap before balancing is the pilot tracker's second north-east column, at 3.97 ns against
+3.72 ns, and the insertion delay ends 0.17 ns over the 3.89 ns bound.
 
-Two further attempts at the insertion delay of the fourth trial, each on revision A's tree step:
-taking the gated registers out of each tap's arrival (the gates being balanced on their own) moved
-the latest tap before balancing from 3.970 to 3.991 ns; columns of 450 um in place of 650 um in the
-north-east region moved it to 3.900 ns. The latest tap is the pilot tracker's second north-east
-column, whose 559 sinks span 990 um.
+Attempts at that insertion delay, each on revision A's tree step with one level of buffers behind
+the gates: taking the gated registers out of each tap's arrival (the gates being balanced on their
+own) moved the latest tap before balancing from 3.970 to 3.991 ns; columns of 450 um in place of 650
+um in the north-east region moved it to 3.900 ns; padding each tap only up to the latest tap took the
+taps after balancing from 3.82 to 4.04 ns down to 3.75 to 3.96 ns with clkbuf_8, and is kept. The
+latest tap's 559 sinks span 990 um.
 
 Power against the prediction
 ----------------------------
 
-On revision A, sign-off's power went from 122.49 to 106.42 mW, a saving of 16.07 mW against the
-12.61 mW predicted, 27% more. ``make clock-power`` on the kept layout of revision A, with the
-activity and extraction of its sign-off run, gives the parts:
+On revision A, sign-off's power went from 122.49 to 106.73 mW, a saving of 15.76 mW against the
+12.61 mW predicted, 25% more. ``make clock-power`` on the kept layout, with the activity and
+extraction of its sign-off run, gives the parts:
 
-.. list-table:: Clock power by part on revision A, release 1.1 and the kept trial (mW, without the
+.. list-table:: Clock power by part on revision A, release 1.1 and the kept layout (mW, without the
    SRAMs' 2.5 mW each)
    :header-rows: 1
 
@@ -280,14 +286,14 @@ activity and extraction of its sign-off run, gives the parts:
      - release 1.1
      - bank gates
      - change
-   * - trunk
+   * - trunk (buffers, taps, pads, SRAM clock buffers)
      - 4.90
-     - 4.78
-     - -0.12
-   * - tree buffers
+     - 4.55
+     - -0.35
+   * - tree buffers, the 447 behind the bank gates included
      - 24.43
-     - 19.16
-     - -5.27
+     - 19.77
+     - -4.66
    * - clock gates
      - 0.05 (5)
      - 0.21 (86)
@@ -298,21 +304,21 @@ activity and extraction of its sign-off run, gives the parts:
      - -10.80
    * - all power of the instances
      - 102.38
-     - 86.32
-     - -16.06
+     - 86.63
+     - -15.75
 
-The register clock pins fell as predicted (10.5 mW of the prediction). The tree fell by 5.27 mW
+The register clock pins fell as predicted (10.5 mW of the prediction). The tree fell by 4.66 mW
 where the prediction gave 2.5 mW: it counted for each register only its share of the leaf net's
 switching (0.77 uW), while a leaf buffer whose registers all went behind a gate stops switching
 altogether, internal power and the nets above it included. The tree averages 2.5 uW a register, so
-a prediction with the whole tree share would have given about 18 mW. The logic outside the clock
-(38.9 mW) did not change.
+a prediction with the whole tree share would have given about 18 mW. The logic outside the clock did
+not change.
 
 Revision B
 ----------
 
-Revision B is built by its ECO from revision A's final layout with the same flow. With the bank
-gates it did not sign off in any trial:
+Revision B is built by its ECO from revision A's final layout with the same flow. Its trials with
+the bank gates, each from the revision A of the same flow:
 
 .. list-table:: Revision B trials with the bank gates
    :header-rows: 1
@@ -320,19 +326,24 @@ gates it did not sign off in any trial:
    * - trial
      - global routing
      - result
-   * - the kept tree, 8 layout threads
+   * - the tree builder's trees behind the gates (third trial above), 8 layout threads
      - failed: overflow in the north edge strip, rerouting stopped after 20 minutes
      - not routed
-   * - the kept tree, 6 layout threads
+   * - the same, 6 layout threads
      - 85 gcell edges short near (1670, 1711) um
      - routed; sign-off slew 1.21 ns at ss on 34 pins of the output buffer's word gates, which had
        moved up to clk_sys nets over 800 um away; setup -0.44 ns, hold -0.022 ns
    * - the same, a clk_sys gate moved only to nets whose driver stands within 300 um, 6 threads
      - 51 gcell edges short near (1670, 1711) um
      - routed; slew, clocks and setup (+0.555 ns) pass, hold -0.032 ns at ff on 3 scan hops
-   * - one level of buffers behind each gate (both sizes above)
+   * - one level of buffers behind each gate, as the fourth and fifth trials above
      - 602 to 608 gcell edges short near (1656, 1684) um or (83, 1670) um
      - not routed
+   * - the kept tree (clkbuf_16 for at most 24 registers within 100 um, taps padded up to the latest
+       one), 8 threads
+     - no gcell edge short
+     - routed with no router violation; bands at placement 53.8% and 55.0%, fullest bin 62.7%;
+       sign-off in Results
 
    * - the same with the 300 um limit, and a hold repair on the routed extraction, 8 threads
      - 40 gcell edges short near (1670, 1711) um
@@ -351,55 +362,79 @@ flow's extraction read -0.30 ns of hold, and the repair touched 112 nets, which 
 marker, to +0.055 ns. Both changes were taken back, since together they cost revision A its port
 skew, and the flow stands as in the sign-off below.
 
-The short edges lie in the strip between the north row of SRAMs and the north edge, where revision
-B's placement puts registers of the rotator, engine and capture with their repeaters, and where only
-met3 carries clock wires. Release 1.1's revision B had 9 short edges at the notch's inner corner and
-none there. The cause in the placement and the hold repair on the routed layout are the next work.
+The short edges of the earlier trials lay in the strip between the north row of SRAMs and the north
+edge, where revision B's placement puts registers of the rotator, engine and capture with their
+repeaters and where only met3 carries clock wires, or at the port's corner by the west edge. They
+came and went with the clock tree's buffers and the repairs' cells in those places, and the kept
+tree left none, nor any at the notch's inner corner where release 1.1 had 9. No change was made at
+those places themselves, so the margin there is not known.
 
 Results
 -------
 
-Revision A, sign-off run of the sources of commit ``15e2276`` at 8 layout threads, recorded in
-``runs/signoff.csv``; revision B's figures are release 1.1's.
+Sign-off runs of both revisions from the sources of commit ``d670eca`` at 8 layout threads, each
+recorded in ``runs/signoff.csv``; release 1.1's figures are its release run's.
 
-.. list-table:: Revision A before and after
+.. list-table:: Before and after
    :header-rows: 1
 
    * - figure
-     - release 1.1
-     - bank gates
+     - A, release 1.1
+     - A, bank gates
+     - B, release 1.1
+     - B, bank gates
    * - verdict
      - SIGNOFF PASS
      - SIGNOFF OPEN: every check passes but mutants (25 of 30 against 85%)
+     - SIGNOFF PASS
+     - SIGNOFF FAIL on mutants (25 of 30), one npc.2 marker and the clock slew at the output buffer's bank buffers (0.98 ns on 81 pins); each is now a row of signoff/pending; own checks pass
    * - power on the workload at tt, of it clock (mW)
      - 122.49, 29.38
-     - 106.42, 24.14
+     - 106.73, 24.53
+     - 123.21, 29.68
+     - 108.85 mW, 25.85 mW of it clock (release 1.1: 123.21, 29.68)
    * - sequential power (mW)
      - 34.21
-     - 23.33
+     - 23.34
+     - 
+     - 23.37
    * - clock gates, flops behind bank gates
+     - 5, none
+     - 86, 3,233
      - 5, none
      - 86, 3,233
    * - setup at ss (func, shift), hold at ff (ns)
      - +0.484, +15.90; +0.013
-     - +0.478, +15.10; +0.064
+     - +0.618, +15.76; +0.074
+     - +0.368, +16.40; +0.053
+     - +0.384, +15.91; +0.005
    * - clk_dsp insertion, skew at ss (ns)
      - 3.86, 0.39
-     - 3.84, 1.23
+     - 4.06, 0.41
+     - 3.88, 0.47
+     - 4.43 ns, 0.73 ns
    * - port skew (ns), clock slew at tt (ps)
-     - 0.114, (passed)
-     - 0.168, 106
+     - 0.114, passed
+     - 0.121, 109
+     - 0.189, passed
+     - 0.169, 118
    * - cells after synthesis, placed; cell area (um2)
      - 43,623, 59,870; 674,451
-     - 43,727, 61,186; 661,902
-   * - bands at placement, global routing
-     - 52.3% and 54.1%, no short edge
-     - 51.0% and 51.4%, no short edge
+     - 43,727, 59,583; 651,680
+     - 59,577 placed; 686,487
+     - 677,853 um2, 60,271 cells
+   * - bands at placement; global routing
+     - 52.3% and 54.1%; no short edge
+     - 51.0% and 51.4%; no short edge
+     - 56.8% and 57.9%, bin 66.7%; 9 short edges
+     - 53.8% and 55.0%, bin 62.7%; no short edge
    * - static IR drop
      - 0.65%
      - 0.61%
+     - 0.68%
+     - 0.64%
 
-Sign-off's report, from the run above:
+Sign-off's report on revision A, from the run above:
 
 .. code-block:: text
 
@@ -409,8 +444,9 @@ Sign-off's report, from the run above:
    PASS  slack        45 of 45 items passed
    PASS  clocks       16 of 16 items passed
    PASS  power        4 of 4 items passed
-   FAIL  mutants      1 of 2 items passed
+   OPEN  mutants      1 of 2 items passed
            fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+   SIGNOFF OPEN mouflon_trk (not signed off): 29 passed; open: mutants
 
 The mutant check on the new RTL left five survivors in its draw over all modules. Four are release
 1.1's: a term of the correlator's unit gate enable and the correlator's busy stuck at 1, which change
@@ -421,9 +457,22 @@ survivor too: the sequencer's gate of entry 3 stuck closed, which leaves the que
 stale. Each new one changes an output, on a report of more than six words or a queue of four windows,
 which the locked testbench does not send. They stand in ``signoff/pending``.
 
-The project's own checks on the same layout (``make check-floorplan check-scan check-x
-check-x-netlist sram-pin-slew``) pass. Equivalence of the placed netlist with the RTL, which sign-off
-proves with the gates in both, passes.
+The project's own checks on the same layouts pass: ``make check-floorplan check-scan check-x
+check-x-netlist sram-pin-slew`` on revision A, and ``make check-floorplan-b check-scan-b
+check-x-netlist-b sram-pin-slew-b compare-revisions compare-revisions-bad`` on revision B.
 
-Not done in this record: the release run from a fresh clone, the views of the new layouts, and
-revision B.
+Coverage on the new RTL is 99.54% of lines (2,583 of 2,595) and 99.34% of branches (1,352 of 1,361),
+against this release's 99.5% and 99.4%: the gates took out the banks' enable branches, which the
+testbench covered, and the 9 branches left uncovered are release 1.1's.
+
+Revision B's run failed three checks beyond the mutant bar's: one npc.2 marker at (1224.60, 703.25)
+um, where the router's antenna repair put a buf_1 against an and2_0 without the padding that the
+flow gives and2_0 before each legalization, and the clock slew at the inputs of the output buffer's
+bank buffers (0.98 ns at ss on 81 pins), whose word gates each drive up to 13 clkbuf_16 spread over
+the port's corner. Both are rows of ``signoff/pending`` and the next work. Revision B's hold at ff is
++0.005 ns.
+
+Open: the mutant bar, the branch coverage (99.34% against 99.4%), the clk_dsp insertion delay and
+skew over their bounds, and revision B's slew and npc.2 marker (above).
+Not done in this record: the release run from a fresh clone, and the views of the new layouts with
+the model figures of the integration notes.
