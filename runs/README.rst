@@ -228,15 +228,16 @@ both modes. Overflow is what global routing reported, and DRC is the detailed ro
      - A none; B 9 gcell edges short of free tracks near (1256, 938) um
      - 0 (0 in the GDS)
      - 674,451 (A), 686,487 (B) of cells (sign-off)
-   * - ``23_bank_clock_gates``, revision A with 81 bank clock gates
-     - full sign-off of revision A with ``--record``, SIGNOFF OPEN (mutants 25 of 30); own checks
-       pass; revision B not routed to sign-off
-     - +0.478, sign-off
+   * - ``23_bank_clock_gates``, both revisions with 81 bank clock gates
+     - full sign-off of both with ``--record``: A SIGNOFF OPEN (mutants 25 of 30); B failed the
+       mutant bar, one npc.2 marker and the clock slew at the port's bank buffers (pending rows);
+       own checks pass on both
+     - +0.618 (A), +0.384 (B), sign-off
      - 0
-     - +0.064, sign-off
-     - none
-     - 0 (0 in the GDS)
-     - 661,902 of cells (sign-off)
+     - +0.074 (A), +0.005 (B), sign-off
+     - none on either
+     - A 0; B 1 npc.2 marker in the GDS
+     - 651,680 (A), 677,853 (B) of cells (sign-off)
 
 The routed layouts of the last runs are in ``layout.png`` (revision A) and ``layout_b.png``
 (revision B), drawn without the power grid. The placement

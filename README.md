@@ -158,7 +158,7 @@ design, bench, coverage, mutants), revision A's flow through placement, the
 floorplan check on the placed layout and on a seeded bad one, the
 equivalence proof, sign-off's early run and the four-state check after reset
 with its bad case, and ends with one line that counts them. It took
-6 minutes 27 seconds on a clean clone of commit `49469d9`, at 8 threads. `.ci/run` installs what they need and calls it.
+7 minutes 17 seconds on a clean clone of commit `d670eca`, at 8 threads. `.ci/run` installs what they need and calls it.
 
 | command | what it does |
 |---|---|
