@@ -465,7 +465,7 @@ detailed_placement
 # level of buffers instead, one at the centre of each group of its registers, the groups cut in
 # halves across their longer side until none holds more than a leaf cluster's registers or spans more
 # than 100 um.
-proc split_sinks {iterms} {
+proc split_sinks {iterms max_sinks diameter} {
   set xs {}
   set ys {}
   foreach iterm $iterms {
@@ -475,14 +475,58 @@ proc split_sinks {iterms} {
   }
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $iterms] <= $::bank_leaf_sinks && max($width, $height) <= $::bank_leaf_diameter} {
+  if {[llength $iterms] <= $max_sinks && max($width, $height) <= $diameter} {
     return [list $iterms]
   }
   set axis [expr {$width >= $height ? 0 : 1}]
   set sorted [lsort -real -index 1 [lmap iterm $iterms {list $iterm [lindex [iterm_xy $iterm] $axis]}]]
   set half [expr {[llength $sorted] / 2}]
-  concat [split_sinks [lmap pair [lrange $sorted 0 [expr {$half - 1}]] {lindex $pair 0}]] \
-      [split_sinks [lmap pair [lrange $sorted $half end] {lindex $pair 0}]]
+  concat [split_sinks [lmap pair [lrange $sorted 0 [expr {$half - 1}]] {lindex $pair 0}] $max_sinks $diameter] \
+      [split_sinks [lmap pair [lrange $sorted $half end] {lindex $pair 0}] $max_sinks $diameter]
+}
+# Length of a rectilinear spanning tree over the points, an estimate of a net's wire.
+proc tree_length {points} {
+  set left [lrange $points 1 end]
+  set inside [list [lindex $points 0]]
+  set length 0.0
+  while {[llength $left]} {
+    set best 1e12
+    set best_index 0
+    set index 0
+    foreach point $left {
+      lassign $point x y
+      foreach other $inside {
+        lassign $other ox oy
+        set distance [expr {abs($x - $ox) + abs($y - $oy)}]
+        if {$distance < $best} {
+          set best $distance
+          set best_index $index
+        }
+      }
+      incr index
+    }
+    set length [expr {$length + $best}]
+    lappend inside [lindex $left $best_index]
+    set left [lreplace $left $best_index $best_index]
+  }
+  return $length
+}
+# Splits the loads in halves across their longer side until the tree from the driver at origin over
+# each part is at most the given length.
+proc split_by_wire {origin iterms length} {
+  set points [lmap iterm $iterms {iterm_xy $iterm}]
+  if {[llength $iterms] < 2 || [tree_length [concat [list $origin] $points]] <= $length} {
+    return [list $iterms]
+  }
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -real -index 1 [lmap iterm $iterms {list $iterm [lindex [iterm_xy $iterm] $axis]}]]
+  set half [expr {[llength $sorted] / 2}]
+  concat [split_by_wire $origin [lmap pair [lrange $sorted 0 [expr {$half - 1}]] {lindex $pair 0}] $length] \
+      [split_by_wire $origin [lmap pair [lrange $sorted $half end] {lindex $pair 0}] $length]
 }
 set bank_master [$db findMaster $bank_leaf_buffer]
 set bank_buffers 0
@@ -496,7 +540,7 @@ foreach gate $bank_gates {
   set reach 0.0
   lassign [iterm_xy [$gate findITerm GCLK]] gate_x gate_y
   regsub -all {\W+} [regsub {\.u_icg$} [$gate getName] ""] _ label
-  foreach sinks [split_sinks $registers] {
+  foreach sinks [split_sinks $registers $bank_leaf_sinks $bank_leaf_diameter] {
     lassign [centroid [concat {*}[lmap iterm $sinks {iterm_xy $iterm}]]] x y
     set buffer [trunk_cell "clock_bank_${label}_$group" $bank_master [list $x $y]]
     lappend trunk_cells $buffer
@@ -507,15 +551,24 @@ foreach gate $bank_gates {
     incr bank_buffers
   }
   # The gate cell drives like a clkbuf_4, so a bank spread far gets a trunk buffer beside the gate.
+  # One such buffer for all the groups of an output buffer word gave 0.98 ns of slew at ss on
+  # revision B, where its net, 1,080 um as a spanning tree, was routed in 2,400 um round the crowded
+  # port corner. Where the groups' spanning tree from the gate is longer than 800 um, they are split
+  # in halves by place, each half with a buffer of its own beside the gate.
   if {$reach > $bank_gate_reach} {
-    set buffer [trunk_cell "clock_bank_${label}_drive" $trunk_master [list $gate_x $gate_y]]
-    lappend trunk_cells $buffer
-    drive_with $buffer [lmap iterm [$gated_net getITerms] {
+    set leaves [lmap iterm [$gated_net getITerms] {
       if {![$iterm isInputSignal]} continue
       set iterm
     }]
-    [$buffer findITerm A] connect $gated_net
-    incr bank_buffers
+    set drive 0
+    foreach loads [split_by_wire [list $gate_x $gate_y] $leaves $bank_drive_wire] {
+      set buffer [trunk_cell "clock_bank_${label}_drive_$drive" $trunk_master [list $gate_x $gate_y]]
+      lappend trunk_cells $buffer
+      drive_with $buffer $loads
+      [$buffer findITerm A] connect $gated_net
+      incr drive
+      incr bank_buffers
+    }
   }
 }
 utl::info FLW 83 "$bank_buffers buffers behind [llength $bank_gates] bank gates"

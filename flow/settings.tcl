@@ -111,11 +111,13 @@ set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_cluster_size 24
 set clock_cluster_diameter 60.0
 
-# bank gates: one level of clkbuf_16 behind each, and a trunk buffer beside a gate whose bank is spread
+# bank gates: one level of clkbuf_16 behind each, and a trunk buffer beside a gate whose bank is spread,
+# or one for each part of it that a tree of 800 um of wire spans
 set bank_leaf_buffer sky130_fd_sc_hd__clkbuf_16
 set bank_leaf_sinks 24
 set bank_leaf_diameter 100.0
 set bank_gate_reach 200.0
+set bank_drive_wire 800.0
 
 # clk_dsp trunk: clkbuf_16 at most 800 um apart, from the pin to a hub 20 um below the north row's
 # halo and on to a tap in each column of each region. Columns are at most 650 um wide, and twice that
