@@ -55,6 +55,11 @@ detailed_placement
 global_route -end_incremental
 
 repair_antennas $diode_cell -ratio_margin $antenna_margin
+# The repair places its cells without the pads of the padded cells: one buffer against an and2_0 broke
+# npc.2. Legalize again with the pads, and route the nets of the cells that moved.
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
 global_connect
 
 utl::teeStringBegin
