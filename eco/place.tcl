@@ -243,6 +243,39 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 81 "$displaced cells displaced from the strip"
 
+# Between the north row of SRAMs and the north edge, a strip 19 um high, revision B's placement had
+# put registers of the rotator, engine and capture with their repeaters, whose nets run east and west
+# along that strip to the channels between the SRAMs: the first global route found 400 to 650 gcell
+# edges short there near (1656, 1684) um. The whole strip gets a soft blockage, which keeps the
+# placer's cells out and lets the repairs' buffers in, and its cells are placed again. With the strip
+# east of the notch's west edge alone kept free, the first route had no short edge, but after the
+# repairs 40 stood at the notch's inner corner; with the whole strip free, none in any round (run
+# record of release 1.2). Revision A's placement, with its wider band under the north row, leaves the
+# strip as it is.
+set north_row_top 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set north_row_top [expr {max($north_row_top, [[$inst getBBox] yMax])}]
+  }
+}
+set core [$block getCoreArea]
+set edge_box [list [$core xMin] [expr {$north_row_top + [dbu $macro_halo]}] [$core xMax] [$core yMax]]
+set edge_blockage [odb::dbBlockage_create $block {*}$edge_box]
+$edge_blockage setSoft
+set edge_cells 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] in {LOCKED FIRM FIXED NONE}} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$box xMax] > [lindex $edge_box 0] && [$box yMax] > [lindex $edge_box 1]} {
+    $inst setPlacementStatus NONE
+    incr edge_cells
+  }
+}
+utl::info FLW 90 [format "soft blockage over the north edge strip from (%.1f, %.1f) to (%.1f, %.1f) um, %d cells placed again" \
+    {*}[lmap value $edge_box {microns $value}] $edge_cells]
+
 # Global placement goes on from the present places: the displaced cells start among the cells they
 # connect to, and the others move only as far as the density needs. Spreading every cell evenly
 # instead, with revision A's repair cells taken out, brought the band over the notch to 52% but left
