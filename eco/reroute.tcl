@@ -4,6 +4,8 @@
 # beside the notch's west edge ran 332 um for 104 um of span, below the routing step's detour rule,
 # and came to 0.77 ns at sign-off. Every net that comes within a tenth of the limit on the flow's
 # extraction is routed again, ahead of all others, and the check is made once more on the new routes.
+# Clock nets too: the nets behind two bank gates ran 2,400 um for 1,100 um of spanning tree across the
+# crowded port corner, and reached 0.98 ns at sign-off.
 set routed_slew_limit [expr {0.9 * 0.75}]
 
 # The scan enable and mode are constants in each mode, so the timing shows no slew on their nets,
@@ -35,7 +37,7 @@ proc near_limit_nets {limit report} {
       continue
     }
     set net [[$inst findITerm $pin] getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
       dict set nets [$net getName] $net
     }
   }

@@ -12,15 +12,24 @@ foreach {layer adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-detailed_route -output_drc build/route/drc.rpt -bottom_routing_layer met1 -top_routing_layer met4
+# The clock nets are routed first. Routed with the others, three clk_dsp trunk nets of revision B ran
+# 2,200 to 2,700 um for 540 to 930 um of pin span through the crowded band under the north row, and
+# the sample capture's taps came 0.6 ns late at sign-off, past the port skew limit.
+set block [ord::get_db_block]
+set clock_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && [llength [$net getITerms]] > 1} {
+    lappend clock_nets [$net getName]
+  }
+}
+detailed_route_first $clock_nets -output_drc build/route/drc.rpt -bottom_routing_layer met1 -top_routing_layer met4
 
 # A few nets leave the strips beside the SRAMs by long detours, and then break the slew limit at ss.
 # Their wires are taken up, and they are routed again ahead of all others.
-set block [ord::get_db_block]
 set detoured {}
 foreach net [$block getNets] {
   set wire [$net getWire]
-  if {[$net getSigType] ne "SIGNAL" || $wire eq "NULL"} {
+  if {[$net getSigType] ni {SIGNAL CLOCK} || $wire eq "NULL"} {
     continue
   }
   set box [$net getTermBBox]
