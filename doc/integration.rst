@@ -171,8 +171,8 @@ The port budgets count from the mean clock arrival at the block's port
 registers. The top level's tree must therefore clock the filter's and the
 fabric's registers at that arrival after the block's clock pin, for the
 4.3 ns and 10 ns budgets to hold. At ss the filter's registers must see
-clk_dsp about 4.06 ns after the block's clock pin on revision A and
-4.43 ns on revision B. Before the block's clk_dsp trunk this was about
+clk_dsp about 4.10 ns after the block's clock pin on revision A and
+3.97 ns on revision B. Before the block's clk_dsp trunk this was about
 4.9 ns.
 Revision B's trees are built again by its ECO, so a top level balanced for
 one revision is checked again for the other.
@@ -186,23 +186,23 @@ one revision is checked again for the other.
      - clk_sys, revision A
      - clk_sys, revision B
    * - ss_100C_1v60
-     - 4.06
-     - 4.43
-     - 2.49
-     - 2.85
+     - 4.10
+     - 3.97
+     - 2.44
+     - 2.40
    * - tt_025C_1v80
-     - 2.23
-     - 2.43
-     - 1.38
-     - 1.58
+     - 2.25
+     - 2.19
+     - 1.35
+     - 1.32
    * - ff_n40C_1v95
-     - 1.47
-     - 1.60
-     - 0.91
-     - 1.03
+     - 1.49
+     - 1.44
+     - 0.90
+     - 0.88
 
 The arrivals are the same in both modes. At ss the port registers lie
-within 0.12 ns of the mean on revision A and 0.17 ns on revision B.
+within 0.16 ns of the mean on revision A and 0.19 ns on revision B.
 
 Each reset pin is asynchronous, held low at least 40 ns, and released in
 either order. The filter's samples count from the first mark after RUN is

@@ -31,6 +31,16 @@ What changed
   with their load rate and predicted saving, on a signed-off layout.
 - The unit testbenches tie scan_en low and use a behavioural model of the
   gate cell.
+- A bank whose buffers lie far apart is driven by more than one clkbuf_16
+  beside its gate, each for a part whose spanning tree is at most 800 um.
+- The clock nets are routed first, and the router's detour rule takes clock
+  nets too; revision B's reroute of nets near the slew limit takes them as
+  well.
+- After the antenna repair the cells are legalized once more with the pads
+  of and2_0 and conb_1.
+- Revision B's placement keeps the strip between the north row of SRAMs and
+  the north edge free of the placer's cells (a soft blockage, which lets the
+  repairs' buffers in).
 
 Why
 ===
@@ -39,6 +49,14 @@ On release 1.1's workload, the clock took 29.4 mW and the registers' own
 clock pins 32.5 mW of revision A's 122.5 mW. 4,759 flops held their value
 with an enable and took every clock edge, and most of them load on under
 one cycle in a hundred. Gating a bank pays from one flop at such a rate.
+
+The layout changes came from revision B's first layouts with the gates
+(run record Release 1.2 closure): the output buffer's bank nets, detoured
+round the crowded port corner, broke the clock slew limit; the antenna
+repair left one npc.2 marker; the placement put registers into the narrow
+north edge strip, and global routing failed there or ended with short
+edges at the notch's inner corner; and detoured trunk nets under the north
+row made the capture's taps 0.6 ns late.
 
 Release 1.1 notes
 =================

@@ -341,7 +341,9 @@ the bank gates, each from the revision A of the same flow:
      - not routed
    * - the kept tree (clkbuf_16 for at most 24 registers within 100 um, taps padded up to the latest
        one), 8 threads
-     - no gcell edge short
+     - 15 gcell edges short near (1256, 938) um, at the notch's inner corner, after the last
+       incremental route (5 and 12 after the stage's two whole routes); a first version of this
+       record said none, from a reading of the whole routes' lines alone
      - routed with no router violation; bands at placement 53.8% and 55.0%, fullest bin 62.7%;
        sign-off in Results
 
@@ -365,9 +367,10 @@ skew, and the flow stands as in the sign-off below.
 The short edges of the earlier trials lay in the strip between the north row of SRAMs and the north
 edge, where revision B's placement puts registers of the rotator, engine and capture with their
 repeaters and where only met3 carries clock wires, or at the port's corner by the west edge. They
-came and went with the clock tree's buffers and the repairs' cells in those places, and the kept
-tree left none, nor any at the notch's inner corner where release 1.1 had 9. No change was made at
-those places themselves, so the margin there is not known.
+came and went with the clock tree's buffers and the repairs' cells in those places; the kept tree
+left none there, but 15 at the notch's inner corner, where release 1.1 had 9. No change was made at
+those places themselves, so the margin there is not known (the closing record,
+``runs/24_release_1_2_closure.rst``, makes one).
 
 Results
 -------
@@ -427,7 +430,7 @@ recorded in ``runs/signoff.csv``; release 1.1's figures are its release run's.
      - 52.3% and 54.1%; no short edge
      - 51.0% and 51.4%; no short edge
      - 56.8% and 57.9%, bin 66.7%; 9 short edges
-     - 53.8% and 55.0%, bin 62.7%; no short edge
+     - 53.8% and 55.0%, bin 62.7%; 15 short edges at the notch's inner corner
    * - static IR drop
      - 0.65%
      - 0.61%

@@ -235,9 +235,18 @@ both modes. Overflow is what global routing reported, and DRC is the detailed ro
      - +0.618 (A), +0.384 (B), sign-off
      - 0
      - +0.074 (A), +0.005 (B), sign-off
-     - none on either
+     - A none; B 15 gcell edges short of free tracks near (1256, 938) um
      - A 0; B 1 npc.2 marker in the GDS
      - 651,680 (A), 677,853 (B) of cells (sign-off)
+   * - ``24_release_1_2_closure``, both revisions, recorded sign-off
+     - full sign-off of both with ``--record``: SIGNOFF OPEN on both (mutants 25 of 30); own checks
+       pass on both
+     - +0.399 (A), +0.519 (B), sign-off
+     - 0
+     - +0.067 (A), +0.033 (B), sign-off
+     - none on either
+     - 0 on both
+     - 656,466 (A), 671,777 (B) of cells (sign-off)
 
 The routed layouts of the last runs are in ``layout.png`` (revision A) and ``layout_b.png``
 (revision B), drawn without the power grid. The placement
