@@ -322,9 +322,13 @@ gate.
        and left registers 1.2 ns late. The gated registers stand within
        0.1 ns of their neighbours, and the clock slew passes on revision A.
        On revision B the output buffer's word gates, whose registers lie far
-       apart, still break the slew limit at their buffers' inputs (open).
-     - sign-off electrical and clocks on both revisions, run record Bank
-       clock gates
+       apart, then broke the slew limit at their buffers' inputs, on routes
+       detoured round the port's corner. A gate now drives through one
+       clkbuf_16 beside it for each part of its groups whose spanning tree
+       is at most 800 um, and clock nets are routed first; the slew passes
+       on both revisions.
+     - sign-off electrical and clocks on both revisions, run records Bank
+       clock gates and Release 1.2 closure
    * - G3
      - Without the enable multiplexers the netlist fills 39.7% of the frozen
        outline's free area (44.1% on revision B), below the 42% that the

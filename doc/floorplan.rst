@@ -646,6 +646,15 @@ left three registers driving their inverter at 0.40 ns. Where the next flop of t
 more than 25 um from the cell that drives an inverter's net, the chain leaves through a buffer of
 its own, as revision A's chain stitching does. In release 1.1 that fixes 167 buffers and adds 49.
 
+Since release 1.2 the strip between the north row of SRAMs and the north edge, 19 um high, has a
+soft blockage on revision B for the whole width of the die, and its cells are unplaced with the
+displaced ones. The placer had put registers of the rotator, engine and capture there, whose nets
+run along the strip to the channels between the SRAMs; small changes of revision A's layout then
+made revision B's first global route fail there with 400 to 650 gcell edges short, or left short
+edges at the notch's inner corner after the repairs. With the strip free, the bands at placement
+stand at 56.2% and 57.4% and the fullest bin at 65.9%, and no global route of the stage ends with a
+short edge (run record Release 1.2 closure). The repairs' buffers may still stand in the strip.
+
 The step also counts the nets of up to eight pins that run round the notch's corner, with a pin in
 the west leg below the new core edge and another east of the notch's west edge. There are 185, and
 the longest spans 871 um of pins (release 1.1).
