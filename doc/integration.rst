@@ -14,11 +14,11 @@ stepping. Revision B is for the next stepping, whose filter grows by a second
 subband path, and its notch is taller to make room. Both have the same RTL,
 netlist and scan chains, so everything below holds for both unless a
 paragraph says otherwise. The clock arrivals under Clocks and resets come
-from release 1.1's sign-off of both revisions (run record on area
-recovery). The other figures, the timing models' below included, come from
-release 1.0's layouts (runs 13, 16 and 19) and the views built from them;
-release 1.1's views were built again from its layouts and pass the same
-view check, and their figures are not restated here.
+from release 1.2's recorded sign-off of both revisions, and the timing
+models' figures from the views of release 1.2's release run, whose layouts
+are the same files (run record Release 1.2 closure). The other figures come
+from release 1.0's layouts (runs 13, 16 and 19) unless a paragraph names a
+later run.
 
 Outline and abutment
 ====================
@@ -306,7 +306,7 @@ pins reach the flops straight, and in the periods that the top level gives
 the clocks. Clock insertion and the arcs of the other ports are the same in
 both, since the scan flops keep their data and scan arcs in either mode.
 
-.. list-table:: Functional model figures, at the smallest input slew (ns)
+.. list-table:: Functional model figures, at the smallest input slew (ns), release 1.2
    :header-rows: 1
 
    * - corner
@@ -317,44 +317,44 @@ both, since the scan flops keep their data and scan arcs in either mode.
      - clk_sys minimum period
    * - ss_100C_1v60
      - A
-     - 3.55 to 4.00
-     - 10.57
-     - 2.28 to 2.50
-     - 8.57
+     - 3.52 to 4.19
+     - 10.93
+     - 1.97 to 2.41
+     - 8.15
    * - ss_100C_1v60
      - B
-     - 3.48 to 4.02
-     - 10.67
-     - 1.96 to 2.18
-     - 8.15
+     - 3.43 to 4.14
+     - 10.89
+     - 1.86 to 2.37
+     - 7.80
    * - tt_025C_1v80
      - A
-     - 1.99 to 2.24
-     - 5.57
-     - 1.29 to 1.43
-     - 4.66
+     - 1.96 to 2.36
+     - 5.79
+     - 1.11 to 1.32
+     - 4.19
    * - tt_025C_1v80
      - B
-     - 1.95 to 2.23
-     - 5.41
-     - 1.11 to 1.23
-     - 4.42
+     - 1.91 to 2.32
+     - 5.65
+     - 1.04 to 1.30
+     - 4.01
    * - ff_n40C_1v95
      - A
-     - 1.33 to 1.49
-     - 3.75
-     - 0.87 to 0.96
-     - 3.03
+     - 1.31 to 1.57
+     - 3.73
+     - 0.75 to 0.88
+     - 2.74
    * - ff_n40C_1v95
      - B
-     - 1.31 to 1.47
-     - 3.55
-     - 0.75 to 0.83
-     - 2.87
+     - 1.29 to 1.54
+     - 3.58
+     - 0.70 to 0.87
+     - 2.63
 
 The insertion runs from the earliest to the latest clock arrival that the
-model gives for either edge. The shift models give the same figures, except
-that revision A's clk_dsp minimum period is 5.37 ns at tt and 3.53 ns at ff.
+model gives for either edge. The shift models give the same figures. The
+figures are read from the models by ``scripts/model_figures.py``.
 
 The mean arrivals at the port registers under Clocks and resets are
 sign-off's, which times the block with a buf_4 driving each input pin. At
@@ -362,9 +362,10 @@ the clock pins that driver adds 0.24 ns to clk_sys at ss, which has a
 clkbuf_16 and a long wire on its pin, and 0.07 ns to clk_dsp, whose pin
 drives the trunk's hub close by. On revision B the driver adds 0.32 ns to
 clk_sys. The models leave the driver out, so the top level's own clock
-driver adds its delay on top of the model's insertion. Less that driver,
-sign-off's arrival at the clk_sys port registers is about 2.48 ns at ss on
-revision A and 2.14 ns on revision B, inside each model's range.
+driver adds its delay on top of the model's insertion. Less that driver
+(0.24 and 0.32 ns as measured in release 1.0), sign-off's arrival at the
+clk_sys port registers is about 2.20 ns at ss on revision A and 2.08 ns on
+revision B, inside each model's range.
 
 The SPEF files are extracted by OpenROAD from the final DEF with the kit's
 rules for each corner, as sign-off extracts the layout. The router's own
@@ -435,12 +436,13 @@ model replaced by the slow one, and on revision A's views held against an
 outline with the notch edge moved north (obstructions in the notch, sample
 pins below the edge, sample wires ending short of it).
 
-Both revisions' views pass every item. Each abstract has 129 pins and 51
-obstructions, none of them in the notch, and every model has all 127 signal
-pins of the abstract. The routed sample wires end 0.34 um north of the
-notch top edge, at y = 873.12 um in revision A and 979.20 um in revision B.
+Both revisions' views of release 1.2's release run pass every item. Each
+abstract has 129 pins and 51 obstructions, none of them in the notch, and
+every model has all 127 signal pins of the abstract. The routed sample
+wires end 0.34 um north of the notch top edge, at y = 873.12 um in revision
+A and 979.20 um in revision B.
 
-.. list-table:: View check slack (ns)
+.. list-table:: View check slack (ns), release 1.2
    :header-rows: 1
 
    * - corner
@@ -451,40 +453,40 @@ notch top edge, at y = 873.12 um in revision A and 979.20 um in revision B.
      - shift, the block to scan_out[0]
    * - ss_100C_1v60
      - A
-     - 5.889
-     - 6.106
-     - 31.687
-     - 23.465
+     - 6.607
+     - 6.307
+     - 32.673
+     - 21.222
    * - ss_100C_1v60
      - B
-     - 6.039
-     - 6.396
-     - 32.085
-     - 23.547
+     - 6.009
+     - 6.188
+     - 32.420
+     - 22.761
    * - tt_025C_1v80
      - A
-     - 5.132
-     - 7.885
-     - 30.987
-     - 26.413
+     - 5.457
+     - 8.019
+     - 31.513
+     - 25.210
    * - tt_025C_1v80
      - B
-     - 5.189
-     - 8.051
-     - 31.186
-     - 26.440
+     - 5.187
+     - 7.962
+     - 31.396
+     - 25.985
    * - ff_n40C_1v95
      - A
-     - 4.764
-     - 8.613
-     - 30.699
-     - 27.642
+     - 4.970
+     - 8.708
+     - 31.020
+     - 26.866
    * - ff_n40C_1v95
      - B
-     - 4.793
-     - 8.725
-     - 30.819
-     - 27.676
+     - 4.803
+     - 8.666
+     - 30.948
+     - 27.367
 
 The top level of the check clocks the filter 4.0 ns after its clock pin at
 every corner, which is the block's port register arrival at ss. At tt and

@@ -58,6 +58,18 @@ north edge strip, and global routing failed there or ended with short
 edges at the notch's inner corner; and detoured trunk nets under the north
 row made the capture's taps 0.6 ns late.
 
+Where it stands
+===============
+
+Both revisions pass every sign-off check but the mutant bar (25 of 30
+caught against 85%), whose new survivors the locked testbench cannot reach;
+the release run gives SIGNOFF FAIL on that bar alone, and every own check
+passes. On the workload at tt revision A draws 106.80 mW (24.47 mW clock)
+against release 1.1's 122.49 mW (29.38 mW), and revision B 107.73 mW
+(24.93 mW) against 123.21 mW (29.68 mW). Open: the clk_dsp insertion delay
+(4.10 ns on A, 3.97 ns on B, against 3.89 and 3.92), revision B's clk_dsp
+skew (0.47 ns against 0.38), and branch coverage (99.34% against 99.4%).
+
 Release 1.1 notes
 =================
 

@@ -266,6 +266,46 @@ check-x-netlist-b sram-pin-slew-b compare-revisions compare-revisions-bad`` on r
 
 Open: the mutant bar on both revisions (rows of ``signoff/pending``), the clk_dsp insertion delay on
 both and revision B's skew (the row ``clk-dsp-skew``), and the branch coverage (99.34% against
-99.4%). A balance of the taps on the routed layout's extraction, which the release asked for, is not
-built: the routed taps' spread is now 0.35 ns on revision A, and the insertion delay, which such a
-balance can only raise, is set by the latest tap.
+99.4%). A balance of the taps on the routed layout's extraction, which the release asked for, was not
+built in this release. It could lower revision B's skew (0.47 ns); it cannot lower the insertion
+delay, which the latest tap sets and which pads on the other taps can only keep or raise.
+
+The release run
+---------------
+
+``make signoff SIGNOFF_FLAGS=--release`` ran from a fresh clone of commit ``f9c1eb6`` (the sources of
+``c3f6dfd`` with the recorded figures), at the default thread count (8 layout threads, 8 sign-off
+cores), in 57 minutes. Its synthesized netlist and both final DEF files are byte for byte those of
+the recorded runs. With the release bars an open item fails, so both verdicts are SIGNOFF FAIL, on
+the mutant bar alone; sign-off's record check found every main figure within 2% of
+``runs/signoff.csv`` on both, and every own check passed:
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 1369 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF FAIL mouflon_trk (not signed off): 29 passed; failed: mutants; not applicable: lock, frozen, levels, faults
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF FAIL mouflon_trk_b (not signed off): 30 passed; failed: mutants; not applicable: lock, levels, faults
+   pass  check-floorplan ... compare-revisions-bad (11 own checks)
+
+The mutant bar cannot be met while the testbench is locked and the design may not change to remove a
+mutant, so the release verdict stays FAIL on it.
+
+``make views`` and ``make check-views`` then ran on the layouts of that same build (4 minutes). Every
+item of the view check passed on both revisions, and ``scripts/model_figures.py`` read the models'
+clock figures that the integration notes now give:
+
+.. code-block:: text
+
+   a func ss_100C_1v60: 3.52 to 4.19, 10.93; 1.97 to 2.41, 8.15
+   a func tt_025C_1v80: 1.96 to 2.36, 5.79; 1.11 to 1.32, 4.19
+   a func ff_n40C_1v95: 1.31 to 1.57, 3.73; 0.75 to 0.88, 2.74
+   b func ss_100C_1v60: 3.43 to 4.14, 10.89; 1.86 to 2.37, 7.80
+   b func tt_025C_1v80: 1.91 to 2.32, 5.65; 1.04 to 1.30, 4.01
+   b func ff_n40C_1v95: 1.29 to 1.54, 3.58; 0.70 to 0.87, 2.63
+
+(clk_dsp insertion, minimum period; clk_sys insertion, minimum period, in ns; the shift models give
+the same figures.)

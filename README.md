@@ -19,7 +19,8 @@ notch's top edge stands 106.08 um higher, and the layout is made by an ECO
 on revision A's final database, with the same RTL, scan chains, SRAM places
 and west and north pins. At this commit both revisions pass every sign-off
 check but the mutant bar, whose new survivors the locked testbench cannot
-reach, so sign-off gives SIGNOFF OPEN on both; the clk_dsp insertion delay
+reach, so sign-off gives SIGNOFF OPEN on both, and the release run SIGNOFF
+FAIL on that bar alone; the clk_dsp insertion delay
 stands over this release's bound on both, and revision B's skew over its
 own (see Status). Release 1.1 (commit `b42a774`) signs both off without the
 bank gates and builds from its commit. The release notes are in
@@ -130,9 +131,14 @@ release's 99.4% (release 1.1: 99.4%). The gates took out the enable
 branches of the banks, which the testbench covered, and the 9 branches
 left uncovered are release 1.1's; the locked testbench cannot add any.
 
-Not done at this commit: the release run from a fresh clone, and the views
-of release 1.2's layouts with the model figures of `doc/integration.rst`
-(its model figures are release 1.0's).
+Release run: `make signoff SIGNOFF_FLAGS=--release` from a fresh clone of
+commit `f9c1eb6` (these sources with the recorded figures), at the default
+thread count, gave SIGNOFF FAIL on both revisions on the mutant bar alone
+(with the release bars an open item fails), passed sign-off's record check
+on both and every own check, in 57 minutes; its netlist and final layouts
+are byte for byte the recorded ones. `make views` and `make check-views` on
+that build pass every item on both revisions, and the integration notes give
+the models' figures from them (`runs/24_release_1_2_closure.rst`).
 
 Other weaknesses: the measured saving on A is 24% over the prediction,
 because the prediction gave each register only its share of the leaf net's
@@ -166,7 +172,7 @@ with its bad case, and ends with one line that counts them. It took
 | `make place` | synthesis, floorplan, scan flop swap, power grid, placement and scan chains |
 | `make gds` | revision A, every stage to the GDS |
 | `make revision-b` | revision B, the ECO's stages on revision A's final layout, to the GDS |
-| `make signoff` | both revisions from a clean checkout, the sign-off command on each, then the project's own checks on both (55 minutes at 8 cores in release 1.1; `SIGNOFF_FLAGS=--release` adds the release bars, and `--record` must run on its own) |
+| `make signoff` | both revisions from a clean checkout, the sign-off command on each, then the project's own checks on both (57 minutes at 8 cores in release 1.2's release run; `SIGNOFF_FLAGS=--release` adds the release bars, and `--record` must run on its own) |
 | `make views`, `make check-views` | the hand-off views of both revisions and their check |
 | `make compare-revisions` | the comparison of the two final layouts |
 | `make cell-causes` | revision A's cells by the step that added them |
