@@ -165,7 +165,7 @@ design, bench, coverage, mutants), revision A's flow through placement, the
 floorplan check on the placed layout and on a seeded bad one, the
 equivalence proof, sign-off's early run and the four-state check after reset
 with its bad case, and ends with one line that counts them. It took
-7 minutes 17 seconds on a clean clone of commit `d670eca`, at 8 threads. `.ci/run` installs what they need and calls it.
+5 minutes 22 seconds on a clean clone of commit `8575126`, at 8 threads. `.ci/run` installs what they need and calls it.
 
 | command | what it does |
 |---|---|
