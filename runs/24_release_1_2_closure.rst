@@ -270,6 +270,16 @@ both and revision B's skew (the row ``clk-dsp-skew``), and the branch coverage (
 built in this release. It could lower revision B's skew (0.47 ns); it cannot lower the insertion
 delay, which the latest tap sets and which pads on the other taps can only keep or raise.
 
+Where revision B's skew sits. On the recorded layout of revision B, the flow's timer with sign-off's
+ss extraction (``build/signoff/mouflon_trk_b/parasitics``) and without sign-off's clock pin driver
+puts the clk_dsp registers at 3.93 to 4.43 ns. The middles of the taps' own spreads run from 3.94
+ns (the engine's north-edge tap, 11 registers) to 4.37 ns (the capture's third north-row tap, 16
+registers, behind 6 pads), and three taps spread 0.33 to 0.36 ns within themselves (the pilot
+tracker's second north-east and second west-leg taps, the root's second west-leg tap). So most of
+the 0.47 ns lies between taps, and a balance on the routed extraction could take pads off the late
+taps, which would lower the insertion delay as well, and add them to the early ones; the spread
+within the three wide taps would then set the skew at about 0.33 ns.
+
 The release run
 ---------------
 
