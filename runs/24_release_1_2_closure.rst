@@ -266,19 +266,24 @@ check-x-netlist-b sram-pin-slew-b compare-revisions compare-revisions-bad`` on r
 
 Open: the mutant bar on both revisions (rows of ``signoff/pending``), the clk_dsp insertion delay on
 both and revision B's skew (the row ``clk-dsp-skew``), and the branch coverage (99.34% against
-99.4%). A balance of the taps on the routed layout's extraction, which the release asked for, was not
-built in this release. It could lower revision B's skew (0.47 ns); it cannot lower the insertion
-delay, which the latest tap sets and which pads on the other taps can only keep or raise.
+99.4%). A balance of the taps on the routed layout's extraction, which the release asked for, is not
+part of the flow: the one trial (below) left sign-off's skew and insertion where they were.
 
 Where revision B's skew sits. On the recorded layout of revision B, the flow's timer with sign-off's
 ss extraction (``build/signoff/mouflon_trk_b/parasitics``) and without sign-off's clock pin driver
 puts the clk_dsp registers at 3.93 to 4.43 ns. The middles of the taps' own spreads run from 3.94
 ns (the engine's north-edge tap, 11 registers) to 4.37 ns (the capture's third north-row tap, 16
 registers, behind 6 pads), and three taps spread 0.33 to 0.36 ns within themselves (the pilot
-tracker's second north-east and second west-leg taps, the root's second west-leg tap). So most of
-the 0.47 ns lies between taps, and a balance on the routed extraction could take pads off the late
-taps, which would lower the insertion delay as well, and add them to the early ones; the spread
-within the three wide taps would then set the skew at about 0.33 ns.
+tracker's second north-east and second west-leg taps, the root's second west-leg tap).
+
+A trial of a balance on the routed layout then took pads off the late taps of that layout: the taps
+whose middle on the flow's extraction stood over half a pad (0.21 ns) after the median tap lost that
+many pads, 3 in all, and their nets were routed again with no violation. On the flow's extraction the
+taps' middles went from 3.88 to 4.33 ns to 3.88 to 4.18 ns. Sign-off's slack, clocks and electrical
+checks on the trial (not recorded) passed, with the clk_dsp skew still 0.471 ns and the insertion
+3.971 ns, the port skew down from 0.187 to 0.138 ns and hold at ff up from +0.033 to +0.069 ns. So
+sign-off's skew figure is not the spread of the taps' middles, and a balance of the taps alone did not
+move it; the trial was not kept.
 
 The release run
 ---------------

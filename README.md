@@ -124,7 +124,9 @@ Open, each a row of `signoff/pending`:
   (revision A's 0.35 ns meets 0.37). The latest tap before balancing is
   the pilot tracker's second north-east tap, whose tree the builder
   balanced against the pilot buffer's gates. Four attempts are recorded;
-  a balance of the taps on the routed extraction is not built.
+  a trial balance of the taps on the routed layout (pads taken off the
+  late taps) left sign-off's skew and insertion unchanged, and is not in
+  the flow.
 
 Open without a row: branch coverage, 99.34% (1,352 of 1,361) against this
 release's 99.4% (release 1.1: 99.4%). The gates took out the enable
