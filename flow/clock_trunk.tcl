@@ -428,6 +428,37 @@ proc behind_gates {iterms} {
   return $pins
 }
 
+proc is_gate {iterm} {
+  string match "*sdlclkp*" [[[$iterm getInst] getMaster] getName]
+}
+
+# Length of a rectilinear spanning tree over the points, an estimate of a net's wire.
+proc tree_length {points} {
+  set left [lrange $points 1 end]
+  set inside [list [lindex $points 0]]
+  set length 0.0
+  while {[llength $left]} {
+    set best 1e12
+    set best_index 0
+    set index 0
+    foreach point $left {
+      lassign $point x y
+      foreach other $inside {
+        lassign $other ox oy
+        set distance [expr {abs($x - $ox) + abs($y - $oy)}]
+        if {$distance < $best} {
+          set best $distance
+          set best_index $index
+        }
+      }
+      incr index
+    }
+    set length [expr {$length + $best}]
+    lappend inside [lindex $left $best_index]
+    set left [lreplace $left $best_index $best_index]
+  }
+  return $length
+}
 # From each source at the hub, a chain to a tap at the centre of each column of each region.
 set taps {}
 foreach {label sinks} $sources {
@@ -445,14 +476,40 @@ foreach {label sinks} $sources {
     if {$source ne $label} {
       continue
     }
+    # The bank gates of a column get a tap of their own beside the registers' tap, on the same chain.
+    # Below a shared tap, the builder balanced the free registers against the gates' registers, which
+    # sit a gate and a buffer deeper: it put a level more above the free ones, and that made the
+    # pilot tracker's tap with two gates the latest by 0.33 ns, which every other tap then matched.
+    set free [lmap iterm $iterms {
+      if {[is_gate $iterm]} continue
+      set iterm
+    }]
+    set gated [lmap iterm $iterms {
+      if {![is_gate $iterm]} continue
+      set iterm
+    }]
+    set parts [expr {[llength $free] && [llength $gated] ? [list "" $free _gates $gated] : [list "" $iterms]}]
+    # A tap with a few gates near it drives them itself: for two gates the builder put two levels of
+    # buffers between.
     set centre [tap_point $iterms]
-    set tap [trunk_cell "clock_tap_${label}_${region}_$column" $trunk_master $centre]
-    lappend trunk_cells $tap
-    set tap_net [drive_with $tap $iterms]
-    dict set taps [$tap getName] [dict create net $tap_net input [$tap findITerm A] source $label \
-        registers $iterms sinks [lmap iterm [behind_gates $iterms] {sta::db_to_sta_pin $iterm}]]
-    set first [trunk_chain "clock_trunk_${label}_${region}_$column" $hub $centre [$tap findITerm A]]
-    $first connect $source_net
+    set chain_net ""
+    foreach {suffix part} $parts {
+      set tap [trunk_cell "clock_tap_${label}_${region}_$column$suffix" $trunk_master $centre]
+      lappend trunk_cells $tap
+      set tap_net [drive_with $tap $part]
+      set direct [expr {$suffix ne "" && [llength $part] <= $clock_gate_tap_direct
+          && [tree_length [concat [list $centre] [lmap iterm $part {iterm_xy $iterm}]]] <= $bank_drive_wire}]
+      dict set taps [$tap getName] [dict create net $tap_net input [$tap findITerm A] source $label \
+          registers $part gates_only [expr {$suffix ne ""}] direct $direct \
+          sinks [lmap iterm [behind_gates $part] {sta::db_to_sta_pin $iterm}]]
+      if {$chain_net eq ""} {
+        set first [trunk_chain "clock_trunk_${label}_${region}_$column" $hub $centre [$tap findITerm A]]
+        $first connect $source_net
+        set chain_net [[$tap findITerm A] getNet]
+      } else {
+        [$tap findITerm A] connect $chain_net
+      }
+    }
   }
 }
 utl::info FLW 71 "clk_dsp trunk: [llength $trunk_cells] buffers, [dict size $taps] taps"
@@ -483,33 +540,6 @@ proc split_sinks {iterms max_sinks diameter} {
   set half [expr {[llength $sorted] / 2}]
   concat [split_sinks [lmap pair [lrange $sorted 0 [expr {$half - 1}]] {lindex $pair 0}] $max_sinks $diameter] \
       [split_sinks [lmap pair [lrange $sorted $half end] {lindex $pair 0}] $max_sinks $diameter]
-}
-# Length of a rectilinear spanning tree over the points, an estimate of a net's wire.
-proc tree_length {points} {
-  set left [lrange $points 1 end]
-  set inside [list [lindex $points 0]]
-  set length 0.0
-  while {[llength $left]} {
-    set best 1e12
-    set best_index 0
-    set index 0
-    foreach point $left {
-      lassign $point x y
-      foreach other $inside {
-        lassign $other ox oy
-        set distance [expr {abs($x - $ox) + abs($y - $oy)}]
-        if {$distance < $best} {
-          set best $distance
-          set best_index $index
-        }
-      }
-      incr index
-    }
-    set length [expr {$length + $best}]
-    lappend inside [lindex $left $best_index]
-    set left [lreplace $left $best_index $best_index]
-  }
-  return $length
 }
 # Splits the loads in halves across their longer side until the tree from the driver at origin over
 # each part is at most the given length.
@@ -575,7 +605,12 @@ utl::info FLW 83 "$bank_buffers buffers behind [llength $bank_gates] bank gates"
 global_connect
 detailed_placement
 
-clock_tree_synthesis -clk_nets [concat clk_sys [lmap {name tap} $taps {[dict get $tap net] getName}]] \
+set built_taps [lmap {name tap} $taps {
+  if {[dict get $tap direct]} continue
+  [dict get $tap net] getName
+}]
+utl::info FLW 91 "[expr {[dict size $taps] - [llength $built_taps]}] taps drive their gates without a tree"
+clock_tree_synthesis -clk_nets [concat clk_sys $built_taps] \
     -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
 
@@ -606,9 +641,6 @@ proc mean_arrival {iterms} {
 proc median {values} {
   set values [lsort -real $values]
   lindex $values [expr {[llength $values] / 2}]
-}
-proc is_gate {iterm} {
-  string match "*sdlclkp*" [[[$iterm getInst] getMaster] getName]
 }
 estimate_parasitics -placement
 
@@ -709,7 +741,7 @@ utl::info FLW 81 [format "bank gates moved up %d buffers in their trees; their r
 dict for {label pins} $macro_pins {
   set leaves {}
   dict for {name tap} $taps {
-    if {[dict get $tap source] ne $label} {
+    if {[dict get $tap source] ne $label || [dict get $tap gates_only]} {
       continue
     }
     foreach iterm [dict get $tap registers] {

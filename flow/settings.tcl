@@ -122,14 +122,16 @@ set bank_drive_wire 800.0
 # clk_dsp trunk: clkbuf_16 at most 800 um apart, from the pin to a hub 20 um below the north row's
 # halo and on to a tap in each column of each region. Columns are at most 650 um wide, and twice that
 # in the strip along the north edge, where only met3 carries clock wires east and west. A source
-# with fewer than 10 sinks in a column shares a neighbouring column's tap. Early taps get clkbuf_4
-# pads of about 0.2 ns at ss ahead of them, and then a smaller size where that brings them nearer.
-# SRAM clock pins get a clkbuf_8 of their own beside them.
+# with fewer than 10 sinks in a column shares a neighbouring column's tap, and a column's bank gates
+# get a tap of their own beside it, which drives them without a tree where they are at most 4 within
+# 800 um of wire. Early taps get clkbuf_4 pads of about 0.2 ns at ss ahead of them, and then a
+# smaller size where that brings them nearer. SRAM clock pins get a clkbuf_8 of their own beside them.
 set clock_trunk_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_trunk_step 800.0
 set clock_hub_setback 20.0
 set clock_tap_width {north_edge 1300.0 north_row 650.0 north_east 650.0 elbow 650.0 west_leg 650.0}
 set clock_tap_min_sinks 10
+set clock_gate_tap_direct 4
 set clock_pad_buffer sky130_fd_sc_hd__clkbuf_4
 set clock_pad_delay 0.2
 set clock_tap_sizes {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2}
