@@ -29,7 +29,7 @@ include tools/tools.mk
 
 FLOW_COMMON := flow/settings.tcl flow/common.tcl tools/layout.tcl $(SDC_FILES) tools/tools.mk
 
-.PHONY: all synth floorplan scan grid place cts groute route final gds views check-views picture cell-causes clock-power area-causes check-scan check-scan-bad sram-pin-slew signoff check-floorplan check-floorplan-bad equivalence early ci clean FORCE
+.PHONY: all synth floorplan scan grid place cts groute route balance final gds views check-views picture cell-causes clock-power area-causes check-scan check-scan-bad sram-pin-slew signoff check-floorplan check-floorplan-bad equivalence early ci clean FORCE
 all: gds
 
 # Each stage depends on a stamp of its inputs' content, which is rewritten only when that content
@@ -89,8 +89,8 @@ build/place/inputs.sha: FORCE
 	$(call stamp,flow/place.tcl flow/chains.tcl $(FLOW_COMMON))
 build/place/place.odb: build/grid/grid.odb build/place/inputs.sha
 	$(call layout,flow/place.tcl,build/place/place.log) > /dev/null || (tail -20 build/place/place.log; exit 1)
-build/place/place.def: build/place/place.odb flow/place_def.tcl
-	$(call layout,flow/place_def.tcl,build/place/place_def.log) > /dev/null || (tail -20 build/place/place_def.log; exit 1)
+build/place/place.def: build/place/place.odb flow/write_def.tcl
+	DEF_DB=$< DEF_OUT=$@ $(call layout,flow/write_def.tcl,build/place/place_def.log) > /dev/null || (tail -20 build/place/place_def.log; exit 1)
 
 # clock trees, then setup and hold repair at both corners
 cts: build/cts/cts.odb
@@ -112,11 +112,33 @@ build/route/inputs.sha: FORCE
 build/route/route.odb: build/groute/groute.odb build/route/inputs.sha
 	$(call layout,flow/route.tcl,build/route/route.log) > /dev/null || (tail -20 build/route/route.log; exit 1)
 
+# clk_dsp taps balanced on the routed layout, in two rounds, each on OpenRCX's extraction of the
+# last with the kit's slow rules and contact resistances
+BALANCE_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+BALANCE_CUT_OHMS := mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38
+# $(call balance_round,DIR,IN_DB,ROUND,OUT_DB[,FOLDER]), paths from FOLDER (revision B's) or from here
+define balance_round
+	$(if $(5),cd $(5) &&) DEF_DB=$(2) DEF_OUT=$(1)/$(3).def $(call layout,flow/write_def.tcl,$(1)/$(3)_def.log) > /dev/null \
+	  || (tail -20 $(5)$(if $(5),/)$(1)/$(3)_def.log; exit 1)
+	$(if $(5),cd $(5) &&) VIEW_DEF=$(1)/$(3).def VIEW_RC_RULES=$(BALANCE_RULES) VIEW_CUT_OHMS="$(BALANCE_CUT_OHMS)" \
+	  VIEW_SPEF=$(1)/$(3).spef openroad -exit -no_splash -threads $(LAYOUT_THREADS) -log $(1)/$(3)_extract.log \
+	  flow/extract_spef.tcl > /dev/null || (tail -20 $(5)$(if $(5),/)$(1)/$(3)_extract.log; exit 1)
+	$(if $(5),cd $(5) &&) BALANCE_IN=$(2) BALANCE_SPEF=$(1)/$(3).spef BALANCE_REPORT=$(1)/$(3).rpt BALANCE_OUT=$(4) \
+	  $(call layout,flow/balance.tcl,$(1)/$(3).log) > /dev/null || (tail -20 $(5)$(if $(5),/)$(1)/$(3).log; exit 1)
+	rm -f $(5)$(if $(5),/)$(1)/$(3).spef
+endef
+balance: build/balance/balance.odb
+build/balance/inputs.sha: FORCE
+	$(call stamp,flow/balance.tcl flow/write_def.tcl flow/extract_spef.tcl $(FLOW_COMMON))
+build/balance/balance.odb: build/route/route.odb build/balance/inputs.sha
+	$(call balance_round,build/balance,build/route/route.odb,round1,build/balance/round1.odb)
+	$(call balance_round,build/balance,build/balance/round1.odb,round2,$@)
+
 # fill, then the final database, DEF and netlist
 final: build/final/mouflon_trk.def
 build/final/inputs.sha: FORCE
 	$(call stamp,flow/finish.tcl $(FLOW_COMMON))
-build/final/mouflon_trk.def: build/route/route.odb build/final/inputs.sha
+build/final/mouflon_trk.def: build/balance/balance.odb build/final/inputs.sha
 	$(call layout,flow/finish.tcl,build/final/finish.log) > /dev/null || (tail -20 build/final/finish.log; exit 1)
 
 # GDS of the final layout with the kit's cell and SRAM layouts

@@ -10,7 +10,7 @@ REVB_LINKS := flow tools constraints eco scripts
 # stage in build/revb: $(call revb_layout,SCRIPT,LOG,ENVIRONMENT)
 revb_layout = cd $(REVB) && $(3) $(call layout,$(1),$(2))
 
-.PHONY: revision-b revb-floorplan revb-grid revb-place revb-cts revb-groute revb-route revb-final \
+.PHONY: revision-b revb-floorplan revb-grid revb-place revb-cts revb-groute revb-route revb-balance revb-final \
   area-causes-b check-floorplan-b check-scan-b check-x-netlist-b sram-pin-slew-b picture-b early-b
 
 revision-b: $(REVB)/final/mouflon_trk.gds
@@ -45,8 +45,9 @@ $(REVB)/place/place.odb: $(REVB)/grid/grid.odb $(REVB)/place/inputs.sha build/pl
 	$(call revb_layout,eco/place.tcl,build/place/place.log,REVISION_A_PLACED_DEF=$(CURDIR)/build/place/place.def) \
 	  > /dev/null || (tail -20 $(REVB)/place/place.log; exit 1)
 	cp build/place/chains.txt $(REVB)/place/chains.txt
-$(REVB)/place/place.def: $(REVB)/place/place.odb flow/place_def.tcl
-	$(call revb_layout,flow/place_def.tcl,build/place/place_def.log) > /dev/null || (tail -20 $(REVB)/place/place_def.log; exit 1)
+$(REVB)/place/place.def: $(REVB)/place/place.odb flow/write_def.tcl
+	$(call revb_layout,flow/write_def.tcl,build/place/place_def.log,DEF_DB=build/place/place.odb DEF_OUT=build/place/place.def) \
+	  > /dev/null || (tail -20 $(REVB)/place/place_def.log; exit 1)
 
 # Clock trees and repair, routing and fill are the flow's own steps. Those that repair timing run
 # through eco/flow_step.tcl, which keeps the repairs from rebuilding logic that the ECO must keep, and
@@ -72,10 +73,17 @@ $(REVB)/route/route.odb: $(REVB)/groute/groute.odb $(REVB)/route/inputs.sha
 	$(call revb_layout,eco/flow_step.tcl,build/route/route.log,REVISION_B_STEP=flow/route.tcl REVISION_B_AFTER=eco/reroute.tcl) \
 	  > /dev/null || (tail -20 $(REVB)/route/route.log; exit 1)
 
+revb-balance: $(REVB)/balance/balance.odb
+$(REVB)/balance/inputs.sha: FORCE
+	$(call stamp,flow/balance.tcl flow/write_def.tcl flow/extract_spef.tcl $(FLOW_COMMON))
+$(REVB)/balance/balance.odb: $(REVB)/route/route.odb $(REVB)/balance/inputs.sha
+	$(call balance_round,build/balance,build/route/route.odb,round1,build/balance/round1.odb,$(REVB))
+	$(call balance_round,build/balance,build/balance/round1.odb,round2,build/balance/balance.odb,$(REVB))
+
 revb-final: $(REVB)/final/mouflon_trk.def
 $(REVB)/final/inputs.sha: FORCE
 	$(call stamp,flow/finish.tcl $(FLOW_COMMON))
-$(REVB)/final/mouflon_trk.def: $(REVB)/route/route.odb $(REVB)/final/inputs.sha
+$(REVB)/final/mouflon_trk.def: $(REVB)/balance/balance.odb $(REVB)/final/inputs.sha
 	$(call revb_layout,flow/finish.tcl,build/final/finish.log) > /dev/null || (tail -20 $(REVB)/final/finish.log; exit 1)
 
 $(REVB)/final/mouflon_trk.gds: $(REVB)/final/mouflon_trk.def scripts/gds.py

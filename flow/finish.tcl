@@ -2,7 +2,7 @@
 
 source flow/common.tcl
 
-read_db $route_db
+read_db $balance_db
 set block [ord::get_db_block]
 
 filler_placement $fill_cells

@@ -136,6 +136,10 @@ set clock_pad_buffer sky130_fd_sc_hd__clkbuf_4
 set clock_pad_delay 0.2
 set clock_tap_sizes {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2}
 set clock_sram_buffer sky130_fd_sc_hd__clkbuf_8
+# sizes that the routed balance tries for taps, pads and drive buffers, and for bank gates
+set clock_balance_sizes {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1}
+set clock_balance_slew 0.3
+set clock_balance_gate_sizes {sky130_fd_sc_hd__sdlclkp_4 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_1}
 
 # Timing repair after the tree and on the global routes, at both corners. Every repair keeps the setup
 # margin, hold repair included. It is three standard deviations of the gap between the estimate on
@@ -183,6 +187,7 @@ set chains_report build/place/chains.txt
 set cts_db build/cts/cts.odb
 set groute_db build/groute/groute.odb
 set route_db build/route/route.odb
+set balance_db build/balance/balance.odb
 set final_db build/final/mouflon_trk.odb
 set final_def build/final/mouflon_trk.def
 set final_netlist build/final/mouflon_trk.v
