@@ -438,6 +438,15 @@ part of the trunk gains less, about 0.1 ns.
 After the tree the SDC is read again with ``::clock_tree_built`` set, so that every port budget
 counts from the register nearest the mean arrival of its clock.
 
+Release 1.2's bank gates changed two things (run record on the clock balance). Each column's bank
+gates hang on a tap of their own beside the column's tap, on the same chain, since below a shared
+tap the builder deepened the free registers' tree to match the gates' and made that tap the latest
+by 0.33 ns; a tap of at most four gates within 800 um of wire drives them without a tree. And after
+routing, ``make balance`` evens the tree out on OpenRCX's extraction with the kit's slow rules: the
+drive buffers behind a bank gate, the gates below a tap of gates, then the taps, each group aimed at
+the latest middle its members reach without pads, by pads and sizes, in two rounds. The far column
+of the west leg, whose chain runs round the west leg's SRAMs, then sets the aim on both revisions.
+
 Timing repair
 -------------
 

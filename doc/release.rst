@@ -41,6 +41,14 @@ What changed
 - Revision B's placement keeps the strip between the north row of SRAMs and
   the north edge free of the placer's cells (a soft blockage, which lets the
   repairs' buffers in).
+- Each column's bank gates hang on a tap of their own beside the column's
+  tap, on the same chain; a tap of at most four gates within 800 um of wire
+  drives them without a tree.
+- A new stage between routing and fill (``make balance``) evens out the
+  clk_dsp tree on OpenRCX's extraction of the routed layout with the kit's
+  slow rules, in two rounds: the drive buffers behind each bank gate, the
+  gates below each gates tap, and the taps, by pads taken off or put on
+  and by sizes. Only the changed cells move.
 
 Why
 ===
@@ -58,17 +66,26 @@ north edge strip, and global routing failed there or ended with short
 edges at the notch's inner corner; and detoured trunk nets under the north
 row made the capture's taps 0.6 ns late.
 
+The clock changes came from the insertion delay, sign-off's mean arrival
+at the clk_dsp clock pins (run record Clock balance): every tap was padded
+up to the latest, the pilot tracker's tap whose tree the builder had
+deepened to match the pilot buffer's gates, and below a tap of gates a gate
+whose bank is spread, with a buffer more, came up to 0.5 ns after the
+others. The router's own extraction reads clock arrivals up to 0.24 ns off
+sign-off's, so the balance extracts with OpenRCX.
+
 Where it stands
 ===============
 
 Both revisions pass every sign-off check but the mutant bar (25 of 30
 caught against 85%), whose new survivors the locked testbench cannot reach;
 the release run gives SIGNOFF FAIL on that bar alone, and every own check
-passes. On the workload at tt revision A draws 106.80 mW (24.47 mW clock)
-against release 1.1's 122.49 mW (29.38 mW), and revision B 107.73 mW
-(24.93 mW) against 123.21 mW (29.68 mW). Open: the clk_dsp insertion delay
-(4.10 ns on A, 3.97 ns on B, against 3.89 and 3.92), revision B's clk_dsp
-skew (0.47 ns against 0.38), and branch coverage (99.34% against 99.4%).
+passes. On the workload at tt revision A draws 106.62 mW (24.65 mW clock)
+against release 1.1's 122.49 mW (29.38 mW), and revision B 106.97 mW
+(24.34 mW) against 123.21 mW (29.68 mW). The clk_dsp insertion delay and
+skew at ss are 3.84 and 0.29 ns on A (bounds 3.89 and 0.37) and 3.83 and
+0.28 ns on B (3.92 and 0.38). Open: the mutant bar and branch coverage
+(99.34% against 99.4%), both on the locked testbench.
 
 Release 1.1 notes
 =================

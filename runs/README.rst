@@ -247,6 +247,24 @@ both modes. Overflow is what global routing reported, and DRC is the detailed ro
      - none on either
      - 0 on both
      - 656,466 (A), 671,777 (B) of cells (sign-off)
+   * - ``25_clock_balance``, gt3: the gates taps alone
+     - sign-off's slack, clocks, power: insertion 3.708 (A), 4.128 (B); skew 0.542 (A), 0.665 (B)
+     - +0.690 (A), +0.395 (B), sign-off
+     - 0
+     - +0.078 (A), +0.069 (B), sign-off
+     - none on either
+     - B: drc passes
+     - not read
+   * - ``25_clock_balance``, both revisions, recorded sign-off
+     - full sign-off of both with ``--record``, gates taps and the routed balance: SIGNOFF OPEN on
+       both (mutants 25 of 30); insertion 3.842 (A), 3.831 (B), skew 0.289 (A), 0.279 (B); own checks
+       pass on both
+     - +0.590 (A), +0.642 (B), sign-off
+     - 0
+     - +0.025 (A), +0.037 (B), sign-off
+     - none on either
+     - 0 on both
+     - 648,917 (A), 664,352 (B) of cells (sign-off)
 
 The routed layouts of the last runs are in ``layout.png`` (revision A) and ``layout_b.png``
 (revision B), drawn without the power grid. The placement
