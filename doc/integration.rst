@@ -16,7 +16,8 @@ netlist and scan chains, so everything below holds for both unless a
 paragraph says otherwise. The clock arrivals under Clocks and resets come
 from release 1.2's recorded sign-off of both revisions, and the timing
 models' figures from the views of release 1.2's release run, whose layouts
-are the same files (run record Release 1.2 closure). The other figures come
+are the same files (run record on the clk_dsp insertion delay and skew, and
+the balance on the routed layout). The other figures come
 from release 1.0's layouts (runs 13, 16 and 19) unless a paragraph names a
 later run.
 
@@ -171,8 +172,8 @@ The port budgets count from the mean clock arrival at the block's port
 registers. The top level's tree must therefore clock the filter's and the
 fabric's registers at that arrival after the block's clock pin, for the
 4.3 ns and 10 ns budgets to hold. At ss the filter's registers must see
-clk_dsp about 4.10 ns after the block's clock pin on revision A and
-3.97 ns on revision B. Before the block's clk_dsp trunk this was about
+clk_dsp about 3.84 ns after the block's clock pin on revision A and
+3.83 ns on revision B. Before the block's clk_dsp trunk this was about
 4.9 ns.
 Revision B's trees are built again by its ECO, so a top level balanced for
 one revision is checked again for the other.
@@ -186,23 +187,26 @@ one revision is checked again for the other.
      - clk_sys, revision A
      - clk_sys, revision B
    * - ss_100C_1v60
-     - 4.10
-     - 3.97
-     - 2.44
-     - 2.40
+     - 3.84
+     - 3.83
+     - 2.69
+     - 2.72
    * - tt_025C_1v80
-     - 2.25
-     - 2.19
-     - 1.35
-     - 1.32
-   * - ff_n40C_1v95
+     - 2.11
+     - 2.11
      - 1.49
-     - 1.44
-     - 0.90
-     - 0.88
+     - 1.50
+   * - ff_n40C_1v95
+     - 1.40
+     - 1.39
+     - 0.99
+     - 1.00
 
 The arrivals are the same in both modes. At ss the port registers lie
-within 0.16 ns of the mean on revision A and 0.19 ns on revision B.
+within 0.07 ns of the mean on revision A and 0.11 ns on revision B. The
+clk_sys arrival rose from 2.44 ns (revision A) and 2.40 ns (revision B) in
+the first recorded sign-off of release 1.2, with the tree builder's own
+clk_sys tree of seven levels; its cause is not known.
 
 Each reset pin is asynchronous, held low at least 40 ns, and released in
 either order. The filter's samples count from the first mark after RUN is
@@ -317,40 +321,40 @@ both, since the scan flops keep their data and scan arcs in either mode.
      - clk_sys minimum period
    * - ss_100C_1v60
      - A
-     - 3.52 to 4.19
+     - 3.36 to 3.90
      - 10.93
-     - 1.97 to 2.41
-     - 8.15
+     - 2.15 to 2.61
+     - 8.14
    * - ss_100C_1v60
      - B
-     - 3.43 to 4.14
-     - 10.89
-     - 1.86 to 2.37
-     - 7.80
+     - 3.33 to 3.96
+     - 10.72
+     - 2.35 to 2.80
+     - 8.01
    * - tt_025C_1v80
      - A
-     - 1.96 to 2.36
-     - 5.79
-     - 1.11 to 1.32
-     - 4.19
+     - 1.87 to 2.18
+     - 5.62
+     - 1.20 to 1.43
+     - 4.21
    * - tt_025C_1v80
      - B
-     - 1.91 to 2.32
-     - 5.65
-     - 1.04 to 1.30
-     - 4.01
+     - 1.85 to 2.21
+     - 5.69
+     - 1.31 to 1.52
+     - 4.13
    * - ff_n40C_1v95
      - A
-     - 1.31 to 1.57
-     - 3.73
-     - 0.75 to 0.88
-     - 2.74
+     - 1.26 to 1.46
+     - 3.71
+     - 0.81 to 0.94
+     - 2.82
    * - ff_n40C_1v95
      - B
-     - 1.29 to 1.54
-     - 3.58
-     - 0.70 to 0.87
-     - 2.63
+     - 1.22 to 1.48
+     - 3.67
+     - 0.88 to 1.00
+     - 2.70
 
 The insertion runs from the earliest to the latest clock arrival that the
 model gives for either edge. The shift models give the same figures. The
@@ -364,7 +368,7 @@ drives the trunk's hub close by. On revision B the driver adds 0.32 ns to
 clk_sys. The models leave the driver out, so the top level's own clock
 driver adds its delay on top of the model's insertion. Less that driver
 (0.24 and 0.32 ns as measured in release 1.0), sign-off's arrival at the
-clk_sys port registers is about 2.20 ns at ss on revision A and 2.08 ns on
+clk_sys port registers is about 2.45 ns at ss on revision A and 2.40 ns on
 revision B, inside each model's range.
 
 The SPEF files are extracted by OpenROAD from the final DEF with the kit's
@@ -453,43 +457,45 @@ A and 979.20 um in revision B.
      - shift, the block to scan_out[0]
    * - ss_100C_1v60
      - A
-     - 6.607
-     - 6.307
-     - 32.673
-     - 21.222
+     - 6.229
+     - 6.134
+     - 32.217
+     - 23.003
    * - ss_100C_1v60
      - B
-     - 6.009
-     - 6.188
-     - 32.420
-     - 22.761
+     - 5.927
+     - 5.838
+     - 32.064
+     - 22.964
    * - tt_025C_1v80
      - A
-     - 5.457
-     - 8.019
-     - 31.513
-     - 25.210
+     - 5.262
+     - 7.898
+     - 31.273
+     - 26.154
    * - tt_025C_1v80
      - B
-     - 5.187
-     - 7.962
-     - 31.396
-     - 25.985
+     - 5.145
+     - 7.768
+     - 31.211
+     - 26.140
    * - ff_n40C_1v95
      - A
-     - 4.970
-     - 8.708
-     - 31.020
-     - 26.866
+     - 4.844
+     - 8.618
+     - 30.860
+     - 27.513
    * - ff_n40C_1v95
      - B
-     - 4.803
-     - 8.666
-     - 30.948
-     - 27.367
+     - 4.777
+     - 8.540
+     - 30.833
+     - 27.465
 
 The top level of the check clocks the filter 4.0 ns after its clock pin at
-every corner, which is the block's port register arrival at ss. At tt and
+every corner, about the block's port register arrival at ss (3.84 ns on
+revision A and 3.83 ns on revision B in release 1.2; 4.10 and 3.97 ns in
+its first recorded sign-off). At tt and
 ff the block's arrival is earlier, so the input path there shows less slack
 than a top level matched to each corner would.
 

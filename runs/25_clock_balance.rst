@@ -296,6 +296,40 @@ the leaf net's switching). The hold slack on revision A fell from +0.067 to +0.0
 moves the clock at registers by up to 0.3 ns, and no hold repair follows it; hold stays positive in
 both modes.
 
+Release run and views
+---------------------
+
+``make signoff SIGNOFF_FLAGS=--release`` from a fresh clone of commit ``05d50de`` (these sources
+with the recorded figures), at the default thread count, took 55 minutes and gave SIGNOFF FAIL on
+both revisions on the mutant bar alone; sign-off's record check passed 17 of 17 items on both, and
+every own check passed. Its synthesized netlist and both final DEFs are byte for byte those of the
+recorded run. ``make views`` and ``make check-views`` on that build passed every item on both
+revisions; the integration notes give the models' figures and the view check's slack from them.
+
+.. list-table:: Functional model figures at ss from the release run's views (ns)
+   :header-rows: 1
+
+   * - revision
+     - clk_dsp insertion
+     - clk_dsp minimum period
+     - clk_sys insertion
+     - clk_sys minimum period
+   * - A
+     - 3.36 to 3.90
+     - 10.93
+     - 2.15 to 2.61
+     - 8.14
+   * - B
+     - 3.33 to 3.96
+     - 10.72
+     - 2.35 to 2.80
+     - 8.01
+
+The clk_sys mean arrival at ss rose from 2.44 to 2.69 ns on revision A and from 2.40 to 2.72 ns on
+revision B against the closure record's sign-off. clk_sys keeps the tree builder's own tree (seven
+levels on A), which the balance does not touch; the rise came with the gates taps (run gt3: 2.69 ns
+on A) and its cause was not found. No limit binds it: the port budgets count from it.
+
 What stays open
 ---------------
 

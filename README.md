@@ -11,8 +11,10 @@ outline, running at 81.92 MHz.
 
 This is the work towards release 1.2, which gates the register banks that
 rarely load: 81 clock gates in the RTL hold 3,233 flops that took every
-clock edge before (`runs/23_bank_clock_gates.rst`), and the layout changes
-that closed revision B with them (`runs/24_release_1_2_closure.rst`). The
+clock edge before (`runs/23_bank_clock_gates.rst`), the layout changes
+that closed revision B with them (`runs/24_release_1_2_closure.rst`), and
+the clk_dsp tree's gates taps and balance on the routed layout
+(`runs/25_clock_balance.rst`). The
 block holds two revisions. Revision A is for the current stepping. Revision
 B is for the next one, whose filter grows by a second subband path: the
 notch's top edge stands 106.08 um higher, and the layout is made by an ECO
@@ -20,9 +22,7 @@ on revision A's final database, with the same RTL, scan chains, SRAM places
 and west and north pins. At this commit both revisions pass every sign-off
 check but the mutant bar, whose new survivors the locked testbench cannot
 reach, so sign-off gives SIGNOFF OPEN on both, and the release run SIGNOFF
-FAIL on that bar alone; the clk_dsp insertion delay
-stands over this release's bound on both, and revision B's skew over its
-own (see Status). Release 1.1 (commit `b42a774`) signs both off without the
+FAIL on that bar alone (see Status). Release 1.1 (commit `b42a774`) signs both off without the
 bank gates and builds from its commit. The release notes are in
 `doc/release.rst`.
 
@@ -31,29 +31,29 @@ bank gates and builds from its commit. The release notes are in
 ## Targets and results
 
 The figures come from the sign-off runs recorded in `runs/signoff.csv`
-(sources of commit `c3f6dfd`, at 8 layout threads; run record
-`runs/24_release_1_2_closure.rst`). Slack that involves an SRAM rests on the
+(sources of commit `39cd798`, at 8 layout threads; run record
+`runs/25_clock_balance.rst`). Slack that involves an SRAM rests on the
 kit's typical-only view with a 10% derate and is an estimate, and so are
 power and IR drop, where each SRAM counts as 2.5 mW.
 
 | target | specification | revision A | revision B | status |
 |---|---|---|---|---|
-| clk_dsp at ss, 1.60 V, 100 C, 5% OCV, 0.35 ns uncertainty | 12.207 ns, and at least 0.3 ns of setup slack | setup slack +0.399 ns (func), +17.11 ns (shift) | setup slack +0.519 ns (func), +15.07 ns (shift) | met |
+| clk_dsp at ss, 1.60 V, 100 C, 5% OCV, 0.35 ns uncertainty | 12.207 ns, and at least 0.3 ns of setup slack | setup slack +0.590 ns (func), +16.25 ns (shift) | setup slack +0.642 ns (func), +18.02 ns (shift) | met |
 | clk_sys, asynchronous, 0.6 ns uncertainty | 20 ns | within the same slack | within the same slack | met |
 | scan shift | 50 ns on both clocks | shift mode timed at every corner | the same | met |
-| hold at ff, 0.05 ns uncertainty | 0 ns | +0.067 ns, both modes | +0.033 ns, both modes | met |
+| hold at ff, 0.05 ns uncertainty | 0 ns | +0.025 ns, both modes | +0.037 ns, both modes | met |
 | samples and mark | 4.3 ns input delay | budget and slack checks pass | the same | met |
 | packet streams | 10 ns input and output delay | budget and slack checks pass | the same | met |
 | modes | func and shift, full scan, clock gating | 8 chains, 9,921 scan flops, 5 unit gates and 81 bank gates | the same chains, in revision A's order | met |
 | outline | L, bounding box about 3:2; locked goal die_area_um2 at most 4,421,300 | 2,531.84 by 1,746.24 um, 1.45:1, 4,421,200 um2 | the same box, notch 106.08 um taller | met |
 | starting utilization | 42%, and about 47% for revision B; the frozen outline is kept | 39.7% at the floorplan (the bank gates took out the enable multiplexers) | 44.1% at the outline | under the 42% that set the outline |
-| band density at placement | at most 60% (the floorplan's own limit); 59% on revision B, fullest 100 um bin 69% | 51.0% north-east, 51.4% elbow | 56.2% north-east, 57.4% elbow; fullest bin 65.9% | met |
+| band density at placement | at most 60% (the floorplan's own limit); 59% on revision B, fullest 100 um bin 69% | 51.0% north-east, 51.4% elbow | 56.2% north-east, 57.2% elbow; fullest bin 65.8% | met |
 | global routing | no gcell edge short of free tracks | none | none, in each of the stage's three routes | met |
 | static IR drop | 3% per rail | 0.61% | 0.64% | met |
 | cycles per channel update, per acquisition hypothesis | at most 2,304 | 2,304, 2,304 | the same RTL | met |
-| power on the workload at tt | lower than release 1.1's (122.49 mW on A, 123.21 mW on B), within 20% of the predicted saving | 106.80 mW, 24.47 mW of it clock (release 1.1: 122.49, 29.38); predicted 109.88 | 107.73 mW, 24.93 mW of it clock (release 1.1: 123.21, 29.68) | lower on both; the saving on A is 24% over the prediction (cause in the run record) |
-| cell area | no larger than release 1.1's (674,451 um2 on A, 686,487 um2 on B) | 656,466 um2, 60,531 cells | 671,777 um2, 59,265 cells | met |
-| clk_dsp insertion delay and skew at ss | at most 3.89 and 0.37 ns on A, 3.92 and 0.38 ns on B | 4.10 ns, 0.35 ns | 3.97 ns, 0.47 ns | skew met on A; insertion open on both, skew on B |
+| power on the workload at tt | lower than release 1.1's (122.49 mW on A, 123.21 mW on B), within 20% of the predicted saving | 106.62 mW, 24.65 mW of it clock (release 1.1: 122.49, 29.38); predicted 109.88 | 106.97 mW, 24.34 mW of it clock (release 1.1: 123.21, 29.68) | lower on both; the saving on A is 26% over the prediction (cause in the run record Bank clock gates, `runs/23_bank_clock_gates.rst`) |
+| cell area | no larger than release 1.1's (674,451 um2 on A, 686,487 um2 on B) | 648,917 um2, 59,410 cells | 664,352 um2, 57,687 cells | met |
+| clk_dsp insertion delay and skew at ss | at most 3.89 and 0.37 ns on A, 3.92 and 0.38 ns on B | 3.84 ns, 0.29 ns | 3.83 ns, 0.28 ns | met |
 | SRAM address and mask pin slew | 0.08 ns, what the inv_16 at the pin gives | own check passes on all 167 pins | the same | met |
 | revision comparison | no SRAM moved, no kept pin moved | | passes, and fails on a seeded bad copy | met |
 | sign-off | SIGNOFF PASS and the project's own checks | SIGNOFF OPEN (mutants 25 of 30 against 85%, listed); own checks pass | SIGNOFF OPEN (the same mutants); own checks pass | open |
@@ -62,8 +62,10 @@ Synthesis gives 43,727 cells with the bank gates, mostly for the flops of
 the packet port and the tracker (`runs/place_twiddle_width.rst`); half the
 cell area is registers. The clk_dsp tree reaches the registers through a
 trunk of its own (`runs/10_clock_trunk.rst`), with the five unit gates at
-its hub and each bank gate in its leaf tree, driving one level of buffers
-among its registers (`runs/23_bank_clock_gates.rst`).
+its hub; each bank gate drives one level of buffers among its registers
+(`runs/23_bank_clock_gates.rst`) and hangs on a tap of gates beside its
+column's tap, and a stage after routing evens out the drive buffers, gates
+and taps on OpenRCX's extraction (`runs/25_clock_balance.rst`).
 
 ## Status
 
@@ -103,6 +105,12 @@ Closed:
   crossings), reviewed before their layout (`doc/design_review.rst`, G1 to
   G4), and `make clock-power`, which gives the clock power by part and the
   register banks of a signed-off layout.
+- clk_dsp insertion delay and skew within this release's bounds on both
+  revisions (3.84 and 0.29 ns on A against 3.89 and 0.37; 3.83 and 0.28 ns
+  on B against 3.92 and 0.38): each column's bank gates on a tap of their
+  own, and `make balance`, which evens out the drive buffers, gates and
+  taps on OpenRCX's extraction of the routed layout, in two rounds
+  (`runs/25_clock_balance.rst`).
 - The cell area by cause, band and slack (`make area-causes`,
   `make area-causes-b`) and by the step that added it (`make cell-causes`).
 - The hand-off views' flow (`make views`, checked by `make check-views`):
@@ -119,14 +127,6 @@ Open, each a row of `signoff/pending`:
   still passes its bar. Each changes an output only on a case that the
   locked testbench never sends (a report of more than 6 words, a queue of
   four windows).
-- clk_dsp insertion delay: 4.10 ns on revision A and 3.97 ns on revision B,
-  against 3.89 and 3.92 ns; revision B's skew 0.47 ns against 0.38 ns
-  (revision A's 0.35 ns meets 0.37). The latest tap before balancing is
-  the pilot tracker's second north-east tap, whose tree the builder
-  balanced against the pilot buffer's gates. Four attempts are recorded;
-  a trial balance of the taps on the routed layout (pads taken off the
-  late taps) left sign-off's skew and insertion unchanged, and is not in
-  the flow.
 
 Open without a row: branch coverage, 99.34% (1,352 of 1,361) against this
 release's 99.4% (release 1.1: 99.4%). The gates took out the enable
@@ -134,20 +134,24 @@ branches of the banks, which the testbench covered, and the 9 branches
 left uncovered are release 1.1's; the locked testbench cannot add any.
 
 Release run: `make signoff SIGNOFF_FLAGS=--release` from a fresh clone of
-commit `f9c1eb6` (these sources with the recorded figures), at the default
-thread count, gave SIGNOFF FAIL on both revisions on the mutant bar alone
-(with the release bars an open item fails), passed sign-off's record check
-on both and every own check, in 57 minutes; its netlist and final layouts
-are byte for byte the recorded ones. `make views` and `make check-views` on
-that build pass every item on both revisions, and the integration notes give
-the models' figures from them (`runs/24_release_1_2_closure.rst`).
+commit `05d50de` (the sources of the recorded figures with the record), at
+the default thread count, gave SIGNOFF FAIL on both revisions on the mutant
+bar alone (with the release bars an open item fails), passed sign-off's
+record check on both (17 of 17 items) and every own check, in 55 minutes;
+its netlist and final layouts are byte for byte the recorded ones.
+`make views` and `make check-views` on that build pass every item on both
+revisions, and the integration notes give the models' figures and the view
+check's slack from them (`runs/25_clock_balance.rst`).
 
-Other weaknesses: the measured saving on A is 24% over the prediction,
+Other weaknesses: the measured saving on A is 26% over the prediction,
 because the prediction gave each register only its share of the leaf net's
-switching (`runs/23_bank_clock_gates.rst`); revision A's setup slack came
-down from +0.618 to +0.399 ns with this release's changes to the tree and
-routing, over the 0.3 ns target, and moves by tenths with small changes
-ahead of global routing; the netlist fills 39.7% of the frozen outline's
+switching (`runs/23_bank_clock_gates.rst`); revision A's setup slack
+moves by tenths with small changes ahead of global routing (+0.618,
++0.399 and +0.590 ns in this release's recorded runs); the routed balance
+moves clock arrivals by up to 0.3 ns with no hold repair after it, and
+revision A's hold slack came down from +0.067 to +0.025 ns; the flow does
+not extract the balance's last round again, so only sign-off checks it
+(`runs/25_clock_balance.rst`); the netlist fills 39.7% of the frozen outline's
 free area, under the 42% it was derived from; revision B's global routing
 in the north edge strip changed from failing to clean with small changes
 of its placement until the strip was kept free, and the margin at the
@@ -167,14 +171,14 @@ design, bench, coverage, mutants), revision A's flow through placement, the
 floorplan check on the placed layout and on a seeded bad one, the
 equivalence proof, sign-off's early run and the four-state check after reset
 with its bad case, and ends with one line that counts them. It took
-5 minutes 22 seconds on a clean clone of commit `8575126`, at 8 threads. `.ci/run` installs what they need and calls it.
+5 minutes 15 seconds on a clean clone of commit `9100a25`, at 8 threads. `.ci/run` installs what they need and calls it.
 
 | command | what it does |
 |---|---|
 | `make place` | synthesis, floorplan, scan flop swap, power grid, placement and scan chains |
-| `make gds` | revision A, every stage to the GDS |
+| `make gds` | revision A, every stage to the GDS (`make balance` is the clock balance on the routed layout, between routing and fill) |
 | `make revision-b` | revision B, the ECO's stages on revision A's final layout, to the GDS |
-| `make signoff` | both revisions from a clean checkout, the sign-off command on each, then the project's own checks on both (57 minutes at 8 cores in release 1.2's release run; `SIGNOFF_FLAGS=--release` adds the release bars, and `--record` must run on its own) |
+| `make signoff` | both revisions from a clean checkout, the sign-off command on each, then the project's own checks on both (55 minutes at 8 cores in release 1.2's release run; `SIGNOFF_FLAGS=--release` adds the release bars, and `--record` must run on its own) |
 | `make views`, `make check-views` | the hand-off views of both revisions and their check |
 | `make compare-revisions` | the comparison of the two final layouts |
 | `make cell-causes` | revision A's cells by the step that added them |
