@@ -75,10 +75,11 @@ $(REVB)/route/route.odb: $(REVB)/groute/groute.odb $(REVB)/route/inputs.sha
 
 revb-balance: $(REVB)/balance/balance.odb
 $(REVB)/balance/inputs.sha: FORCE
-	$(call stamp,flow/balance.tcl flow/write_def.tcl flow/extract_spef.tcl $(FLOW_COMMON))
+	$(call stamp,flow/balance.tcl flow/balance_hold.tcl flow/write_def.tcl flow/extract_spef.tcl $(FLOW_COMMON))
 $(REVB)/balance/balance.odb: $(REVB)/route/route.odb $(REVB)/balance/inputs.sha
 	$(call balance_round,build/balance,build/route/route.odb,round1,build/balance/round1.odb,$(REVB))
-	$(call balance_round,build/balance,build/balance/round1.odb,round2,build/balance/balance.odb,$(REVB))
+	$(call balance_round,build/balance,build/balance/round1.odb,round2,build/balance/round2.odb,$(REVB))
+	$(call balance_round,build/balance,build/balance/round2.odb,hold,build/balance/balance.odb,$(REVB),flow/balance_hold.tcl)
 
 revb-final: $(REVB)/final/mouflon_trk.def
 $(REVB)/final/inputs.sha: FORCE
