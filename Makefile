@@ -112,20 +112,21 @@ build/route/inputs.sha: FORCE
 build/route/route.odb: build/groute/groute.odb build/route/inputs.sha
 	$(call layout,flow/route.tcl,build/route/route.log) > /dev/null || (tail -20 build/route/route.log; exit 1)
 
-# clk_dsp taps balanced on the routed layout, in two rounds, each on OpenRCX's extraction of the
-# last with the kit's slow rules and contact resistances, then setup and hold repaired to their
-# margins on the balanced layout's extraction
+# clk_dsp taps balanced on the routed layout, in two rounds and a last one of sizes alone, each on
+# OpenRCX's extraction of the last with the kit's slow rules and contact resistances, then setup and
+# hold repaired to their margins on the balanced layout's extraction
 BALANCE_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 BALANCE_CUT_OHMS := mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38
-# $(call balance_round,DIR,IN_DB,ROUND,OUT_DB[,FOLDER[,SCRIPT]]), paths from FOLDER (revision B's) or
-# from here; SCRIPT is flow/balance.tcl unless given
+# $(call balance_round,DIR,IN_DB,ROUND,OUT_DB[,FOLDER[,SCRIPT[,MODE]]]), paths from FOLDER (revision
+# B's) or from here; SCRIPT is flow/balance.tcl unless given, and MODE sizes makes a round of sizes
+# alone
 define balance_round
 	$(if $(5),cd $(5) &&) DEF_DB=$(2) DEF_OUT=$(1)/$(3).def $(call layout,flow/write_def.tcl,$(1)/$(3)_def.log) > /dev/null \
 	  || (tail -20 $(5)$(if $(5),/)$(1)/$(3)_def.log; exit 1)
 	$(if $(5),cd $(5) &&) VIEW_DEF=$(1)/$(3).def VIEW_RC_RULES=$(BALANCE_RULES) VIEW_CUT_OHMS="$(BALANCE_CUT_OHMS)" \
 	  VIEW_SPEF=$(1)/$(3).spef openroad -exit -no_splash -threads $(LAYOUT_THREADS) -log $(1)/$(3)_extract.log \
 	  flow/extract_spef.tcl > /dev/null || (tail -20 $(5)$(if $(5),/)$(1)/$(3)_extract.log; exit 1)
-	$(if $(5),cd $(5) &&) BALANCE_IN=$(2) BALANCE_SPEF=$(1)/$(3).spef BALANCE_REPORT=$(1)/$(3).rpt BALANCE_OUT=$(4) \
+	$(if $(5),cd $(5) &&) BALANCE_IN=$(2) BALANCE_SPEF=$(1)/$(3).spef BALANCE_REPORT=$(1)/$(3).rpt BALANCE_OUT=$(4) BALANCE_MODE=$(7) \
 	  $(call layout,$(or $(6),flow/balance.tcl),$(1)/$(3).log) > /dev/null || (tail -20 $(5)$(if $(5),/)$(1)/$(3).log; exit 1)
 	rm -f $(5)$(if $(5),/)$(1)/$(3).spef
 endef
@@ -135,7 +136,8 @@ build/balance/inputs.sha: FORCE
 build/balance/balance.odb: build/route/route.odb build/balance/inputs.sha
 	$(call balance_round,build/balance,build/route/route.odb,round1,build/balance/round1.odb)
 	$(call balance_round,build/balance,build/balance/round1.odb,round2,build/balance/round2.odb)
-	$(call balance_round,build/balance,build/balance/round2.odb,hold,$@,,flow/balance_hold.tcl)
+	$(call balance_round,build/balance,build/balance/round2.odb,round3,build/balance/round3.odb,,,sizes)
+	$(call balance_round,build/balance,build/balance/round3.odb,hold,$@,,flow/balance_hold.tcl)
 
 # fill, then the final database, DEF and netlist
 final: build/final/mouflon_trk.def

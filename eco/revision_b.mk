@@ -79,7 +79,8 @@ $(REVB)/balance/inputs.sha: FORCE
 $(REVB)/balance/balance.odb: $(REVB)/route/route.odb $(REVB)/balance/inputs.sha
 	$(call balance_round,build/balance,build/route/route.odb,round1,build/balance/round1.odb,$(REVB))
 	$(call balance_round,build/balance,build/balance/round1.odb,round2,build/balance/round2.odb,$(REVB))
-	$(call balance_round,build/balance,build/balance/round2.odb,hold,build/balance/balance.odb,$(REVB),flow/balance_hold.tcl)
+	$(call balance_round,build/balance,build/balance/round2.odb,round3,build/balance/round3.odb,$(REVB),,sizes)
+	$(call balance_round,build/balance,build/balance/round3.odb,hold,build/balance/balance.odb,$(REVB),flow/balance_hold.tcl)
 
 revb-final: $(REVB)/final/mouflon_trk.def
 $(REVB)/final/inputs.sha: FORCE

@@ -5,19 +5,26 @@
 # gates' registers up to 0.5 ns apart, since a gate whose bank is spread drives it through a buffer
 # more. Here the clock is evened out on the extraction at three levels, lowest first: the drive
 # buffers behind one bank gate, the gates below one tap of gates, and the taps. At each level the
-# points of a group aim at the latest middle that any of them reaches with all its pads taken off;
-# pads come off or go on in whole steps, as the timer measures a pad on the extraction, and then the
-# pads and the point itself take the size that brings the middle nearest the aim, among those that
-# keep the slew at the next cells' inputs within 0.3 ns at ss. A middle is that of the earliest and
+# points of a group aim at the latest middle that any of them reaches with all its pads taken off and
+# its own cell at its fastest size; pads come off or go on in whole steps, as the timer measures a
+# pad on the extraction, and then the pads and the point itself take the size that brings the middle
+# nearest the aim, among those that keep the slew at the next cells' inputs within 0.3 ns at ss. A middle is that of the earliest and
 # latest arrival at the clock pins below. Only the changed cells move, and only their nets are routed
 # again.
 #
 # The extraction is OpenRCX's with the kit's slow rules, read from BALANCE_SPEF: the router's own
 # extraction reads the clock arrivals up to 0.24 ns off OpenRCX's (run record, The taps on the routed
-# extraction). The stage runs twice: the second round starts from the first's routes extracted
-# again, so that its changes are gauged on the wires of the first's.
+# extraction). The stage runs three rounds: each starts from the last one's routes extracted again,
+# so that its changes are gauged on the wires of the last's.
 
 source flow/common.tcl
+
+# The last round changes sizes alone (BALANCE_MODE sizes), so that it makes no net and joins no pin
+# to another net: the rounds before it time the nets that they make or join without wire, and the
+# legalizer then sets the cells on them up to 90 um apart, which put one tap of revision B 0.5 ns
+# after its aim. Its points aim at their group's median, and only those more than the tolerance off
+# it change.
+set sizes_only [expr {[info exists ::env(BALANCE_MODE)] && $::env(BALANCE_MODE) eq "sizes"}]
 
 read_db $::env(BALANCE_IN)
 read_corner_views
@@ -281,10 +288,24 @@ proc tune {point aim cells} {
   }
 }
 
+# the middle of a point at the size of its own cell that makes it earliest, within the slew bound
+proc fastest_middle {point} {
+  set start [$point getMaster]
+  set fastest [middle $point]
+  foreach size [expr {[is_gate $point] ? $::gate_sizes : $::sizes}] {
+    $point swapMaster $size
+    if {[load_slew $point] <= $::clock_balance_slew} {
+      set fastest [expr {min($fastest, [middle $point])}]
+    }
+  }
+  $point swapMaster $start
+  return $fastest
+}
+
 set file [open $report_file w]
 foreach {level points} $groups {
-  # how early each point would be with no pads: the pads' delay is the arrival at the point's input
-  # less that at the input of its first pad
+  # how early each point would be with no pads and its own cell at its fastest size: the pads' delay
+  # is the arrival at the point's input less that at the input of its first pad
   set floors {}
   set pad_delays {}
   foreach point $points {
@@ -294,11 +315,14 @@ foreach {level points} $groups {
       set chain [expr {[pin_arrival [clock_input $point]] - [pin_arrival [clock_input [lindex $pads end]]]}]
       lappend pad_delays [expr {$chain / [llength $pads]}]
     }
-    dict set floors $point [expr {[middle $point] - $chain}]
+    dict set floors $point [expr {[fastest_middle $point] - $chain}]
   }
   set pad_delay [expr {[llength $pad_delays] ? [::tcl::mathop::+ {*}$pad_delays] / [llength $pad_delays] : $clock_pad_delay}]
   set pad_delay [expr {max($pad_delay, 0.1)}]
   set aim [tcl::mathfunc::max {*}[dict values $floors]]
+  if {$sizes_only} {
+    set aim [median [lmap point $points {middle $point}]]
+  }
   # A point late by more than half a pad loses pads; one early by more than a quarter of a pad gains
   # them, since the sizes can then take back the rest. Pads that leave the point further from the aim
   # than it was come off again.
@@ -306,6 +330,12 @@ foreach {level points} $groups {
     set mid [middle $point]
     set steps [expr {$mid > $aim ? int(round(($mid - $aim) / $pad_delay))
         : -int(ceil(($aim - $mid) / $pad_delay - 0.25))}]
+    if {$sizes_only} {
+      if {abs($mid - $aim) <= $clock_balance_tolerance} {
+        continue
+      }
+      set steps 0
+    }
     set pads [pads_of $point]
     for {set i 0} {$i < min($steps, [llength $pads])} {incr i} {
       remove_pad [lindex $pads $i]

@@ -6,8 +6,9 @@
 # it), in both modes at both corners. Where setup misses the setup margin, the cells of the failing
 # paths are repaired up to it; ends under the hold margin are repaired up to that, keeping the setup
 # margin. The clock tree's cells are held. The added and resized cells alone move, and only the nets
-# whose pins changed, and those of the resized cells, are routed again. The report gives the slack on
-# the extraction before the repairs and the cells that they changed.
+# whose pins changed, and those of the resized cells, are routed again. The report gives the slack and
+# clk_dsp's clock pin arrivals on the extraction before the repairs, and the cells that the repairs
+# changed.
 
 source flow/common.tcl
 
@@ -47,6 +48,15 @@ proc net_pins {} {
 
 set before [slack_line]
 utl::info FLW 95 "on the extraction before the repairs: $before"
+
+# clk_dsp's clock pins at the slow corner as the balance's last round left them, derate included
+set arrivals [lmap pin [all_registers -clock [get_clocks clk_dsp] -clock_pins] {
+  get_property $pin arrival_max_rise
+}]
+set clock_pins [format "clk_dsp clock pins at ss: %d, %.3f to %.3f ns, mean %.3f ns" [llength $arrivals] \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
+    [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
+utl::info FLW 99 $clock_pins
 
 set masters {}
 foreach inst [$block getInsts] {
@@ -146,6 +156,7 @@ if {[dict size $touched_nets]} {
 
 set file [open $report_file w]
 puts $file "on the extraction before the repairs: $before"
+puts $file $clock_pins
 puts $file "[dict size $changed] cells added or resized, $removed removed, [dict size $touched_nets] nets routed again"
 foreach inst [dict keys $changed] {
   puts $file [format "  %-60s %s" [$inst getName] [[$inst getMaster] getName]]

@@ -127,7 +127,7 @@ proc over_macros {x0 y0 x1 y1} {
 }
 
 # Buffers along a path from a point to the input of a cell: the first at the point, the next ones a
-# trunk step apart at most. The path runs east or west to a column, north or south in it, and east or
+# trunk step apart at most, or up to the step's excess more where that saves a buffer. The path runs east or west to a column, north or south in it, and east or
 # west again, in the column that keeps it off the macros and short: the start's, the end's or a gap
 # of a macro row. Of paths equally short, one that climbs turns nearest its end, so that its long
 # run lies in the band of logic at the hub rather than in the narrow strip along the north edge, and
@@ -150,7 +150,8 @@ proc trunk_chain {name from to load} {
   }
   set path [list $x0 $y0 $best $y0 $best $y1 $x1 $y1]
   set length [expr {abs($best - $x0) + abs($y1 - $y0) + abs($x1 - $best)}]
-  set steps [expr {max(1, int(ceil($length / $::clock_trunk_step)))}]
+  set steps [expr {max(1, int(ceil($length / $::clock_trunk_step - $::clock_trunk_step_excess)))}]
+  utl::info FLW 98 [format "%s: %.0f um of path, %d buffers" $name $length $steps]
   for {set step [expr {$steps - 1}]} {$step >= 0} {incr step -1} {
     set inst [trunk_cell "${name}_$step" $::trunk_master [along_path $path [expr {$length * $step / $steps}]]]
     drive_with $inst [list $load]
@@ -637,10 +638,6 @@ proc mean_arrival {iterms} {
     }
   }
   expr {$count ? $sum / $count : ""}
-}
-proc median {values} {
-  set values [lsort -real $values]
-  lindex $values [expr {[llength $values] / 2}]
 }
 estimate_parasitics -placement
 

@@ -109,6 +109,12 @@ proc scan_twin {master_name} {
   return "sky130_fd_sc_hd__s${enable}${rest}"
 }
 
+# the upper median of a list of numbers
+proc median {values} {
+  set values [lsort -real $values]
+  lindex $values [expr {[llength $values] / 2}]
+}
+
 proc microns {dbu} {
   expr {double($dbu) / [[ord::get_db_tech] getDbUnitsPerMicron]}
 }

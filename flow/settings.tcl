@@ -119,7 +119,7 @@ set bank_leaf_diameter 100.0
 set bank_gate_reach 200.0
 set bank_drive_wire 800.0
 
-# clk_dsp trunk: clkbuf_16 at most 800 um apart, from the pin to a hub 20 um below the north row's
+# clk_dsp trunk: clkbuf_16 about 800 um apart, from the pin to a hub 20 um below the north row's
 # halo and on to a tap in each column of each region. Columns are at most 650 um wide, and twice that
 # in the strip along the north edge, where only met3 carries clock wires east and west. A source
 # with fewer than 10 sinks in a column shares a neighbouring column's tap, and a column's bank gates
@@ -128,6 +128,11 @@ set bank_drive_wire 800.0
 # smaller size where that brings them nearer. SRAM clock pins get a clkbuf_8 of their own beside them.
 set clock_trunk_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_trunk_step 800.0
+# A chain whose path is at most 5% over a whole number of steps keeps that number of buffers. Each
+# clkbuf_16 of the trunk adds 0.40 to 0.50 ns at ss, which the balance then pads every other tap to
+# when the chain is the latest, while 5% more wire (up to 840 um a buffer) adds about 0.02 ns of slew
+# to the 0.31 to 0.33 ns measured after 750 to 790 um (run record, Hold after the balance).
+set clock_trunk_step_excess 0.05
 set clock_hub_setback 20.0
 set clock_tap_width {north_edge 1300.0 north_row 650.0 north_east 650.0 elbow 650.0 west_leg 650.0}
 set clock_tap_min_sinks 10
@@ -139,6 +144,8 @@ set clock_sram_buffer sky130_fd_sc_hd__clkbuf_8
 # sizes that the routed balance tries for taps, pads and drive buffers, and for bank gates
 set clock_balance_sizes {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1}
 set clock_balance_slew 0.3
+# the balance's last round, by sizes alone, leaves points this near their group's median
+set clock_balance_tolerance 0.03
 set clock_balance_gate_sizes {sky130_fd_sc_hd__sdlclkp_4 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_1}
 
 # Timing repair after the tree and on the global routes, at both corners. Every repair keeps the setup
