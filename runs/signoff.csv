@@ -1,31 +1,31 @@
 name,figure,value
 mouflon_trk,bench_hypothesis_cycles,2304
 mouflon_trk,bench_symbol_cycles,2304
-mouflon_trk,cell_area_um2,648917
+mouflon_trk,cell_area_um2,648995
 mouflon_trk,core_area_um2,4.3745e+06
 mouflon_trk,die_area_um2,4.4212e+06
 mouflon_trk,excepted_endpoints,3732
 mouflon_trk,exceptions,10
-mouflon_trk,hold_slack_ns,0.025215
+mouflon_trk,hold_slack_ns,0.08328
 mouflon_trk,max_delays_ns,93.3105
 mouflon_trk,period_ns,12.207
-mouflon_trk,power_mw,106.617
-mouflon_trk,setup_slack_ns,0.590166
+mouflon_trk,power_mw,106.503
+mouflon_trk,setup_slack_ns,0.595378
 mouflon_trk,synth_cells,43727
 mouflon_trk,timed_endpoints,47364
-mouflon_trk,wire_length_um,3.34338e+06
+mouflon_trk,wire_length_um,3.34381e+06
 mouflon_trk_b,bench_hypothesis_cycles,2304
 mouflon_trk_b,bench_symbol_cycles,2304
-mouflon_trk_b,cell_area_um2,664352
+mouflon_trk_b,cell_area_um2,661706
 mouflon_trk_b,core_area_um2,4.3745e+06
 mouflon_trk_b,die_area_um2,4.4212e+06
 mouflon_trk_b,excepted_endpoints,3732
 mouflon_trk_b,exceptions,10
-mouflon_trk_b,hold_slack_ns,0.036583
+mouflon_trk_b,hold_slack_ns,0.079534
 mouflon_trk_b,max_delays_ns,93.3105
 mouflon_trk_b,period_ns,12.207
-mouflon_trk_b,power_mw,106.968
-mouflon_trk_b,setup_slack_ns,0.642445
+mouflon_trk_b,power_mw,107.054
+mouflon_trk_b,setup_slack_ns,0.398682
 mouflon_trk_b,synth_cells,43727
 mouflon_trk_b,timed_endpoints,47364
-mouflon_trk_b,wire_length_um,3.27137e+06
+mouflon_trk_b,wire_length_um,3.30927e+06
