@@ -395,7 +395,7 @@ that served both sides of an SRAM would run round its ends.
 
 A clkbuf_16 at the pin drives a hub 20 um below the north row's halo, under the pin's gap, which is
 the only north-row gap that opens into the elbow. The five clock gates move to the hub. Each gate,
-and one buffer for the free registers, starts a chain of clkbuf_16 at most 800 um apart to a tap at
+and one buffer for the free registers, starts a chain of clkbuf_16 about 800 um apart to a tap at
 the sink nearest the centre of each column of each region that holds its registers. Columns are
 650 um wide, and 1,300 um in the strip along the north edge, where only met3 carries clock wires
 east and west. Chains climb to the north edge at the gap nearest their tap, and chains to the bands
@@ -444,8 +444,13 @@ tap the builder deepened the free registers' tree to match the gates' and made t
 by 0.33 ns; a tap of at most four gates within 800 um of wire drives them without a tree. And after
 routing, ``make balance`` evens the tree out on OpenRCX's extraction with the kit's slow rules: the
 drive buffers behind a bank gate, the gates below a tap of gates, then the taps, each group aimed at
-the latest middle its members reach without pads, by pads and sizes, in two rounds. The far column
-of the west leg, whose chain runs round the west leg's SRAMs, then sets the aim on both revisions.
+the latest middle its members reach without pads and at their fastest size, by pads and sizes, in two
+rounds, and then a third round by sizes alone, which makes no new net and so is timed on wires that
+the extraction holds. A last step extracts the balanced layout again and repairs hold to the 0.1 ns
+margin, and setup to its own where needed (run record on hold after the balance). The far column of
+the west leg, whose chain runs round the west leg's SRAMs, then sets the aim on both revisions. A
+chain up to 5% over a whole number of 800 um steps keeps that number of buffers: one more clkbuf_16
+costs 0.40 to 0.50 ns at ss, and on revision B the far column's chain had reached 1,600 um.
 
 Timing repair
 -------------

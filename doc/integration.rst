@@ -16,8 +16,8 @@ netlist and scan chains, so everything below holds for both unless a
 paragraph says otherwise. The clock arrivals under Clocks and resets come
 from release 1.2's recorded sign-off of both revisions, and the timing
 models' figures from the views of release 1.2's release run, whose layouts
-are the same files (run record on the clk_dsp insertion delay and skew, and
-the balance on the routed layout). The other figures come
+are the same files (run record on hold after the balance, a last round of
+sizes, and the trunk's step). The other figures come
 from release 1.0's layouts (runs 13, 16 and 19) unless a paragraph names a
 later run.
 
@@ -172,8 +172,8 @@ The port budgets count from the mean clock arrival at the block's port
 registers. The top level's tree must therefore clock the filter's and the
 fabric's registers at that arrival after the block's clock pin, for the
 4.3 ns and 10 ns budgets to hold. At ss the filter's registers must see
-clk_dsp about 3.84 ns after the block's clock pin on revision A and
-3.83 ns on revision B. Before the block's clk_dsp trunk this was about
+clk_dsp about 3.74 ns after the block's clock pin on revision A and
+3.75 ns on revision B. Before the block's clk_dsp trunk this was about
 4.9 ns.
 Revision B's trees are built again by its ECO, so a top level balanced for
 one revision is checked again for the other.
@@ -187,26 +187,27 @@ one revision is checked again for the other.
      - clk_sys, revision A
      - clk_sys, revision B
    * - ss_100C_1v60
-     - 3.84
-     - 3.83
+     - 3.74
+     - 3.75
      - 2.69
-     - 2.72
+     - 2.58
    * - tt_025C_1v80
-     - 2.11
-     - 2.11
+     - 2.06
+     - 2.07
      - 1.49
-     - 1.50
+     - 1.42
    * - ff_n40C_1v95
-     - 1.40
-     - 1.39
+     - 1.36
+     - 1.36
      - 0.99
-     - 1.00
+     - 0.94
 
 The arrivals are the same in both modes. At ss the port registers lie
 within 0.07 ns of the mean on revision A and 0.11 ns on revision B. The
-clk_sys arrival rose from 2.44 ns (revision A) and 2.40 ns (revision B) in
-the first recorded sign-off of release 1.2, with the tree builder's own
-clk_sys tree of seven levels; its cause is not known.
+clk_sys arrival at ss has moved between release 1.2's recorded sign-offs,
+from 2.44 to 2.69 ns on revision A and from 2.40 to 2.72 ns and back to
+2.58 ns on revision B, with the tree builder's own clk_sys tree of seven
+levels; what moves it is not known.
 
 Each reset pin is asynchronous, held low at least 40 ns, and released in
 either order. The filter's samples count from the first mark after RUN is
@@ -493,9 +494,9 @@ A and 979.20 um in revision B.
      - 27.465
 
 The top level of the check clocks the filter 4.0 ns after its clock pin at
-every corner, about the block's port register arrival at ss (3.84 ns on
-revision A and 3.83 ns on revision B in release 1.2; 4.10 and 3.97 ns in
-its first recorded sign-off). At tt and
+every corner, about the block's port register arrival at ss (3.74 ns on
+revision A and 3.75 ns on revision B in release 1.2's last recorded
+sign-off; 4.10 and 3.97 ns in its first). At tt and
 ff the block's arrival is earlier, so the input path there shows less slack
 than a top level matched to each corner would.
 

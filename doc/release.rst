@@ -48,7 +48,14 @@ What changed
   clk_dsp tree on OpenRCX's extraction of the routed layout with the kit's
   slow rules, in two rounds: the drive buffers behind each bank gate, the
   gates below each gates tap, and the taps, by pads taken off or put on
-  and by sizes. Only the changed cells move.
+  and by sizes, each group aimed at the latest point with its pads off and
+  its own cell at its fastest size. A third round changes sizes alone.
+  Only the changed cells move.
+- The same stage ends by extracting the balanced layout again and
+  repairing hold to the 0.1 ns margin, and setup to the 0.3 ns margin
+  where it misses, with the clock trees' cells held.
+- A trunk chain up to 5% over a whole number of 800 um steps keeps that
+  number of clkbuf_16.
 
 Why
 ===
@@ -74,17 +81,28 @@ whose bank is spread, with a buffer more, came up to 0.5 ns after the
 others. The router's own extraction reads clock arrivals up to 0.24 ns off
 sign-off's, so the balance extracts with OpenRCX.
 
+The balance moved clock arrivals by up to 0.3 ns, and nothing after it
+repaired hold: revision A's hold slack came down to +0.025 ns. With the
+hold repair after it, revision B's placement moved, and two faults showed
+(run record Hold after the balance): the trunk chain to the far column of
+the west leg, just over two steps long, took a third clkbuf_16 and put
+every tap 0.3 ns later, and a round, which times the nets that it makes
+with no wire, left one tap 0.5 ns after its aim. Aiming each group at its
+latest point's fastest size took 0.1 ns off the insertion delay of both
+revisions.
+
 Where it stands
 ===============
 
 Both revisions pass every sign-off check but the mutant bar (25 of 30
 caught against 85%), whose new survivors the locked testbench cannot reach;
 the release run gives SIGNOFF FAIL on that bar alone, and every own check
-passes. On the workload at tt revision A draws 106.62 mW (24.65 mW clock)
-against release 1.1's 122.49 mW (29.38 mW), and revision B 106.97 mW
+passes. On the workload at tt revision A draws 106.50 mW (24.53 mW clock)
+against release 1.1's 122.49 mW (29.38 mW), and revision B 107.05 mW
 (24.34 mW) against 123.21 mW (29.68 mW). The clk_dsp insertion delay and
-skew at ss are 3.84 and 0.29 ns on A (bounds 3.89 and 0.37) and 3.83 and
-0.28 ns on B (3.92 and 0.38). Open: the mutant bar and branch coverage
+skew at ss are 3.74 and 0.25 ns on A (bounds 3.89 and 0.37) and 3.75 and
+0.25 ns on B (3.92 and 0.38). Setup slack at ss is +0.595 ns on A and
++0.399 ns on B, and hold slack at ff +0.083 and +0.080 ns. Open: the mutant bar and branch coverage
 (99.34% against 99.4%), both on the locked testbench.
 
 Release 1.1 notes
@@ -181,9 +199,8 @@ stand in the pending list with their figures. Revision A's hold slack at ff
 is +0.013 ns. The hand-off views of both revisions were built again from
 release 1.1's layouts and their check passes.
 
-=================
 Release 1.0 notes
------------------
+=================
 
 Release 1.0 delivers Mouflon-TRK in two revisions from one repository.
 Revision A is the block for the current stepping. Revision B is the same

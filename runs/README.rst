@@ -265,6 +265,50 @@ both modes. Overflow is what global routing reported, and DRC is the detailed ro
      - none on either
      - 0 on both
      - 648,917 (A), 664,352 (B) of cells (sign-off)
+   * - ``26_balance_hold``, hb1: hold repair after the balance
+     - A: sign-off's slack, clocks, power: insertion 3.842, skew 0.289; B: balance only, aim 4.336
+       on the flow's extraction
+     - +0.590 (A), sign-off
+     - 0
+     - +0.067 (A), sign-off
+     - none
+     - 0
+     - not read
+   * - ``26_balance_hold``, hb2: and the trunk step's 5% excess
+     - B: sign-off's slack, clocks: insertion 3.940, skew 0.622
+     - +0.325 (B), sign-off
+     - 0
+     - +0.080 (B), sign-off
+     - none
+     - 0
+     - not read
+   * - ``26_balance_hold``, hb3: and a third round of sizes alone
+     - sign-off's slack, clocks, power: insertion 3.839 (A), 3.924 (B); skew 0.282 (A), 0.239 (B)
+     - +0.590 (A), +0.326 (B), sign-off
+     - 0
+     - +0.067 (A), +0.080 (B), sign-off
+     - none on either
+     - 0 on both
+     - not read
+   * - ``26_balance_hold``, hb4: and floors at the fastest size
+     - sign-off's slack, clocks, power, ir, drc (B): insertion 3.738 (A), 3.753 (B); skew 0.249 (A),
+       0.253 (B)
+     - +0.595 (A), +0.399 (B), sign-off
+     - 0
+     - +0.083 (A), +0.080 (B), sign-off
+     - none on either
+     - 0 on both; B's drc passes
+     - not read
+   * - ``26_balance_hold``, both revisions, recorded sign-off
+     - full sign-off of both with ``--record``, the hold step, the third round and the fastest-size
+       floors: SIGNOFF OPEN on both (mutants 25 of 30); insertion 3.738 (A), 3.753 (B), skew 0.249
+       (A), 0.253 (B); own checks pass on both
+     - +0.595 (A), +0.399 (B), sign-off
+     - 0
+     - +0.083 (A), +0.080 (B), sign-off
+     - none on either
+     - 0 on both
+     - 648,995 (A), 661,706 (B) of cells (sign-off)
 
 The routed layouts of the last runs are in ``layout.png`` (revision A) and ``layout_b.png``
 (revision B), drawn without the power grid. The placement

@@ -12,9 +12,10 @@ outline, running at 81.92 MHz.
 This is the work towards release 1.2, which gates the register banks that
 rarely load: 81 clock gates in the RTL hold 3,233 flops that took every
 clock edge before (`runs/23_bank_clock_gates.rst`), the layout changes
-that closed revision B with them (`runs/24_release_1_2_closure.rst`), and
-the clk_dsp tree's gates taps and balance on the routed layout
-(`runs/25_clock_balance.rst`). The
+that closed revision B with them (`runs/24_release_1_2_closure.rst`), the
+clk_dsp tree's gates taps and balance on the routed layout
+(`runs/25_clock_balance.rst`), and the hold repair after that balance with
+its last round of sizes (`runs/26_balance_hold.rst`). The
 block holds two revisions. Revision A is for the current stepping. Revision
 B is for the next one, whose filter grows by a second subband path: the
 notch's top edge stands 106.08 um higher, and the layout is made by an ECO
@@ -31,29 +32,29 @@ bank gates and builds from its commit. The release notes are in
 ## Targets and results
 
 The figures come from the sign-off runs recorded in `runs/signoff.csv`
-(sources of commit `39cd798`, at 8 layout threads; run record
-`runs/25_clock_balance.rst`). Slack that involves an SRAM rests on the
+(sources of commit `b64c5da`, at 8 layout threads; run record
+`runs/26_balance_hold.rst`). Slack that involves an SRAM rests on the
 kit's typical-only view with a 10% derate and is an estimate, and so are
 power and IR drop, where each SRAM counts as 2.5 mW.
 
 | target | specification | revision A | revision B | status |
 |---|---|---|---|---|
-| clk_dsp at ss, 1.60 V, 100 C, 5% OCV, 0.35 ns uncertainty | 12.207 ns, and at least 0.3 ns of setup slack | setup slack +0.590 ns (func), +16.25 ns (shift) | setup slack +0.642 ns (func), +18.02 ns (shift) | met |
+| clk_dsp at ss, 1.60 V, 100 C, 5% OCV, 0.35 ns uncertainty | 12.207 ns, and at least 0.3 ns of setup slack | setup slack +0.595 ns (func), +16.25 ns (shift) | setup slack +0.399 ns (func), +18.65 ns (shift) | met |
 | clk_sys, asynchronous, 0.6 ns uncertainty | 20 ns | within the same slack | within the same slack | met |
 | scan shift | 50 ns on both clocks | shift mode timed at every corner | the same | met |
-| hold at ff, 0.05 ns uncertainty | 0 ns | +0.025 ns, both modes | +0.037 ns, both modes | met |
+| hold at ff, 0.05 ns uncertainty | 0 ns | +0.083 ns, both modes | +0.080 ns, both modes | met |
 | samples and mark | 4.3 ns input delay | budget and slack checks pass | the same | met |
 | packet streams | 10 ns input and output delay | budget and slack checks pass | the same | met |
 | modes | func and shift, full scan, clock gating | 8 chains, 9,921 scan flops, 5 unit gates and 81 bank gates | the same chains, in revision A's order | met |
 | outline | L, bounding box about 3:2; locked goal die_area_um2 at most 4,421,300 | 2,531.84 by 1,746.24 um, 1.45:1, 4,421,200 um2 | the same box, notch 106.08 um taller | met |
 | starting utilization | 42%, and about 47% for revision B; the frozen outline is kept | 39.7% at the floorplan (the bank gates took out the enable multiplexers) | 44.1% at the outline | under the 42% that set the outline |
-| band density at placement | at most 60% (the floorplan's own limit); 59% on revision B, fullest 100 um bin 69% | 51.0% north-east, 51.4% elbow | 56.2% north-east, 57.2% elbow; fullest bin 65.8% | met |
+| band density at placement | at most 60% (the floorplan's own limit); 59% on revision B, fullest 100 um bin 69% | 51.0% north-east, 51.4% elbow | 56.1% north-east, 57.2% elbow; fullest bin 65.6% | met |
 | global routing | no gcell edge short of free tracks | none | none, in each of the stage's three routes | met |
 | static IR drop | 3% per rail | 0.61% | 0.64% | met |
 | cycles per channel update, per acquisition hypothesis | at most 2,304 | 2,304, 2,304 | the same RTL | met |
-| power on the workload at tt | lower than release 1.1's (122.49 mW on A, 123.21 mW on B), within 20% of the predicted saving | 106.62 mW, 24.65 mW of it clock (release 1.1: 122.49, 29.38); predicted 109.88 | 106.97 mW, 24.34 mW of it clock (release 1.1: 123.21, 29.68) | lower on both; the saving on A is 26% over the prediction (cause in the run record Bank clock gates, `runs/23_bank_clock_gates.rst`) |
-| cell area | no larger than release 1.1's (674,451 um2 on A, 686,487 um2 on B) | 648,917 um2, 59,410 cells | 664,352 um2, 57,687 cells | met |
-| clk_dsp insertion delay and skew at ss | at most 3.89 and 0.37 ns on A, 3.92 and 0.38 ns on B | 3.84 ns, 0.29 ns | 3.83 ns, 0.28 ns | met |
+| power on the workload at tt | lower than release 1.1's (122.49 mW on A, 123.21 mW on B), within 20% of the predicted saving | 106.50 mW, 24.53 mW of it clock (release 1.1: 122.49, 29.38); predicted 109.88 | 107.05 mW, 24.34 mW of it clock (release 1.1: 123.21, 29.68) | lower on both; the saving on A is 27% over the prediction (cause in the run record Bank clock gates, `runs/23_bank_clock_gates.rst`) |
+| cell area | no larger than release 1.1's (674,451 um2 on A, 686,487 um2 on B) | 648,995 um2, 59,458 cells | 661,706 um2, 58,000 cells | met |
+| clk_dsp insertion delay and skew at ss | at most 3.89 and 0.37 ns on A, 3.92 and 0.38 ns on B | 3.74 ns, 0.25 ns | 3.75 ns, 0.25 ns | met |
 | SRAM address and mask pin slew | 0.08 ns, what the inv_16 at the pin gives | own check passes on all 167 pins | the same | met |
 | revision comparison | no SRAM moved, no kept pin moved | | passes, and fails on a seeded bad copy | met |
 | sign-off | SIGNOFF PASS and the project's own checks | SIGNOFF OPEN (mutants 25 of 30 against 85%, listed); own checks pass | SIGNOFF OPEN (the same mutants); own checks pass | open |
@@ -97,8 +98,8 @@ Closed:
   simulation and the four-state check after reset.
 - Revision B's ECO (`eco/`, `make revision-b`), its sign-off configuration
   with a frozen table, and the comparison of the two final layouts
-  (`make compare-revisions`). Revision B's bands at placement stand at 56.2%
-  and 57.4%, under 59%, its fullest bin at 65.9%, and each of its global
+  (`make compare-revisions`). Revision B's bands at placement stand at
+  56.1% and 57.2%, under 59%, its fullest bin at 65.6%, and each of its global
   routes ends with no short edge, since its placement keeps the north edge
   strip free.
 - The 81 bank clock gates (the specification, section Clocks, resets and
@@ -106,11 +107,14 @@ Closed:
   G4), and `make clock-power`, which gives the clock power by part and the
   register banks of a signed-off layout.
 - clk_dsp insertion delay and skew within this release's bounds on both
-  revisions (3.84 and 0.29 ns on A against 3.89 and 0.37; 3.83 and 0.28 ns
+  revisions (3.74 and 0.25 ns on A against 3.89 and 0.37; 3.75 and 0.25 ns
   on B against 3.92 and 0.38): each column's bank gates on a tap of their
-  own, and `make balance`, which evens out the drive buffers, gates and
-  taps on OpenRCX's extraction of the routed layout, in two rounds
-  (`runs/25_clock_balance.rst`).
+  own (`runs/25_clock_balance.rst`), and `make balance`, which evens out the
+  drive buffers, gates and taps on OpenRCX's extraction of the routed
+  layout, each group aimed at its latest point's fastest size, in two
+  rounds and a third of sizes alone, and then extracts the balanced layout
+  again and repairs hold to the 0.1 ns margin, and setup to its margin
+  where it misses (`runs/26_balance_hold.rst`).
 - The cell area by cause, band and slack (`make area-causes`,
   `make area-causes-b`) and by the step that added it (`make cell-causes`).
 - The hand-off views' flow (`make views`, checked by `make check-views`):
@@ -143,15 +147,17 @@ its netlist and final layouts are byte for byte the recorded ones.
 revisions, and the integration notes give the models' figures and the view
 check's slack from them (`runs/25_clock_balance.rst`).
 
-Other weaknesses: the measured saving on A is 26% over the prediction,
+Other weaknesses: the measured saving on A is 27% over the prediction,
 because the prediction gave each register only its share of the leaf net's
 switching (`runs/23_bank_clock_gates.rst`); revision A's setup slack
 moves by tenths with small changes ahead of global routing (+0.618,
-+0.399 and +0.590 ns in this release's recorded runs); the routed balance
-moves clock arrivals by up to 0.3 ns with no hold repair after it, and
-revision A's hold slack came down from +0.067 to +0.025 ns; the flow does
-not extract the balance's last round again, so only sign-off checks it
-(`runs/25_clock_balance.rst`); the netlist fills 39.7% of the frozen outline's
++0.399, +0.590 and +0.595 ns in this release's recorded runs), and
+revision B, which starts from A's final database, moves with any change on
+A: the hold cells that the balance's last step adds on A moved B's tree by
+0.3 ns before the trunk step's 5% excess and took B's setup slack from
++0.642 to +0.399 ns (`runs/26_balance_hold.rst`); the third round of the
+balance corrects by sizes alone, so a point more than a pad off its aim
+after the second round could stay off it; the netlist fills 39.7% of the frozen outline's
 free area, under the 42% it was derived from; revision B's global routing
 in the north edge strip changed from failing to clean with small changes
 of its placement until the strip was kept free, and the margin at the
