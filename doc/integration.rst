@@ -322,40 +322,40 @@ both, since the scan flops keep their data and scan arcs in either mode.
      - clk_sys minimum period
    * - ss_100C_1v60
      - A
-     - 3.36 to 3.90
+     - 3.21 to 3.77
      - 10.93
      - 2.15 to 2.61
      - 8.14
    * - ss_100C_1v60
      - B
-     - 3.33 to 3.96
-     - 10.72
-     - 2.35 to 2.80
-     - 8.01
+     - 3.19 to 3.83
+     - 11.04
+     - 1.98 to 2.50
+     - 7.79
    * - tt_025C_1v80
      - A
-     - 1.87 to 2.18
+     - 1.78 to 2.13
      - 5.62
      - 1.20 to 1.43
      - 4.21
    * - tt_025C_1v80
      - B
-     - 1.85 to 2.21
-     - 5.69
-     - 1.31 to 1.52
-     - 4.13
+     - 1.78 to 2.17
+     - 5.86
+     - 1.10 to 1.37
+     - 4.00
    * - ff_n40C_1v95
      - A
-     - 1.26 to 1.46
-     - 3.71
+     - 1.19 to 1.42
+     - 3.67
      - 0.81 to 0.94
      - 2.82
    * - ff_n40C_1v95
      - B
-     - 1.22 to 1.48
-     - 3.67
-     - 0.88 to 1.00
-     - 2.70
+     - 1.20 to 1.45
+     - 3.68
+     - 0.74 to 0.91
+     - 2.62
 
 The insertion runs from the earliest to the latest clock arrival that the
 model gives for either edge. The shift models give the same figures. The
@@ -458,40 +458,40 @@ A and 979.20 um in revision B.
      - shift, the block to scan_out[0]
    * - ss_100C_1v60
      - A
-     - 6.229
+     - 6.099
      - 6.134
-     - 32.217
-     - 23.003
+     - 32.063
+     - 23.101
    * - ss_100C_1v60
      - B
-     - 5.927
-     - 5.838
-     - 32.064
-     - 22.964
+     - 6.434
+     - 5.954
+     - 32.037
+     - 23.445
    * - tt_025C_1v80
      - A
-     - 5.262
+     - 5.195
      - 7.898
-     - 31.273
-     - 26.154
+     - 31.189
+     - 26.211
    * - tt_025C_1v80
      - B
-     - 5.145
-     - 7.768
-     - 31.211
-     - 26.140
+     - 5.386
+     - 7.841
+     - 31.195
+     - 26.381
    * - ff_n40C_1v95
      - A
-     - 4.844
+     - 4.803
      - 8.618
-     - 30.860
-     - 27.513
+     - 30.804
+     - 27.554
    * - ff_n40C_1v95
      - B
-     - 4.777
-     - 8.540
-     - 30.833
-     - 27.465
+     - 4.931
+     - 8.593
+     - 30.818
+     - 27.619
 
 The top level of the check clocks the filter 4.0 ns after its clock pin at
 every corner, about the block's port register arrival at ss (3.74 ns on

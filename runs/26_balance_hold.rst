@@ -215,6 +215,36 @@ Revision A has 48 cells and 78 um2 more than at ``39cd798``: the step's 77 hold 
 pads against 260 (29 fewer, as the latest points are sized up rather than the others padded); B's
 cell area fell by 2,646 um2 with its new placement.
 
+Release run and views
+---------------------
+
+``make signoff SIGNOFF_FLAGS=--release`` from a fresh clone of commit ``8bb5c8f`` (these sources
+with the recorded figures), at the default thread count, took 83 minutes beside a landing check run
+and gave SIGNOFF FAIL on both revisions on the mutant bar alone; sign-off's record check passed 17
+of 17 items on both, and every own check passed. Its synthesized netlist, final netlist and both
+final DEFs are byte for byte those of the recorded run. ``make views`` and ``make check-views`` on
+that build passed every item on both revisions; the integration notes give the models' figures and
+the view check's slack from them.
+
+.. list-table:: Functional model figures at ss from the release run's views (ns)
+   :header-rows: 1
+
+   * - revision
+     - clk_dsp insertion
+     - clk_dsp minimum period
+     - clk_sys insertion
+     - clk_sys minimum period
+   * - A
+     - 3.21 to 3.77
+     - 10.93
+     - 2.15 to 2.61
+     - 8.14
+   * - B
+     - 3.19 to 3.83
+     - 11.04
+     - 1.98 to 2.50
+     - 7.79
+
 What stays open
 ---------------
 

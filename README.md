@@ -138,14 +138,14 @@ branches of the banks, which the testbench covered, and the 9 branches
 left uncovered are release 1.1's; the locked testbench cannot add any.
 
 Release run: `make signoff SIGNOFF_FLAGS=--release` from a fresh clone of
-commit `05d50de` (the sources of the recorded figures with the record), at
+commit `8bb5c8f` (the sources of the recorded figures with the record), at
 the default thread count, gave SIGNOFF FAIL on both revisions on the mutant
 bar alone (with the release bars an open item fails), passed sign-off's
-record check on both (17 of 17 items) and every own check, in 55 minutes;
-its netlist and final layouts are byte for byte the recorded ones.
-`make views` and `make check-views` on that build pass every item on both
-revisions, and the integration notes give the models' figures and the view
-check's slack from them (`runs/25_clock_balance.rst`).
+record check on both (17 of 17 items) and every own check, in 83 minutes
+beside other runs; its netlist and final layouts are byte for byte the
+recorded ones. `make views` and `make check-views` on that build pass every
+item on both revisions, and the integration notes give the models' figures
+and the view check's slack from them (`runs/26_balance_hold.rst`).
 
 Other weaknesses: the measured saving on A is 27% over the prediction,
 because the prediction gave each register only its share of the leaf net's
