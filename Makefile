@@ -29,7 +29,7 @@ include tools/tools.mk
 
 FLOW_COMMON := flow/settings.tcl flow/common.tcl tools/layout.tcl $(SDC_FILES) tools/tools.mk
 
-.PHONY: all synth floorplan scan grid place cts groute route balance final gds views check-views picture cell-causes clock-power area-causes check-scan check-scan-bad sram-pin-slew signoff check-floorplan check-floorplan-bad equivalence early ci clean FORCE
+.PHONY: all synth floorplan scan grid place cts groute route balance final gds views check-views picture cell-causes clock-power area-causes corner-nets check-scan check-scan-bad sram-pin-slew signoff check-floorplan check-floorplan-bad equivalence early ci clean FORCE
 all: gds
 
 # Each stage depends on a stamp of its inputs' content, which is rewritten only when that content
@@ -217,6 +217,22 @@ area-causes: build/place/place.odb
 	CHECK_DESIGN=build/place/place.odb CHECK_REPORT=build/place/area_causes.rpt \
 	  $(call layout,scripts/area_causes.tcl,build/place/area_causes.log) > /dev/null || (tail -3 build/place/area_causes.log; exit 1)
 	cat build/place/area_causes.rpt
+
+# The crowded gcell edges at the notch's inner corner after global routing, the nets that cross them
+# traced to the units at their ends, and where those units' registers sit: $(call corner_nets,FOLDER),
+# where FOLDER holds the stages' folders of one revision.
+define corner_nets
+	python3 scripts/corner_nets.py nets $(1)/groute/congestion.rpt $(1)/floorplan/outline.rpt > $(1)/groute/corner_nets.txt
+	CORNER_DB=$(1)/groute/groute.odb CORNER_NETS=$(1)/groute/corner_nets.txt CORNER_TRACE=$(1)/groute/corner_trace.tsv \
+	  CORNER_FLOPS=$(1)/groute/corner_flops.tsv \
+	  $(call layout,scripts/corner_nets.tcl,$(1)/groute/corner_nets.log) > /dev/null || (tail -3 $(1)/groute/corner_nets.log; exit 1)
+	python3 scripts/corner_nets.py report $(1)/groute/congestion.rpt $(1)/floorplan/outline.rpt $(1)/groute/corner_trace.tsv \
+	  $(1)/groute/corner_flops.tsv > $(1)/groute/corner_nets.rpt
+	cat $(1)/groute/corner_nets.rpt
+endef
+
+corner-nets: build/groute/groute.odb scripts/corner_nets.tcl scripts/corner_nets.py
+	$(call corner_nets,build)
 
 # the project's own check of the placed design against the floorplan and scan targets
 check-floorplan: build/place/place.odb

@@ -11,7 +11,7 @@ REVB_LINKS := flow tools constraints eco scripts
 revb_layout = cd $(REVB) && $(3) $(call layout,$(1),$(2))
 
 .PHONY: revision-b revb-floorplan revb-grid revb-place revb-cts revb-groute revb-route revb-balance revb-final \
-  area-causes-b check-floorplan-b check-scan-b check-x-netlist-b sram-pin-slew-b picture-b early-b
+  area-causes-b corner-nets-b check-floorplan-b check-scan-b check-x-netlist-b sram-pin-slew-b picture-b early-b
 
 revision-b: $(REVB)/final/mouflon_trk.gds
 
@@ -109,6 +109,9 @@ area-causes-b: $(REVB)/place/place.odb
 	CHECK_DESIGN=$(REVB)/place/place.odb CHECK_REPORT=$(REVB)/place/area_causes.rpt \
 	  $(call layout,scripts/area_causes.tcl,$(REVB)/place/area_causes.log) > /dev/null || (tail -3 $(REVB)/place/area_causes.log; exit 1)
 	cat $(REVB)/place/area_causes.rpt
+
+corner-nets-b: $(REVB)/groute/groute.odb scripts/corner_nets.tcl scripts/corner_nets.py
+	$(call corner_nets,$(REVB))
 
 check-floorplan-b: $(REVB)/place/place.odb
 	CHECK_DESIGN=$(REVB)/place/place.odb CHECK_REVISION=B CHECK_TARGET_UTILIZATION=$(REVB_UTILIZATION) \
