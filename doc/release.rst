@@ -56,6 +56,9 @@ What changed
   where it misses, with the clock trees' cells held.
 - A trunk chain up to 5% over a whole number of 800 um steps keeps that
   number of clkbuf_16.
+- ``make corner-nets`` and ``make corner-nets-b`` give the gcell edges over
+  capacity at the notch's inner corner after global routing, and the units
+  whose nets cross them.
 
 Why
 ===
@@ -71,7 +74,12 @@ round the crowded port corner, broke the clock slew limit; the antenna
 repair left one npc.2 marker; the placement put registers into the narrow
 north edge strip, and global routing failed there or ended with short
 edges at the notch's inner corner; and detoured trunk nets under the north
-row made the capture's taps 0.6 ns late.
+row made the capture's taps 0.6 ns late. What crowds the inner corner is
+the pilot tracker's datapath, which lies across it between its units on
+both sides; revision B's raised edge put more of it into the west leg, and
+the crossings there are 13,842 against revision A's 6,141 (run record The
+nets at the notch's inner corner). The corner ends with no short edge, but it stays
+revision B's fullest spot.
 
 The clock changes came from the insertion delay, sign-off's mean arrival
 at the clk_dsp clock pins (run record Clock balance): every tap was padded

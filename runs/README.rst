@@ -309,6 +309,16 @@ both modes. Overflow is what global routing reported, and DRC is the detailed ro
      - none on either
      - 0 on both
      - 648,995 (A), 661,706 (B) of cells (sign-off)
+   * - ``27_notch_corner``, both revisions' recorded layouts, read only
+     - global routing: gcell edges over their adjusted capacity within 100 um of the notch's inner
+       corner, 817 on B (2,154 tracks over) and 396 on A (709); over half of B's crossings are the
+       pilot datapath's nets
+     - not timed
+     - not timed
+     - not timed
+     - none short of free tracks on either
+     - not routed again
+     - unchanged
 
 The routed layouts of the last runs are in ``layout.png`` (revision A) and ``layout_b.png``
 (revision B), drawn without the power grid. The placement

@@ -15,7 +15,8 @@ clock edge before (`runs/23_bank_clock_gates.rst`), the layout changes
 that closed revision B with them (`runs/24_release_1_2_closure.rst`), the
 clk_dsp tree's gates taps and balance on the routed layout
 (`runs/25_clock_balance.rst`), and the hold repair after that balance with
-its last round of sizes (`runs/26_balance_hold.rst`). The
+its last round of sizes (`runs/26_balance_hold.rst`), and what crowds
+revision B's notch corner (`runs/27_notch_corner.rst`). The
 block holds two revisions. Revision A is for the current stepping. Revision
 B is for the next one, whose filter grows by a second subband path: the
 notch's top edge stands 106.08 um higher, and the layout is made by an ECO
@@ -116,7 +117,9 @@ Closed:
   again and repairs hold to the 0.1 ns margin, and setup to its margin
   where it misses (`runs/26_balance_hold.rst`).
 - The cell area by cause, band and slack (`make area-causes`,
-  `make area-causes-b`) and by the step that added it (`make cell-causes`).
+  `make area-causes-b`) and by the step that added it (`make cell-causes`),
+  and the crowded gcell edges at the notch's inner corner with the units
+  whose nets cross them (`make corner-nets`, `make corner-nets-b`).
 - The hand-off views' flow (`make views`, checked by `make check-views`):
   GDS, abstract, Liberty at ss, tt and ff for the functional and scan shift
   modes, each corner in a run of its own, SPEF at each corner, an SDC for
@@ -161,8 +164,10 @@ after the second round could stay off it; the netlist fills 39.7% of the frozen 
 free area, under the 42% it was derived from; revision B's global routing
 in the north edge strip changed from failing to clean with small changes
 of its placement until the strip was kept free, and the margin at the
-notch's inner corner (139% of the router's target, no short edge) is
-small; the flow's own final figures and the SRAM pin slew check use the
+notch's inner corner (135% of what detailed routing can fill, no short
+edge) is small: the pilot tracker's datapath lies across that corner
+between its units on both sides, and its nets make over half of the
+crossings there (`runs/27_notch_corner.rst`); the flow's own final figures and the SRAM pin slew check use the
 router's extraction, which reads long wires with less coupling than
 sign-off's (`runs/19_view_extraction.rst`).
 
@@ -191,6 +196,7 @@ with its bad case, and ends with one line that counts them. It took
 | `make cell-causes` | revision A's cells by the step that added them |
 | `make clock-power` | revision A's clock power by part and its register banks, after a sign-off run |
 | `make area-causes`, `make area-causes-b` | the cell area of a placed layout by cause, logic band and slack at placement |
+| `make corner-nets`, `make corner-nets-b` | the gcell edges over capacity at the notch's inner corner after global routing, and the units whose nets cross them |
 | `make unit` | the five unit testbenches |
 | `python3 tests/cases/bench/generate.py` | regenerates the bench's expected values from the model |
 
