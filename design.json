@@ -63,6 +63,9 @@
       "tb/tb_test_acquisition.sv",
       "tb/tb_test_tracking.sv",
       "tb/tb_test_loops.sv",
+      "tb/tb_test_reads.sv",
+      "tb/tb_test_queue.sv",
+      "tb/tb_test_edges.sv",
       "tb/tb_mouflon_trk.sv"
     ],
     "inc": [],
@@ -74,7 +77,10 @@
       "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
       "+test=acquisition",
       "+test=tracking",
-      "+test=loops"
+      "+test=loops",
+      "+test=reads",
+      "+test=queue",
+      "+test=edges"
     ]
   },
   "spec": "doc/spec.rst",

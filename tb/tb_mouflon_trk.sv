@@ -150,6 +150,9 @@ module tb_mouflon_trk;
   tb_test_acquisition u_test_acquisition ();
   tb_test_tracking u_test_tracking ();
   tb_test_loops u_test_loops ();
+  tb_test_reads u_test_reads ();
+  tb_test_queue u_test_queue ();
+  tb_test_edges u_test_edges ();
 
   // ------------------------------------------------------------------
   // checks
@@ -473,6 +476,9 @@ module tb_mouflon_trk;
       "acquisition": u_test_acquisition.run();
       "tracking": u_test_tracking.run();
       "loops": u_test_loops.run();
+      "reads": u_test_reads.run();
+      "queue": u_test_queue.run();
+      "edges": u_test_edges.run();
       default: fail($sformatf("unknown run %s", test));
     endcase
     finish();
