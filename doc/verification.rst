@@ -5,7 +5,7 @@ The top-level testbench ``tb_mouflon_trk`` drives the block through its
 ports only and checks what comes out of them. It was written from the
 specification, the interface specification and the unit sections, by an
 engineer who did not write the RTL. Each run is chosen by ``+test=NAME``, and
-the sign-off command runs the six runs listed in ``design.json``, each with
+the sign-off command runs the nine runs listed in ``design.json``, each with
 ``+period_ns`` for clk_dsp. A run prints ``BENCH PASS`` as its last line only
 when every check passed, and ``BENCH FAIL`` with the first failure otherwise.
 
@@ -65,10 +65,11 @@ Runs
 ----
 
 The run times are the simulator's wall-clock seconds as the sign-off command
-measured them on the RTL as it stood at the last run, 11.3 s for the six runs
-together (``rtl_simulation_s``). The same runs took 18.2 s while the machine
-was loaded by other work. The limit is 40 s, and we keep well clear of it
-because the load moves the figure that much.
+measured them on the RTL of commit ``50897d5``, 29.9 s for the nine runs
+together (``rtl_simulation_s``), while a release build ran beside it. The six
+earlier runs took 11.3 s on an idle machine in release 1.1 and 25.9 s in the
+recorded run of release 1.2's layouts. The limit is 40 s, and we keep clear
+of it because the load moves the figure that much.
 
 .. list-table::
    :header-rows: 1
@@ -92,7 +93,7 @@ because the load moves the figure that much.
        give ``FIGURE symbol_cycles`` and ``FIGURE hypothesis_cycles``, which
        must be at most 2,304, and the worse of the two cases is printed.
        WINDOW_DROPS, REPORT_DROPS and PACKET_ERRORS stay 0.
-     - 2.1 s
+     - 4.4 s
    * - registers
      - reads of the whole map after reset, writes of four patterns to every
        read-write register, writes to read-only and unused addresses, a
@@ -127,7 +128,7 @@ because the load moves the figure that much.
        reset clears IRQ_EN. STATUS and PERIOD clear, the time base locks
        again at the first mark after RUN, and a mark off the frame restarts
        it.
-     - 0.7 s
+     - 1.6 s
    * - acquisition
      - three satellites whose sync symbols fall in the sync window, 0, 9 and
        19 kHz from a bin centre (shifts 1, -2 and 3) on both sync sequences,
@@ -145,7 +146,7 @@ because the load moves the figure that much.
        to 2 end within 500 Hz of the true Doppler, and channel 3 is dropped
        at its 16th pull-in update. Outside pull-in every channel updates
        every 16 periods, and DETECTIONS matches the reports.
-     - 2.7 s
+     - 5.7 s
    * - tracking
      - 160 periods at F = 5, SYNC_OFFSET 250. Channels 0 to 3 have 47 to
        240 kHz of Doppler and rates of 1 to 3 LSB. Channels 4 and 5 are
@@ -161,7 +162,7 @@ because the load moves the figure that much.
        written pattern's pilot count, and the update in flight shows the
        old or the new one. No report has more than 32 pilots, and the
        coasted flag is set exactly when there are none.
-     - 2.6 s
+     - 6.3 s
    * - loops
      - 45 periods at F = 5 with 16 channels, carrier aiding (AIDING
        3,670), the DLL integrator (KDI 4), a lock amplitude and a search
@@ -181,7 +182,58 @@ because the load moves the figure that much.
        After the last time RUN is set, every channel updates at least twice,
        16 periods apart, with no report dropped or in pull-in, and
        WINDOW_DROPS, REPORT_DROPS and PACKET_ERRORS stay 0.
-     - 3.0 s
+     - 6.8 s
+   * - reads
+     - the read-write registers written with distinct values and CTRL
+       with ACQ_EN and IRQ_EN, RUN clear. Reads of every COUNT from 1 to
+       15 at five start addresses, one of them 0xFFFD so that the address
+       wraps. Two bursts of 15 reads, every COUNT once in random order,
+       all sent before the first response, with the host ready 35% and
+       65% of cycles. Then 18 periods of the workload case at F = 5 with
+       about 600 reads of every COUNT in random bursts of one to four,
+       the host ready half the cycles
+     - Every response is compared word for word, header and length
+       included, with the written values, the reset values, ID, and 0 at
+       unused addresses, and responses come in request order. Every
+       channel report is compared with the model and comes in the order of
+       its period, and channel reports come while reads are open. With RUN
+       clear no other report comes. REPORT_DROPS and PACKET_ERRORS stay 0
+     - 1.0 s
+   * - queue
+     - 34 periods at F = 5, SYNC_OFFSET 130, 16 channels handed over
+       exactly, every slot valid, acquisition enabled with a search that
+       never detects. Slots 4 to 8 have t = 287 and slots 9 and 10 t = 0,
+       so the sync windows of the frames at periods 10 and 25 complete
+       while an older channel window waits for the engine. Back-pressure
+       30% of cycles
+     - Every report is compared with the model word for word and must come
+       in the order in which the model starts the jobs, so each of the two
+       sync windows is served ahead of the older channel window (engine
+       queue rule 3), by at least 786 cycles in the model. The passed
+       window's report comes. No detection report, and WINDOW_DROPS,
+       REPORT_DROPS and PACKET_ERRORS stay 0
+     - 1.6 s
+   * - edges
+     - 51 periods at F = 5 with 9 channels. Channel 0 is in pull-in and the
+       host clears its ACTIVE during its update of period 3, while channel
+       1 waits for its own pull-in. Channel 2 has FRAME_LEN 0 in CONTROL,
+       a 256-symbol frame. Channels 3 to 5 are handed over with their lock
+       count at 13, 14 and 15, LOCK_UPDATES 15 and LOCK_PHASE 255. Then,
+       with ``scan_mode`` high, each reset pin alone and both together are
+       pulsed for 40 ns, once with a read response held on ``pkt_out``
+     - Every channel report is compared with the model word for word.
+       Channel 0 reports its pull-in updates up to period 3 and nothing
+       after. Channel 1 coasts in its slot, starts its pull-in no earlier
+       than 19 periods after that end, and converges, and the other
+       channels get their own windows in between. Channel 2's pilot counts
+       follow the 256-symbol frame, and the LOCKED flag of channels 3 to 5
+       follows a count that stops at 15. STATUS, PERIOD, UPDATES and the
+       drop and error counters are read. In scan mode ``pkt_in_ready``
+       falls at once and is back within 110 ns, sooner than in the
+       functional mode, ``rst_sys_n`` drops ``pkt_out_valid`` and ``irq``
+       at once and cuts the response, and only ``rst_dsp_n`` clears the
+       registers
+     - 2.2 s
 
 The model places the sequencer's and the tracker's events at estimated
 cycles, so the runs keep host writes clear of the period boundaries: the
@@ -276,20 +328,68 @@ Review findings
 Coverage and mutants
 --------------------
 
-The six runs reach 99.5% of the RTL's lines and 99.4% of its branches
-(``signoff run signoff/mouflon_trk.toml --only coverage``). What is left
-is listed under Not covered below, together with case defaults that no
-input reaches and the scan-mode arm of the reset synchronizer.
+The nine runs reach 99.69% of the RTL's lines (2,587 of 2,595) and 99.63%
+of its branches (1,356 of 1,361) in the function run of commit ``50897d5``
+(``signoff run signoff/mouflon_trk.toml --only coverage``). The bank clock
+gates of release 1.2 took out enable branches that the runs covered, which
+left 99.34% with the first six runs. The edges run reaches four of the nine
+branches that were left. The five still left are these, and no input
+reaches any of them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - branch
+     - why no input reaches it
+   * - capture, a window dropped for want of a slot (``trk_capture.sv``
+       line 253)
+     - All four slots must be held by windows whose jobs have not started,
+       which is a queue of four windows (see below).
+   * - capture, the drop count stopping at 65,535 (line 397)
+     - It needs 65,535 dropped windows, and no window can be dropped.
+       Even then it would take at least 33,000 symbol periods, far beyond
+       the bench's 40 s.
+   * - the phasor and twiddle tables' ``default`` items
+       (``trk_phasor_rom.sv`` line 269, ``trk_twiddle_rom.sv`` line 77)
+     - The case selects on a point of the quarter wave, 0 to 256 and 0 to
+       64, and every one of these values has an item of its own.
+   * - the pilot datapath's ``default`` state (``trk_pilot_datapath.sv``
+       line 528)
+     - Each of the nine state codes has its own item. Reset gives the idle
+       state and no transition makes any other code.
 
 The mutant check catches 26 of the 30 mutants drawn over all modules (87%,
-the bar is 85%) and 18 of the 20 drawn in control logic (90%). Before the
-loops run and the long packet count it caught 25 and 16. Mutant 8 (bit 0
-of the arctangent's scale held at 0) and mutant 111 (carrier aiding) are
-caught by the loops run, and mutant 98 (bit 11 of the PACKET_ERRORS
-increment) by the registers run. The survivors below change no output
-under any input, so no test can catch them. The check leaves them as
-survivors because its proof or its memory pin analysis did not finish on
-a design of this size.
+the bar is 85%) and 16 of the 20 drawn in control logic (80%, the bar is
+70%), on the same draw as before the three new runs, which caught 25 and 16.
+The reads run catches mutant 29, the output buffer's gate of word 5 held
+open, which overwrites word 5 of a report with each later word: before it,
+no run read more than five registers in one packet with values that differ.
+The survivors below change no output under the inputs that the interface
+specification allows. The check leaves them as survivors because its proof
+or its memory pin analysis did not finish on a design of this size, or, for
+95 and 100, because inputs that the specification forbids do reach them.
+
+A queue of four windows needs four windows completed and not yet started.
+Once the oldest channel window has completed, the engine can only finish
+its current job, run the one hypothesis that follows a channel job, and
+serve sync windows, which leave the queue as they start, because the
+channel window's NCO answer comes within about 1,340 cycles of its
+channel's previous job start (seen on the RTL in a throwaway copy of the
+queue run). The oldest window then waits at most about
+2,100 cycles (262 samples), and in any 288 samples at most two channel
+windows complete, since the windows of periods j and j + 2 end at least
+289 samples apart. With the one sync window of a frame that makes three.
+A restart mark could give a second sync window, but no earlier than 2,056
+cycles after the first. The model's sequencer agrees: in about 1,900 cases
+with varied timings, sync offsets, pull-ins and a restart mark, its queue
+reached three windows in five cases, each for one cycle, and never four.
+This is an argument and a search, not a proof. Samples faster than one in
+8 cycles, which the interface specification forbids, or an NCO answer held
+for about one more symbol period, would fill the queue. The specification
+bounds the answer only from the previous update's write-back, whose time it
+does not bound, so the argument rests on this RTL's tracker and not on the
+specification alone.
 
 .. list-table::
    :header-rows: 1
@@ -316,7 +416,8 @@ a design of this size.
        come in one unbroken run of 256. A new scan starts only with the
        next channel job, at least 1,024 cycles later, and a reset clears
        ``pair_half``. So ``pair_half`` is never high without
-       ``entry_valid``, which a throwaway check over all six runs confirmed.
+       ``entry_valid``, which a throwaway check over release 1.1's six runs
+       confirmed.
    * - 25
      - the scan's ``map_addr`` without reset
      - The address reaches only the pilot map's read port, which is read
@@ -324,19 +425,33 @@ a design of this size.
        is loaded at every edge of the tracker's clock together with it, so
        the address is right whenever a read is made. Only the memory's idle
        address pins change between a reset and the next edge.
-   * - 99
+   * - 102
      - the pilot buffer's ``done`` without reset
      - ``done`` is part of the tracker's ``busy``, so while it is high the
        tracker's clock runs, also in reset, and at its first edge ``done``
        takes the reset value of ``add_last``. The reset synchronizer holds
        the reset for at least two clk_dsp edges after any pulse on the pin.
-   * - 109
+   * - 112
      - ``add_last`` taken out of the pilot buffer's ``busy``
      - ``add_last`` is high two cycles after the last readout word, and the
        sequencer's ``engine_active`` stays high for 32 cycles after the
        engine goes idle, so the tracker's clock runs then anyway. A
-       throwaway check over all six runs found ``add_last`` high 445
-       times, never without ``engine_active``.
+       throwaway check over release 1.1's six runs found ``add_last`` high
+       445 times, never without ``engine_active``.
+   * - 100
+     - the sequencer's gate of queue entry 3 held closed
+     - Entry 3 is written only when four windows wait in the queue, which
+       no allowed input brings about (see above). The queue run serves
+       sync windows ahead of older channel windows with every report
+       checked, and passes with this mutant on.
+   * - 95
+     - the queue's shift held on for entry 2 (``i >= pop_index`` held at
+       1 for i = 2)
+     - Entry 2 then takes entry 3 at every job start. That is the right
+       move whenever the job is taken from entries 0 to 2, and it differs
+       only when a job is taken from entry 3, which needs four windows in
+       the queue again. The queue run takes jobs from entry 1 twice and
+       passes with this mutant on.
 
 X check
 -------
@@ -428,8 +543,8 @@ Not covered
   latencies other than those the interface specification states.
 * Metastability and wire delays at the crossings. The simulation has none,
   so the crossings rest on their structure and constraints.
-* Scan: ``scan_en`` and ``scan_mode`` are held low and ``scan_out`` is not
-  checked.
+* Scan: ``scan_en`` is held low and ``scan_out`` is not checked.
+  ``scan_mode`` is raised only in the edges run, around its resets.
 * REPORT_DROPS under a host that stalls during tracking. The drop rule is
   checked with read responses only.
 * A report path whose arbitration order matters: the runs never present
@@ -438,9 +553,14 @@ Not covered
   periods other than 12.207 ns.
 * RUN low for less than its minimum of 256 cycles, which the specification
   forbids.
-* Windows dropped for want of a capture slot, which no run provokes, a lock
-  count that reaches 15 (15 good updates in a row, 240 periods), FRAME_LEN
-  0 in a channel's CONTROL, and ACTIVE cleared for the channel in pull-in.
+* A queue of four windows, and windows dropped for want of a capture slot,
+  which needs all four slots held. No input that the interface
+  specification allows leads there (see Coverage and mutants).
+* A lock count that reaches 15 by itself, which takes 15 good updates in a
+  row, 240 periods. The edges run hands the channels over with the count
+  near its top instead. LOCK_COUNT cannot be read at the ports, and once
+  LOCKED is set a count that wrapped to 0 gives the same reports as one
+  that stops at 15, so the stop itself is not checked.
 * Where RUN is cleared relative to the sequencer's state. The loops run
   places its points by sample count, and they were seen to fall in the
   states that the table of runs names when the run was written. The
