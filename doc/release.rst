@@ -59,6 +59,12 @@ What changed
 - ``make corner-nets`` and ``make corner-nets-b`` give the gcell edges over
   capacity at the notch's inner corner after global routing, and the units
   whose nets cross them.
+- The testbench has three more runs, with cases from the model: ``reads``
+  (read packets of every COUNT, back to back, under back-pressure and among
+  channel reports), ``queue`` (sync windows served ahead of older channel
+  windows) and ``edges`` (a pull-in ended by the host, a 256-symbol frame,
+  the lock count at 15 and resets in scan mode). The earlier runs, their
+  cases and the testbench's shared parts are unchanged.
 
 Why
 ===
@@ -81,6 +87,17 @@ the crossings there are 13,842 against revision A's 6,141 (run record The
 nets at the notch's inner corner). The corner ends with no short edge, but it stays
 revision B's fullest spot.
 
+The new runs came from the mutant check. Two survivors of the gates change
+outputs: the output buffer's gate of word 5 held open, which only a report
+of more than six words shows, and the sequencer's gate of queue entry 3 held
+closed, which only a queue of four windows shows. No run read more than
+five registers at once, so ``reads`` was added, and it catches the first.
+No allowed input fills the queue to four with this RTL, so the second stays
+a survivor, and ``queue`` checks the deepest ordering that the queue rules
+allow. The gates had also taken out enable branches that the runs covered,
+and ``edges`` reaches four branches that no run reached (run record Release
+1.2: three testbench runs for the bank gates' survivors).
+
 The clock changes came from the insertion delay, sign-off's mean arrival
 at the clk_dsp clock pins (run record Clock balance): every tap was padded
 up to the latest, the pilot tracker's tap whose tree the builder had
@@ -102,16 +119,18 @@ revisions.
 Where it stands
 ===============
 
-Both revisions pass every sign-off check but the mutant bar (25 of 30
-caught against 85%), whose new survivors the locked testbench cannot reach;
-the release run gives SIGNOFF FAIL on that bar alone, and every own check
-passes. On the workload at tt revision A draws 106.50 mW (24.53 mW clock)
-against release 1.1's 122.49 mW (29.38 mW), and revision B 107.05 mW
-(24.34 mW) against 123.21 mW (29.68 mW). The clk_dsp insertion delay and
-skew at ss are 3.74 and 0.25 ns on A (bounds 3.89 and 0.37) and 3.75 and
-0.25 ns on B (3.92 and 0.38). Setup slack at ss is +0.595 ns on A and
-+0.399 ns on B, and hold slack at ff +0.083 and +0.080 ns. Open: the mutant bar and branch coverage
-(99.34% against 99.4%), both on the locked testbench.
+Both revisions give SIGNOFF PASS with the release bars, from a fresh clone
+of commit ``50897d5``, and every own check passes. On the workload at tt
+revision A draws 106.50 mW (24.53 mW clock) against release 1.1's 122.49
+mW (29.38 mW), and revision B 107.05 mW (24.34 mW) against 123.21 mW (29.68
+mW). The clk_dsp insertion delay and skew at ss are 3.74 and 0.25 ns on A
+(bounds 3.89 and 0.37) and 3.75 and 0.25 ns on B (3.92 and 0.38). Setup
+slack at ss is +0.595 ns on A and +0.399 ns on B, and hold slack at ff
++0.083 and +0.080 ns. The testbench's nine runs reach 99.69% of the lines
+and 99.63% of the branches, and the mutant check catches 26 of 30 over all
+modules and 16 of 20 in control logic. Open: the saving on A is 27% over
+its prediction, against the 20% aimed at, and two control mutants survive
+that only a queue of four windows would show.
 
 Release 1.1 notes
 =================

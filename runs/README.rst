@@ -319,6 +319,16 @@ both modes. Overflow is what global routing reported, and DRC is the detailed ro
      - none short of free tracks on either
      - not routed again
      - unchanged
+   * - ``28_bench_runs``, both revisions' recorded layouts, three testbench runs added
+     - function checks of ``50897d5``: mutants 26 of 30 and 16 of 20, coverage 99.69% of lines
+       and 99.63% of branches; release run from a fresh clone of ``50897d5``: SIGNOFF PASS on
+       both, own checks pass
+     - +0.595 (A), +0.399 (B), sign-off, unchanged
+     - 0
+     - +0.083 (A), +0.080 (B), sign-off, unchanged
+     - the release build's layouts are the recorded ones
+     - 0 on both
+     - unchanged
 
 The routed layouts of the last runs are in ``layout.png`` (revision A) and ``layout_b.png``
 (revision B), drawn without the power grid. The placement

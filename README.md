@@ -9,22 +9,23 @@ pseudorange, Doppler and carrier phase over a 32-bit packet port. It is one
 flat sky130 block, `mouflon_trk`, with eight SRAM macros in an L-shaped
 outline, running at 81.92 MHz.
 
-This is the work towards release 1.2, which gates the register banks that
+This is release 1.2, which gates the register banks that
 rarely load: 81 clock gates in the RTL hold 3,233 flops that took every
 clock edge before (`runs/23_bank_clock_gates.rst`), the layout changes
 that closed revision B with them (`runs/24_release_1_2_closure.rst`), the
 clk_dsp tree's gates taps and balance on the routed layout
 (`runs/25_clock_balance.rst`), and the hold repair after that balance with
-its last round of sizes (`runs/26_balance_hold.rst`), and what crowds
-revision B's notch corner (`runs/27_notch_corner.rst`). The
+its last round of sizes (`runs/26_balance_hold.rst`), what crowds
+revision B's notch corner (`runs/27_notch_corner.rst`), and three
+testbench runs that catch the gates' new survivor and reach four more
+branches (`runs/28_bench_runs.rst`). The
 block holds two revisions. Revision A is for the current stepping. Revision
 B is for the next one, whose filter grows by a second subband path: the
 notch's top edge stands 106.08 um higher, and the layout is made by an ECO
 on revision A's final database, with the same RTL, scan chains, SRAM places
-and west and north pins. At this commit both revisions pass every sign-off
-check but the mutant bar, whose new survivors the locked testbench cannot
-reach, so sign-off gives SIGNOFF OPEN on both, and the release run SIGNOFF
-FAIL on that bar alone (see Status). Release 1.1 (commit `b42a774`) signs both off without the
+and west and north pins. Both revisions are signed off: the release run
+from a fresh clone of commit `50897d5` gave SIGNOFF PASS on both, and every
+own check passes (see Status). Release 1.1 (commit `b42a774`) signs both off without the
 bank gates and builds from its commit. The release notes are in
 `doc/release.rst`.
 
@@ -32,9 +33,12 @@ bank gates and builds from its commit. The release notes are in
 
 ## Targets and results
 
-The figures come from the sign-off runs recorded in `runs/signoff.csv`
-(sources of commit `b64c5da`, at 8 layout threads; run record
-`runs/26_balance_hold.rst`). Slack that involves an SRAM rests on the
+The layout, timing and power figures come from the sign-off runs recorded in
+`runs/signoff.csv` (sources of commit `b64c5da`, at 8 layout threads; run
+record `runs/26_balance_hold.rst`), and the release run from a fresh clone
+of commit `50897d5` gave the same figures. The testbench's figures come from
+the function run of commit `50897d5` (run record `runs/28_bench_runs.rst`),
+and the release run gave the same. Slack that involves an SRAM rests on the
 kit's typical-only view with a 10% derate and is an estimate, and so are
 power and IR drop, where each SRAM counts as 2.5 mW.
 
@@ -58,7 +62,9 @@ power and IR drop, where each SRAM counts as 2.5 mW.
 | clk_dsp insertion delay and skew at ss | at most 3.89 and 0.37 ns on A, 3.92 and 0.38 ns on B | 3.74 ns, 0.25 ns | 3.75 ns, 0.25 ns | met |
 | SRAM address and mask pin slew | 0.08 ns, what the inv_16 at the pin gives | own check passes on all 167 pins | the same | met |
 | revision comparison | no SRAM moved, no kept pin moved | | passes, and fails on a seeded bad copy | met |
-| sign-off | SIGNOFF PASS and the project's own checks | SIGNOFF OPEN (mutants 25 of 30 against 85%, listed); own checks pass | SIGNOFF OPEN (the same mutants); own checks pass | open |
+| testbench coverage | at least 99.5% of lines and 99.4% of branches, no exclusion | 99.69% of lines, 99.63% of branches | the same RTL and testbench | met |
+| mutants | at least 26 of 30 over all modules and 14 of 20 in control logic | 26 of 30, 16 of 20 | the same | met |
+| sign-off | SIGNOFF PASS and the project's own checks | SIGNOFF PASS with the release bars (`50897d5`); own checks pass | SIGNOFF PASS with the release bars (`50897d5`); own checks pass | met |
 
 Synthesis gives 43,727 cells with the bank gates, mostly for the flops of
 the packet port and the tracker (`runs/place_twiddle_width.rst`); half the
@@ -72,14 +78,15 @@ and taps on OpenRCX's extraction (`runs/25_clock_balance.rst`).
 ## Status
 
 Both revisions with the bank gates pass every check of the sign-off command
-but the mutant bar (25 of 30 caught against 85%), which stands in
-`signoff/pending`, so sign-off gives SIGNOFF OPEN on both. Every own check
-passes on both. The RTL and the outline are frozen (the specification,
+with the release bars, so sign-off gives SIGNOFF PASS on both, and
+`signoff/pending` is empty. Every own check passes on both. The RTL and the outline are frozen (the specification,
 section RTL freeze); the bank gates are a clock gating change under that
 rule, with the power report of the run record as its reason. The outline is
 a locked goal of sign-off: die_area_um2, the bounding box, at most
-4,421,300 um2. The testbench (`tb/`, `tests/cases/bench/`) stands in the
-locked files beside the limits, and sign-off's lock check compares it.
+4,421,300 um2. The testbench's shared parts, its first six runs and their
+cases (`tb/`, `tests/cases/bench/`) stand in the locked files beside the
+limits, and sign-off's lock check compares them; the top module, the three
+runs of this release and their cases are the project's.
 
 Closed:
 
@@ -88,10 +95,15 @@ Closed:
   the verification plan (`doc/verification.rst`), the integration notes
   (`doc/integration.rst`) and the release notes (`doc/release.rst`).
 - The full RTL, the bit-accurate reference model and its tests, five unit
-  testbenches and the top-level testbench, whose six runs pass with both
-  throughput figures at 2,304 cycles. Coverage is 99.54% of lines and
-  99.34% of branches (this release asks 99.5% and 99.4%), and the mutant
-  check catches 25 of 30 over all modules (open, below).
+  testbenches and the top-level testbench, whose nine runs pass with both
+  throughput figures at 2,304 cycles, in 29.9 s together. Coverage is
+  99.69% of lines and 99.63% of branches (this release asks 99.5% and
+  99.4%), and the mutant check catches 26 of 30 over all modules and 16 of
+  20 in control logic (bars 26 and 14). The runs `reads`, `queue` and
+  `edges` are this release's (`runs/28_bench_runs.rst`): `reads` catches
+  the output buffer's word-5 gate held open, and `edges` reaches a pull-in
+  ended by the host, a 256-symbol frame, the lock count at 15 and resets in
+  scan mode.
 - Revision A's flow from synthesis to GDS: scan chains, a planned scan_en
   tree, the clk_dsp trunk, timing repair with a setup margin taken from the
   gap between the flow's estimate and sign-off, clock nets routed first,
@@ -126,29 +138,21 @@ Closed:
   each mode, the netlist and a pin table; `scripts/model_figures.py` reads
   the models' clock figures for the integration notes.
 
-Open, each a row of `signoff/pending`:
-
-- Mutants: 25 of 30 caught against 85% on both revisions (release 1.1: 26
-  of 30). A stuck-open word gate of the output buffer survives, and so does
-  a stuck-closed entry gate of the sequencer in the control draw, which
-  still passes its bar. Each changes an output only on a case that the
-  locked testbench never sends (a report of more than 6 words, a queue of
-  four windows).
-
-Open without a row: branch coverage, 99.34% (1,352 of 1,361) against this
-release's 99.4% (release 1.1: 99.4%). The gates took out the enable
-branches of the banks, which the testbench covered, and the 9 branches
-left uncovered are release 1.1's; the locked testbench cannot add any.
+Open: nothing stands in `signoff/pending`. Two mutants of the control
+draw survive that change outputs only with four windows in the sequencer's
+queue (95 and 100), and no input that the interface specification allows
+fills the queue to four with this RTL: an argument from the queue rules and
+a search of the model, not a proof (`doc/verification.rst`, Coverage and
+mutants). The saving on A is 27% over the prediction, against the 20% that
+this release aimed at (below).
 
 Release run: `make signoff SIGNOFF_FLAGS=--release` from a fresh clone of
-commit `8bb5c8f` (the sources of the recorded figures with the record), at
-the default thread count, gave SIGNOFF FAIL on both revisions on the mutant
-bar alone (with the release bars an open item fails), passed sign-off's
-record check on both (17 of 17 items) and every own check, in 83 minutes
-beside other runs; its netlist and final layouts are byte for byte the
+commit `50897d5`, at the default thread count, gave SIGNOFF PASS on both
+revisions, with the lock compared, sign-off's record check passing on both
+(17 of 17 items) and every own check passing, in 72 minutes
+beside other runs. Its netlist and both final layouts are byte for byte the
 recorded ones. `make views` and `make check-views` on that build pass every
-item on both revisions, and the integration notes give the models' figures
-and the view check's slack from them (`runs/26_balance_hold.rst`).
+item on both revisions (`runs/28_bench_runs.rst`).
 
 Other weaknesses: the measured saving on A is 27% over the prediction,
 because the prediction gave each register only its share of the leaf net's
@@ -169,7 +173,12 @@ edge) is small: the pilot tracker's datapath lies across that corner
 between its units on both sides, and its nets make over half of the
 crossings there (`runs/27_notch_corner.rst`); the flow's own final figures and the SRAM pin slew check use the
 router's extraction, which reads long wires with less coupling than
-sign-off's (`runs/19_view_extraction.rst`).
+sign-off's (`runs/19_view_extraction.rst`); the lock count's stop at 15
+cannot be seen at the ports, so a count that wrapped would pass the
+testbench; and the design's own assertions in the correlator and the
+arctangent do not wait for reset, so that on some random start states
+(not those that sign-off uses) they stop a run before the reset acts
+(`runs/28_bench_runs.rst`).
 
 ## Using the repository
 
@@ -190,7 +199,7 @@ with its bad case, and ends with one line that counts them. It took
 | `make place` | synthesis, floorplan, scan flop swap, power grid, placement and scan chains |
 | `make gds` | revision A, every stage to the GDS (`make balance` is the clock balance on the routed layout, between routing and fill) |
 | `make revision-b` | revision B, the ECO's stages on revision A's final layout, to the GDS |
-| `make signoff` | both revisions from a clean checkout, the sign-off command on each, then the project's own checks on both (55 minutes at 8 cores in release 1.2's release run; `SIGNOFF_FLAGS=--release` adds the release bars, and `--record` must run on its own) |
+| `make signoff` | both revisions from a clean checkout, the sign-off command on each, then the project's own checks on both (72 minutes at 8 cores in release 1.2's release run, beside other runs; `SIGNOFF_FLAGS=--release` adds the release bars, and `--record` must run on its own) |
 | `make views`, `make check-views` | the hand-off views of both revisions and their check |
 | `make compare-revisions` | the comparison of the two final layouts |
 | `make cell-causes` | revision A's cells by the step that added them |
