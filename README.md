@@ -191,7 +191,7 @@ design, bench, coverage, mutants), revision A's flow through placement, the
 floorplan check on the placed layout and on a seeded bad one, the
 equivalence proof, sign-off's early run and the four-state check after reset
 with its bad case, and ends with one line that counts them. It took
-6 minutes 23 seconds on a clean clone of commit `3895de2`, at 8 threads.
+6 minutes 8 seconds on a clean clone of commit `646e083`, at 8 threads.
 `.ci/run` installs what they need and calls it.
 
 | command | what it does |
