@@ -27,35 +27,40 @@ which is then rounded up to a whole number of row pairs, so that the notch's top
 boundary. If the macro rows did not fit in that height, the script would raise it and warn, and the
 floorplan check would then fail on utilization.
 
-.. list-table:: Outline of the current netlist
+.. list-table:: Outline of the frozen netlist (release 1.3)
    :header-rows: 1
 
    * - figure
      - value
    * - standard-cell area after the scan swap
-     - 558,267 um2 (43,631 cells from synthesis)
+     - 530,827 um2 (43,735 cells from synthesis, with the bank gates)
    * - macro area, eight SRAMs
      - 1,819,739 um2
    * - halo area
      - 157,396 um2
+   * - height by the rule
+     - 1,706.80 um, rounded up to 1,708.16 um
    * - bounding box W by H
-     - 2,531.84 by 1,746.24 um, 1.45:1
+     - 2,531.84 by 1,708.16 um, 1.48:1, 4,324,788 um2
    * - notch
-     - 1,265.92 by 873.12 um
+     - 1,265.92 by 854.08 um
    * - free area
-     - 1,338,765 um2
+     - 1,266,456 um2
    * - utilization at the floorplan
-     - 41.7%
+     - 41.9%
    * - revision B strip
-     - 105.8 um
+     - 100.04 um, 37 rows of 100.64 um
 
-The bounding box is 1.45:1 rather than the plan's 1.51:1 because synthesis gives 0.56 mm2 of cells
-against the plan's 0.50 mm2. TWIDDLE_WIDTH is the setting that brings the area
-back before the outline is frozen.
+Release 1.0's netlist (43,631 cells, 558,267 um2 after the scan swap) set an outline of 2,531.84 by
+1,746.24 um, which releases 1.0 to 1.2 kept. Area recovery and the bank gates then took the netlist
+down to 39.7% of that outline's free area, so release 1.3 derives the outline again from the frozen
+RTL's netlist. The width does not change, since the north row sets it. The 38.08 um of height that
+the rule takes back comes out of the elbow, between row B and the north row, and half of it out of
+the band over the notch, whose top edge moves down by 19.04 um.
 
-For revision B the notch's top edge moves north by a tenth of the free area over W/2, 105.8 um at
-these figures. Its strip ends at y = 978.9 um, and the lowest macro over the notch, ``u_sb0``,
-starts 306 um higher with its halo, so no SRAM sits in it. The floorplan script stops with an error
+For revision B the notch's top edge moves north by a tenth of the free area over W/2, 100.04 um at
+these figures, which revision B rounds up to 37 whole rows. Its strip ends at y = 954.72 um, and the
+lowest macro over the notch, ``u_sb0``, starts 291.9 um higher with its halo, so no SRAM sits in it. The floorplan script stops with an error
 if a macro or its halo reaches into the notch or the strip.
 
 A non-rectangular die

@@ -566,8 +566,16 @@ RTL freeze
 The RTL is frozen from the commit that records the first sign-off pass of
 revision A (the run record Sign-off pass of revision A). From then on an RTL
 change needs a reason from a report, a review or a failing test, and goes in
-with that reason. The outline is frozen with it at 2,531.84 by 1,746.24 um,
-and the floorplan stops if the netlist no longer fits in that outline. A
-netlist that needs less area keeps the frozen outline, down to 38% of its
-free area. Release 1.2's netlist fills 39.7% of it, since the bank clock
-gates took out the enable multiplexers.
+with that reason. The outline is frozen with it at 2,531.84 by 1,708.16 um,
+which the floorplan's rule gives for the frozen RTL's netlist with the bank
+clock gates: 530,827 um2 of cells after the scan swap fill 41.9% of the
+free area of 1,266,456 um2, and the rule's height of 1,706.80 um rounds up
+to the next row pair. The die is 4,324,788 um2, with a bounding box of
+1.48:1 and a notch of 1,265.92 by 854.08 um. Releases 1.0 to 1.2 kept
+2,531.84 by 1,746.24 um, which release 1.0's larger netlist had set, and
+the netlist filled only 39.7% of it once the bank gates took out the enable
+multiplexers. The floorplan stops if the netlist no longer fits in the
+frozen outline. That leaves 1.36 um of height, about 1,100 um2 of cells or
+some 40 scan flops, so any larger netlist needs a new outline with its
+reason. A netlist that needs less area keeps the frozen outline, down to
+38% of its free area.

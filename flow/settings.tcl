@@ -20,10 +20,12 @@ set least_utilization 0.38
 set macro_halo 10.0
 set revision_b_share 0.1
 
-# The outline was frozen with the RTL. The floorplan still derives it from the netlist and stops if
-# the two differ, so a netlist that no longer fits the frozen outline cannot pass unnoticed.
+# The outline is frozen with the RTL, at 42% of the free area on the frozen RTL's netlist (release 1.3;
+# releases 1.0 to 1.2 kept 1,746.24 um, set by release 1.0's larger netlist). The floorplan still
+# derives it from the netlist and stops if the two differ, so a netlist that no longer fits the frozen
+# outline cannot pass unnoticed.
 set frozen_die_width 2531.84
-set frozen_die_height 1746.24
+set frozen_die_height 1708.16
 
 # The rows keep two row heights and twelve sites from every die edge, so that the rails along the
 # notch edges stay inside the die.
@@ -82,6 +84,7 @@ set padded_cells {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
 # what keeps them within the slew limit that sign-off measures.
 set max_wire_length 800
 set place_density 0.55
+
 set logic_band_limit 0.60
 set driver_distance_limit 25.0
 

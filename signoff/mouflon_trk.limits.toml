@@ -58,8 +58,10 @@ max = 2304
 figure = "bench_hypothesis_cycles"
 max = 2304
 
-# Outline, frozen with the RTL: a 2,531.84 by 1,746.24 um bounding box from 42% starting utilization.
-# Sign-off measures the bounding box, which the revision with the raised notch edge keeps.
+# Outline from 42% starting utilization on the frozen RTL's netlist: the 2,531.84 um width that the
+# north macro row sets, by a height rounded up to row pairs (1,708.16 or 1,713.60 um, as the netlist's
+# exact area falls). Sign-off measures the bounding box, which the revision with the raised notch
+# edge keeps.
 [[goal]]
 figure = "die_area_um2"
-max = 4421300
+max = 4338600
