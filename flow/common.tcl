@@ -243,3 +243,111 @@ proc buffer_bare_ports {} {
   }
   utl::info FLW 60 "$added ports got a buffer of their own"
 }
+
+# The pilot tracker's datapath works between the channel state memory in row B and units on both sides
+# of the notch's inner corner. Placed freely it lay across that corner, where its own nets made most
+# of the router's crossings (run record on the notch corner). For global placement a region holds its
+# registers and the logic that feeds them alone over the notch, clear of the corner and above the
+# given notch edge, sized for the given density, so that only its interfaces cross. Flat synthesis names only the registers, so the
+# logic is found as the fan-in cones of the datapath's registers less every cell that also feeds
+# another register, a macro or a port. The repairs and the clock tree add buffers that join no group,
+# and legalization would push those out of the region, so release_pilot_datapath takes it away after
+# global placement.
+proc is_sequential {inst} {
+  regexp {__(s?e?dfx|s?e?dfr|s?e?dfs|dl|sdlclkp|dlclkp|conb)} [[$inst getMaster] getName]
+}
+
+proc fanin_cone {pins} {
+  set seen {}
+  while {[llength $pins]} {
+    set pin [lindex $pins end]
+    set pins [lrange $pins 0 end-1]
+    foreach driver [[$pin getNet] getITerms] {
+      set inst [$driver getInst]
+      if {![$driver isOutputSignal] || [dict exists $seen $inst] || [[$inst getMaster] isBlock] || [is_sequential $inst]} {
+        continue
+      }
+      dict set seen $inst 1
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend pins $input
+        }
+      }
+    }
+  }
+  return $seen
+}
+
+proc hold_pilot_datapath {notch_y density} {
+  global pilot_datapath_pattern pilot_datapath_setback north_row macro_halo core_margin_x core_margin_y
+  set block [ord::get_db_block]
+  set cells {}
+  set datapath_pins {}
+  set other_pins {}
+  set north_bottom [[$block getDieArea] yMax]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      regexp {^[^./]+} [$inst getName] prefix
+      if {[lsearch -index 0 $north_row $prefix] >= 0} {
+        set north_bottom [expr {min($north_bottom, [[$inst getBBox] yMin])}]
+      }
+    } elseif {![is_sequential $inst]} {
+      continue
+    }
+    set datapath [regexp $pilot_datapath_pattern [$inst getName]]
+    if {$datapath} {
+      lappend cells $inst
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && ![$iterm isClocked]} {
+        if {$datapath} {
+          lappend datapath_pins $iterm
+        } else {
+          lappend other_pins $iterm
+        }
+      }
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      foreach iterm [[$bterm getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend other_pins $iterm
+        }
+      }
+    }
+  }
+  set other_cone [fanin_cone $other_pins]
+  dict for {inst unused} [fanin_cone $datapath_pins] {
+    if {![dict exists $other_cone $inst]} {
+      lappend cells $inst
+    }
+  }
+  set area 0.0
+  set members {}
+  foreach inst $cells {
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED}} {
+      lappend members $inst
+      set area [expr {$area + [[$inst getMaster] getWidth] * double([[$inst getMaster] getHeight])}]
+    }
+  }
+
+  set x0 [expr {[[$block getDieArea] xMax] / 2 + [dbu $pilot_datapath_setback]}]
+  set y0 [expr {$notch_y + [dbu $core_margin_y]}]
+  set y1 [expr {$north_bottom - [dbu $macro_halo]}]
+  set x1 [expr {$x0 + round($area / $density / ($y1 - $y0))}]
+  set region [odb::dbRegion_create $block pilot_datapath]
+  odb::dbBox_create $region $x0 $y0 $x1 $y1
+  set group [odb::dbGroup_create $region pilot_datapath]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  utl::info FLW 31 [format "%d cells of the pilot datapath, %.0f um2, held in (%.1f, %.1f) to (%.1f, %.1f) um" \
+      [llength $members] [expr {$area / 1e6}] [microns $x0] [microns $y0] [microns $x1] [microns $y1]]
+}
+
+proc release_pilot_datapath {} {
+  set block [ord::get_db_block]
+  odb::dbGroup_destroy [$block findGroup pilot_datapath]
+  odb::dbRegion_destroy [$block findRegion pilot_datapath]
+}

@@ -84,8 +84,14 @@ set padded_cells {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
 # what keeps them within the slew limit that sign-off measures.
 set max_wire_length 800
 set place_density 0.55
-
 set logic_band_limit 0.60
+
+# placement: the pilot tracker's registers and the logic that feeds them alone, held in a region of
+# the band over the notch, this far east of its inner corner and above revision B's strip, sized for
+# this density
+set pilot_datapath_pattern {^u_pilot\.u_datapath[./]}
+set pilot_datapath_setback 100.0
+set pilot_datapath_density 0.45
 set driver_distance_limit 25.0
 
 # scan_en tree: leaf buffers for at most 64 loads within 300 um of half perimeter, then buffers for
