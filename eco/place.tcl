@@ -252,6 +252,15 @@ utl::info FLW 81 "$displaced cells displaced from the strip"
 # repairs 40 stood at the notch's inner corner; with the whole strip free, none in any round (run
 # record of release 1.2). Revision A's placement, with its wider band under the north row, leaves the
 # strip as it is.
+#
+# On the outline of release 1.3 revision A's own placement puts about 25,000 um2 of cells into the
+# strip, and placed again they took revision B's bands past their limit. Revision A's cells keep
+# their places, fixed through global placement, and the blockage keeps out only what revision B
+# places. At the strip's two ends its cells reach the band only through the narrow channels beside
+# the row's end macros, and cells kept there filled those channels once the global routes were
+# repaired (1,775 gcell edges short east of the gap between the symbol buffers, 2,736 beside
+# u_bank0's west edge; run record on the notch corner), so the cells beyond the last gap of the row
+# and within the setback of its west end are placed again.
 set north_row_top 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -262,19 +271,35 @@ set core [$block getCoreArea]
 set edge_box [list [$core xMin] [expr {$north_row_top + [dbu $macro_halo]}] [$core xMax] [$core yMax]]
 set edge_blockage [odb::dbBlockage_create $block {*}$edge_box]
 $edge_blockage setSoft
+set north_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [regexp {^([^./]+)} [$inst getName] -> prefix]
+      && [lsearch -index 0 $north_row $prefix] >= 0} {
+    lappend north_boxes [$inst getBBox]
+  }
+}
+set north_boxes [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $north_boxes]
+set kept_x0 [expr {[[lindex $north_boxes 0] xMin] + [dbu 50.0]}]
+set kept_x1 [expr {([[lindex $north_boxes end-1] xMax] + [[lindex $north_boxes end] xMin]) / 2}]
 set edge_cells 0
+set kept_cells {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] in {LOCKED FIRM FIXED NONE}} {
     continue
   }
   set box [$inst getBBox]
   if {[$box xMax] > [lindex $edge_box 0] && [$box yMax] > [lindex $edge_box 1]} {
-    $inst setPlacementStatus NONE
-    incr edge_cells
+    if {[$box xMin] > $kept_x0 && [$box xMax] < $kept_x1} {
+      $inst setPlacementStatus FIRM
+      lappend kept_cells $inst
+    } else {
+      $inst setPlacementStatus NONE
+      incr edge_cells
+    }
   }
 }
-utl::info FLW 90 [format "soft blockage over the north edge strip from (%.1f, %.1f) to (%.1f, %.1f) um, %d cells placed again" \
-    {*}[lmap value $edge_box {microns $value}] $edge_cells]
+utl::info FLW 90 [format "soft blockage over the north edge strip from (%.1f, %.1f) to (%.1f, %.1f) um, %d cells placed again, %d kept from x = %.1f to %.1f um" \
+    {*}[lmap value $edge_box {microns $value}] $edge_cells [llength $kept_cells] [microns $kept_x0] [microns $kept_x1]]
 
 # Global placement goes on from the present places: the displaced cells start among the cells they
 # connect to, and the others move only as far as the density needs. Spreading every cell evenly
@@ -284,6 +309,9 @@ utl::info FLW 90 [format "soft blockage over the north edge strip from (%.1f, %.
 # sites that the placer may fill, above the density asked for, so it stops at 5% overflow rather than
 # its usual 10%. That spreads the fullest bins a little further.
 global_placement -incremental -density $place_density -overflow 0.05
+foreach inst $kept_cells {
+  $inst setPlacementStatus PLACED
+}
 
 # The nets from an SRAM pin register to its inv_16 also carry the register's scan output. Where the
 # next flop of the chain now stands further from the net's driver than the chain stitching allows,

@@ -101,10 +101,11 @@ $(REVB)/final/layout.png: $(REVB)/final/mouflon_trk.def scripts/picture.tcl
 # the raised notch edge and the higher starting utilization, and on the final netlist the scan shift,
 # the four-state check after reset and the SRAM pin slew.
 # Revision B's placement is also held to revision A's chain order, and its cells to bins of 100 um
-# over the whole core: revision A's placed layout fills its fullest bin to 62% of the free sites, and
-# revision B has nine tenths of the free area, so no bin may pass 69%.
+# over the whole core: revision A's placed layout fills its fullest bin to 64.6% of the free sites on
+# the outline of release 1.3 (61.6% on the earlier outline, which gave 69%), and revision B has nine
+# tenths of the free area, so no bin may pass 72% (71.8%, rounded as 68.9% was to 69%).
 REVB_BIN_SIZE := 100
-REVB_BIN_LIMIT := 0.69
+REVB_BIN_LIMIT := 0.72
 area-causes-b: $(REVB)/place/place.odb
 	CHECK_DESIGN=$(REVB)/place/place.odb CHECK_REPORT=$(REVB)/place/area_causes.rpt \
 	  $(call layout,scripts/area_causes.tcl,$(REVB)/place/area_causes.log) > /dev/null || (tail -3 $(REVB)/place/area_causes.log; exit 1)

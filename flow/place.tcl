@@ -220,21 +220,7 @@ foreach {register macro iterm} $registers {
 }
 utl::info FLW 30 "$drivers SRAM pin drivers and $placed_registers pin registers placed beside their pins"
 
-# The region stands over the notch, above revision B's strip, so that revision B's placement can hold
-# it in the same place.
-set die [$block getDieArea]
-set macro_area 0.0
-foreach inst $macros {
-  set box [$inst getBBox]
-  set macro_area [expr {$macro_area + ([$box dx] + 2 * $halo) * double([$box dy] + 2 * $halo)}]
-}
-set free_area [expr {0.75 * [$die dx] * double([$die dy]) - $macro_area}]
-set strip [expr {$row_height * ceil($revision_b_share * $free_area / ([$die dx] / 2) / $row_height - 1e-9)}]
-hold_pilot_datapath [expr {[$die yMax] / 2 + round($strip)}] $pilot_datapath_density
-
 global_placement -timing_driven -density $place_density
-
-release_pilot_datapath
 
 source flow/chains.tcl
 

@@ -85,13 +85,6 @@ set padded_cells {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
 set max_wire_length 800
 set place_density 0.55
 set logic_band_limit 0.60
-
-# placement: the pilot tracker's registers and the logic that feeds them alone, held in a region of
-# the band over the notch, this far east of its inner corner and above revision B's strip, sized for
-# this density
-set pilot_datapath_pattern {^u_pilot\.u_datapath[./]}
-set pilot_datapath_setback 100.0
-set pilot_datapath_density 0.45
 set driver_distance_limit 25.0
 
 # scan_en tree: leaf buffers for at most 64 loads within 300 um of half perimeter, then buffers for
@@ -129,11 +122,12 @@ set bank_gate_reach 200.0
 set bank_drive_wire 800.0
 
 # clk_dsp trunk: clkbuf_16 about 800 um apart, from the pin to a hub 20 um below the north row's
-# halo and on to a tap in each column of each region. Columns are at most 650 um wide, and twice that
-# in the strip along the north edge, where only met3 carries clock wires east and west. A source
-# with fewer than 10 sinks in a column shares a neighbouring column's tap, and a column's bank gates
-# get a tap of their own beside it, which drives them without a tree where they are at most 4 within
-# 800 um of wire. Early taps get clkbuf_4 pads of about 0.2 ns at ss ahead of them, and then a
+# halo and on to a tap in each column of each region. Columns are at most 650 um wide, 450 um over the
+# notch and in the west leg, whose widest leaf trees set the latest tap on the outline of release 1.3,
+# and 1,300 um in the strip along the north edge, where only met3 carries clock wires east and west.
+# A source with fewer than 10 sinks in a column shares a neighbouring column's tap, and a column's
+# bank gates get a tap of their own beside it, which drives them without a tree where they are at
+# most 4 within 800 um of wire. Early taps get clkbuf_4 pads of about 0.2 ns at ss ahead of them, and then a
 # smaller size where that brings them nearer. SRAM clock pins get a clkbuf_8 of their own beside them.
 set clock_trunk_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_trunk_step 800.0
@@ -143,7 +137,7 @@ set clock_trunk_step 800.0
 # to the 0.31 to 0.33 ns measured after 750 to 790 um (run record, Hold after the balance).
 set clock_trunk_step_excess 0.05
 set clock_hub_setback 20.0
-set clock_tap_width {north_edge 1300.0 north_row 650.0 north_east 650.0 elbow 650.0 west_leg 650.0}
+set clock_tap_width {north_edge 1300.0 north_row 650.0 north_east 450.0 elbow 650.0 west_leg 450.0}
 set clock_tap_min_sinks 10
 set clock_gate_tap_direct 4
 set clock_pad_buffer sky130_fd_sc_hd__clkbuf_4

@@ -4,10 +4,10 @@ design = "design.json"
 
 # Revision B's own targets, which the project's floorplan check measures on the placed layout
 # (make check-floorplan-b): the notch's top edge raised by a tenth of the frozen outline's free area
-# over the notch's width, rounded up to whole rows (39 rows, 106.08 um), with no macro or halo in the
-# strip; utilization of the free area between 46% and 60% at placement (44.1% at the outline, since
-# the bank clock gates took out the enable multiplexers); each band of logic at most 60% at placement, and each 100 um bin of the core at most 69% of
-# its free sites; every chain in revision A's order. The scan shift, the four-state check after reset
+# over the notch's width, rounded up to whole rows (37 rows, 100.64 um), with no macro or halo in the
+# strip; utilization of the free area between 46% and 60% at placement (46.6% at the outline); each
+# band of logic at most 60% at placement, and each 100 um bin of the core at most 72% of its free
+# sites; every chain in revision A's order. The scan shift, the four-state check after reset
 # and the SRAM pin slew run on the final layout (make check-scan-b check-x-netlist-b sram-pin-slew-b).
 
 [files]
