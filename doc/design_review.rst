@@ -6,8 +6,8 @@ The plan was reviewed twice before and during design. Each reviewer had
 only the requirements and the plan, worked concrete cases through it, and
 reported faults with a failing case. The first review's findings are R1 to
 R13, a second review added cases S1 to S6, a review of revision B's
-floorplan gave B1 to B11, and a review of the register bank clock gates gave
-G1 to G4, at the end. The tables give each case, the
+floorplan gave B1 to B11, a review of the register bank clock gates gave
+G1 to G4, and a review of release 1.3's outline gave O1 to O6, at the end. The tables give each case, the
 fix, and the test or run that covers it. Test runs are those of the
 verification plan, and unit tests are named by their folder under
 ``tests/unit``.
@@ -348,3 +348,80 @@ gate.
        record Bank clock gates gives the report before and after.
      - document
 
+Outline of release 1.3
+----------------------
+
+Release 1.3 derives the outline again from the frozen netlist, at 2,531.84 by
+1,708.16 um (the specification, section RTL freeze). A reviewer who had no
+part in the change worked it through the new revision A's placed and routed
+databases and release 1.2's layouts of both revisions, before revision B was
+built on the new outline, and stopped at six findings. The cases that came
+out fine were the macro rows and halos, revision B's strip against
+``u_sb0`` (291.9 um clear), the 70 packet pins in a west window of 235.3 um,
+the grid and its drop, the trunk's regions and hub, and the setup margin,
+whose basis was measured at 41.7% of the free area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - O1
+     - The notch shrinks by 19.04 um on revision A and 24.48 um on
+       revision B (2.5% of the area for the filter's second path), and the
+       north, packet and sample pins move, while the specification still
+       kept the outline for any netlist above 38% and the integration notes
+       gave the old figures.
+     - high
+     - The specification's RTL freeze section freezes the new outline with
+       its figures. The integration notes give the new notch, pins and
+       feeds, and what changes for the chip against release 1.2.
+     - ``make views`` and ``make check-views`` on the release build
+   * - O2
+     - Revision B's elbow, which takes the whole height cut, was predicted
+       at 60.7 to 61.8% against 60%, and the fullest bin at 68.6 to 70.4%
+       against 69%, whose written reason (revision A's fullest bin over
+       0.9) no longer gave 69%. Built, it came to 60.8%, 61.4% and 70.3%.
+     - high
+     - Revision B keeps revision A's cells in the north strip west of the
+       gap between the symbol buffers (run record on the notch corner), and
+       the bin limit follows its rule from revision A's new fullest bin,
+       64.6%, to 72%.
+     - ``make check-floorplan-b`` (bands 59.7% and 59.8%, fullest bin
+       69.6% on the trial)
+   * - O3
+     - Revision A's global routes carry twice release 1.2's overflow, the
+       north strip more than forced revision B's blockage in release 1.2,
+       and revision B's corner was predicted at 145 to 150% of what detailed
+       routing can fill.
+     - high
+     - Measured: no global route of either revision ends with an edge
+       short of free tracks, and detailed routing is clean. Revision B's
+       corner asks 148%. Keeping the pilot datapath over the notch cleared
+       revision A's corner but broke revision B's bands and routes, so the
+       corner target stays open.
+     - global routing and ``make corner-nets-b``, run record on the notch
+       corner
+   * - O4
+     - The frozen height leaves 1.36 um, about 1,100 um2 of cells, before
+       the floorplan stops.
+     - medium
+     - Kept, since any growth of the frozen RTL needs a reason of its own.
+       The specification states the headroom.
+     - ``make floorplan``
+   * - O5
+     - The committed feed points are those of the old outline, up to
+       25.7 um above the new die.
+     - medium
+     - Copied again from the grid steps of both revisions.
+     - sign-off rebuilt and drop items on both revisions
+   * - O6
+     - The documents and comments keep release 1.2's figures.
+     - low
+     - The specification, the floorplan document, the integration notes and
+       revision B's configuration give the new ones.
+     - document

@@ -403,7 +403,9 @@ the only north-row gap that opens into the elbow. The five clock gates move to t
 and one buffer for the free registers, starts a chain of clkbuf_16 about 800 um apart to a tap at
 the sink nearest the centre of each column of each region that holds its registers. Columns are
 650 um wide, and 1,300 um in the strip along the north edge, where only met3 carries clock wires
-east and west. Chains climb to the north edge at the gap nearest their tap, and chains to the bands
+east and west. Since release 1.3 the columns over the notch and in the west leg are 450 um wide,
+since on the smaller outline their widest leaf trees set the latest tap (run record Release 1.3:
+closing both revisions on the new outline). Chains climb to the north edge at the gap nearest their tap, and chains to the bands
 turn south at the hub and run at their tap's height, which spreads their wires over the band. This
 gives 112 trunk buffers and 45 taps. The builder gives no tap a balance against another, so the
 script evens them out by hand: early taps get clkbuf_4 pads of about 0.2 ns at ss in series, and
@@ -533,11 +535,12 @@ The strip
 ~~~~~~~~~
 
 The strip is a tenth of revision A's free area spread over the notch's width. The free area of the
-frozen outline is 1,338,765 um2, a tenth of it is 133,877 um2, and over the notch's 1,265.92 um that
-makes 105.75 um, or 38.88 rows of 2.72 um. We round it up to 39 whole rows, 106.08 um, so that the
+frozen outline is 1,266,456 um2, a tenth of it is 126,646 um2, and over the notch's 1,265.92 um that
+makes 100.04 um, or 36.78 rows of 2.72 um. We round it up to 37 whole rows, 100.64 um, so that the
 strip takes at least the tenth and its edge falls on a boundary of the existing rows, which then
 stay where they are. A row pair is not needed here: the outline's height was rounded to row pairs
-only because the notch sits at half of it.
+only because the notch sits at half of it. On release 1.0's outline the strip was 39 rows, 106.08
+um.
 
 .. list-table:: Outline of revision B
    :header-rows: 1
@@ -546,31 +549,36 @@ only because the notch sits at half of it.
      - revision A
      - revision B
    * - bounding box
-     - 2,531.84 by 1,746.24 um
-     - unchanged, so die_area_um2 stays 4,421,200
+     - 2,531.84 by 1,708.16 um
+     - unchanged, so die_area_um2 stays 4,324,788
    * - notch corner (x, y)
-     - 1,265.92, 873.12 um
-     - 1,265.92, 979.20 um
+     - 1,265.92, 854.08 um
+     - 1,265.92, 954.72 um
    * - core corner at the notch
-     - 1,260.40, 878.56 um
-     - 1,260.40, 984.64 um
+     - 1,260.40, 859.52 um
+     - 1,260.40, 960.16 um
    * - free area
-     - 1,338,765 um2
-     - 1,204,477 um2
-   * - utilization at the floorplan (558,267 um2 of scan cells)
-     - 41.7%
-     - 46.3%
+     - 1,266,456 um2
+     - 1,139,054 um2
+   * - utilization at the floorplan (530,827 um2 of scan cells)
+     - 41.9%
+     - 46.6%
 
-The die polygon keeps its six corners, with the notch's top edge at y = 979.20 um and the core two
-row heights inside it, at y = 984.64 um. Revision B's utilization is revision A's over 0.9, which
-the requirements round to about 47%. The lowest macro over the notch, ``u_sb0``, still stands 305.5
+The die polygon keeps its six corners, with the notch's top edge at y = 954.72 um and the core two
+row heights inside it, at y = 960.16 um. Revision B's utilization is revision A's over 0.9, which
+the requirements round to about 47%. The lowest macro over the notch, ``u_sb0``, still stands 291.9
 um above the new edge with its halo.
 
 The band over the notch
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Below the symbol buffers the band between the notch and the north row is 411.6 um tall on revision
-A and 305.5 um on revision B. The floorplan check measures the band only up to 10 um below the
+The figures of this subsection up to the table of revision B's placement are those of release 1.0's
+outline, on which the ECO's rules were found. On the outline of release 1.3 the band is 330.0 um tall
+on revision A and 229.4 um on revision B as the floorplan check measures it, and revision B's
+placement also keeps revision A's cells in the north strip west of the gap between the symbol
+buffers (run record Release 1.3: the notch corner on the new outline). Below the symbol buffers the
+band between the notch and the north row was 411.6 um tall on revision A and 305.5 um on revision
+B. The floorplan check measures the band only up to 10 um below the
 lowest north-row macro (the banks, at y = 1,232.16 um), which gives 349.0 um and 441,857 um2 on
 revision A and 243.0 um and 307,568 um2 on revision B.
 
@@ -705,12 +713,13 @@ the longest spans 871 um of pins (release 1.1).
      - 62.1%
      - 68.9%
      - 66.7%
-     - 69% on revision B
+     - 72% on revision B (69% on the earlier outline)
 
 For revision B the floorplan check also measures the cells in bins of 100 um over the whole core,
 against the free row sites of each bin (taps aside), since a band's average hides full spots and
 the regions outside both bands. Revision A's fullest bin holds 62% and revision B has nine tenths of
-the free area, so a bin of revision B may hold 69%. The check also compares each traced chain, flop
+the free area, so a bin of revision B may hold 69%. On the outline of release 1.3 revision A's
+fullest bin holds 64.6%, and the same rule gives 71.8%, which rounds to 72% as 68.9% rounded to 69%. The check also compares each traced chain, flop
 by flop, with revision A's chain list. Both items were seen to fail on a bad input (a 60% bin limit,
 and two flops of chain 3 swapped in the list).
 

@@ -13,7 +13,9 @@ The block is delivered in two revisions. Revision A ships with the current
 stepping. Revision B is for the next stepping, whose filter grows by a second
 subband path, and its notch is taller to make room. Both have the same RTL,
 netlist and scan chains, so everything below holds for both unless a
-paragraph says otherwise. The clock arrivals under Clocks and resets come
+paragraph says otherwise. The outline, pins and feeds below are those of
+release 1.3, whose outline is derived again from the frozen netlist (see
+Changes from release 1.2). The clock arrivals under Clocks and resets come
 from release 1.2's recorded sign-off of both revisions, and the timing
 models' figures from the views of release 1.2's release run, whose layouts
 are the same files (run record on hold after the balance, a last round of
@@ -21,10 +23,31 @@ sizes, and the trunk's step). The other figures come
 from release 1.0's layouts (runs 13, 16 and 19) unless a paragraph names a
 later run.
 
+Changes from release 1.2
+========================
+
+Release 1.3 takes the block's height from 1,746.24 to 1,708.16 um, since the
+frozen netlist fills 42% of the free area of the smaller outline. The width,
+the west edge and the south edge stay where they were. For the top level:
+
+- The die is 4,324,788 um2 in place of 4,421,200 um2, and the north edge
+  with every north pin moves 38.08 um south, at the same x positions.
+- The notch's top edge moves 19.04 um south on revision A, to y = 854.08 um,
+  and 24.48 um on revision B, to y = 954.72 um, whose strip is now 37 rows
+  (100.64 um) in place of 39. The filter's outline must follow it.
+- The sample pins keep their x positions and order, at y = 854.88 um (A) and
+  955.52 um (B).
+- The packet pins keep their order on the west edge, now from y = 1,038.02
+  to 1,183.54 um.
+- Each revision has two east and two west supply feeds fewer.
+
+The timing models and abstracts of release 1.3 are not made yet, and the
+figures under Hand-off views below are release 1.2's.
+
 Outline and abutment
 ====================
 
-The block is an L in a bounding box of 2,531.84 by 1,746.24 um, with the
+The block is an L in a bounding box of 2,531.84 by 1,708.16 um, with the
 notch in the south-east corner. The filter fills the notch. No block signal
 or supply crosses a notch edge, and no pin but the sample pins sits on one.
 
@@ -35,11 +58,11 @@ or supply crosses a notch edge, and no pin but the sample pins sits on one.
      - revision A
      - revision B
    * - notch
-     - 1,265.92 by 873.12 um
-     - 1,265.92 by 979.20 um
+     - 1,265.92 by 854.08 um
+     - 1,265.92 by 954.72 um
    * - notch top edge
-     - y = 873.12 um
-     - y = 979.20 um, moved north by the strip's 106.08 um across the
+     - y = 854.08 um
+     - y = 954.72 um, moved north by the strip's 100.64 um across the
        notch's full width
    * - sample pins
      - 0.3 um north of the notch top edge
@@ -49,14 +72,14 @@ or supply crosses a notch edge, and no pin but the sample pins sits on one.
      - as placed
      - exactly as in revision A
    * - east supply feeds
-     - 64
-     - 56, since four strap pairs now lie south of the notch top edge
+     - 62
+     - 54, since four strap pairs now lie south of the notch top edge
    * - standard cells, clock trees, routing
      - as placed
      - placed, buffered and routed again by the ECO
 
 The strip is a tenth of the block's free standard-cell area spread over the
-notch's width (105.75 um) and rounded up to whole placement rows, 39 rows of
+notch's width (100.04 um) and rounded up to whole placement rows, 37 rows of
 2.72 um. The top level's floorplan therefore changes only at the notch: the
 filter's outline and the abutment line along the notch top edge move north
 by the strip, and the sample wires grow by the same length.
@@ -83,20 +106,20 @@ Places are the pin centres from each revision's pin table.
    * - rst_dsp_n, rst_sys_n, scan_en, scan_mode, scan_in, scan_out, irq
      - north
      - met2
-     - x = 780.39 to 1,178.75 um
+     - x = 780.39 to 1,179.67 um
      - as in revision A
    * - pkt_in_*, pkt_out_*
      - west
      - met3
-     - y = 989.06 to 1,221.62 um, between the west leg and the north row of
+     - y = 1,038.02 to 1,183.54 um, between the west leg and the north row of
        macros
      - as in revision A
    * - smp_mark, smp_valid, smp_data[0] to [31]
      - notch top
      - met2
      - in that order from x = 1,767.09 to 2,030.67 um, 7.82 to 8.28 um apart
-       on the met2 tracks, at y = 873.92 um
-     - the same x and order, at y = 980.00 um
+       on the met2 tracks, at y = 854.88 um
+     - the same x and order, at y = 955.52 um
 
 Each sample pin is 1 um long and starts 0.3 um back from the notch top edge,
 so its centre stands 0.8 um north of the edge in both revisions. Revision B
@@ -126,11 +149,11 @@ met5 for its grid only, so top-level signals may not cross it on met5.
      - revision A
      - revision B
    * - west
-     - 126
-     - 126, the same pins as revision A's
+     - 124
+     - 124, the same pins as revision A's
    * - east
-     - 64, from y = 876.11 um up
-     - 56, from y = 986.35 um up
+     - 62, from y = 865.59 um up
+     - 54, from y = 975.83 um up
    * - north, south and notch edges
      - none
      - none

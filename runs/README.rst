@@ -329,7 +329,37 @@ both modes. Overflow is what global routing reported, and DRC is the detailed ro
      - the release build's layouts are the recorded ones
      - 0 on both
      - unchanged
+   * - ``29_outline_1_3``, the outline derived again
+     - floorplan and placement of revision A on 2,531.84 by 1,708.16 um, 41.9% at the floorplan;
+       bands 53.3% and 54.3%
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 530,827 of cells after the scan swap
+   * - ``30_notch_corner_region``, the pilot datapath held over the notch (trials F1 to F3) and
+       revision B's north strip
+     - global routing of both revisions; F3's revision A signed off in the timing, layout and deck
+       groups; corner crossings on A from 7,843 to 109, on B from 19,089 to 5,944, but B's elbow
+       66.4%; released flow without the region, B keeps A's strip cells
+     - +0.325 (F3, A, sign-off)
+     - 0
+     - +0.054 (F3, A, sign-off)
+     - none short in the kept runs; B's corner 135 to 149%
+     - 0 where routed
+     - 657,354 (F3, A)
+   * - ``31_release_1_3_closure``, both revisions on the new outline, tap columns of 450 um
+     - revision A: full sign-off with ``--record``, SIGNOFF PASS; insertion 3.872, skew 0.220;
+       revision B: routed, floorplan check passes, clock pins 5.07 to 6.26 ns at ss, not signed
+       off
+     - +0.545 (A, sign-off)
+     - 0
+     - +0.063 (A, sign-off)
+     - none short on either; B's fullest spot 143% at the corner
+     - 0 on both
+     - 660,371 (A, sign-off)
 
-The routed layouts of the last runs are in ``layout.png`` (revision A) and ``layout_b.png``
-(revision B), drawn without the power grid. The placement
+The routed layouts of the last runs are in ``layout.png`` (revision A, release 1.3's outline) and
+``layout_b.png`` (revision B, release 1.2's signed-off layout), drawn without the power grid. The placement
 rows count cells without taps and time the placement with ideal clocks.

@@ -1,19 +1,19 @@
 name,figure,value
 mouflon_trk,bench_hypothesis_cycles,2304
 mouflon_trk,bench_symbol_cycles,2304
-mouflon_trk,cell_area_um2,648995
-mouflon_trk,core_area_um2,4.3745e+06
-mouflon_trk,die_area_um2,4.4212e+06
+mouflon_trk,cell_area_um2,660371
+mouflon_trk,core_area_um2,4.2785e+06
+mouflon_trk,die_area_um2,4.32479e+06
 mouflon_trk,excepted_endpoints,3732
 mouflon_trk,exceptions,10
-mouflon_trk,hold_slack_ns,0.08328
+mouflon_trk,hold_slack_ns,0.063099
 mouflon_trk,max_delays_ns,93.3105
 mouflon_trk,period_ns,12.207
-mouflon_trk,power_mw,106.503
-mouflon_trk,setup_slack_ns,0.595378
+mouflon_trk,power_mw,108.482
+mouflon_trk,setup_slack_ns,0.544945
 mouflon_trk,synth_cells,43727
 mouflon_trk,timed_endpoints,47364
-mouflon_trk,wire_length_um,3.34381e+06
+mouflon_trk,wire_length_um,3.53891e+06
 mouflon_trk_b,bench_hypothesis_cycles,2304
 mouflon_trk_b,bench_symbol_cycles,2304
 mouflon_trk_b,cell_area_um2,661706
