@@ -112,10 +112,18 @@ proc drive_with {inst iterms} {
   return $net
 }
 
-# Length of a straight stretch over the macros
+# Length of a straight stretch over the macros or the notch. A path that crossed the notch found no
+# macro there, so on revision B one chain ran 2,449 um round through it with four buffers that the
+# legalizer then put back into the rows.
+foreach point [[$block getDieAreaPolygon] getPoints] {
+  lassign [lmap value $point {microns $value}] x y
+  if {$x > 0 && $x < [microns [$die xMax]] && $y > 0 && $y < [microns [$die yMax]]} {
+    set notch_box [list $x 0 [microns [$die xMax]] $y]
+  }
+}
 proc over_macros {x0 y0 x1 y1} {
   set length 0.0
-  foreach box $::macro_boxes {
+  foreach box [concat $::macro_boxes [list $::notch_box]] {
     lassign $box bx0 by0 bx1 by1
     if {$y0 == $y1 && $y0 > $by0 && $y0 < $by1} {
       set length [expr {$length + max(0, min(max($x0, $x1), $bx1) - max(min($x0, $x1), $bx0))}]
