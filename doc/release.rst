@@ -1,4 +1,49 @@
 =================
+Release 1.3 notes
+=================
+
+Release 1.3 gives Mouflon-TRK the outline that the floorplan's rule gives
+for the frozen netlist, 2,531.84 by 1,708.16 um, in place of release 1.0's
+2,531.84 by 1,746.24 um, which the netlist filled to only 39.7% once the
+bank clock gates were in. The RTL, the function, the constraints and their
+limits, the scan chains, the margins, the macro rows and the pins' sides
+and order are those of release 1.2. This release is not finished: revision
+A signs off on the new outline, and revision B is still being closed (the
+README, Status).
+
+What changed
+============
+
+- The outline is frozen at 2,531.84 by 1,708.16 um, 4,324,788 um2, 1.48:1,
+  with 41.9% of the free area filled at the floorplan (run record Release
+  1.3: the outline). The north edge and the north row move 38.08 um south,
+  and the notch's top edge 19.04 um, to y = 854.08 um. Revision B's strip is
+  37 rows, 100.64 um, so its notch's top edge stands at y = 954.72 um. The
+  integration notes give what changes for the chip.
+- The clk_dsp tap columns over the notch and in the west leg are 450 um
+  wide in place of 650 um, since on the smaller outline their widest leaf
+  trees set the latest tap: revision A's insertion at ss is 3.872 ns
+  against about 4.06 ns with the old columns.
+- A trunk chain no longer runs through the notch: the path search counts
+  the notch like a macro.
+- Revision B's placement keeps revision A's cells in the north edge strip,
+  from 50 um east of ``u_bank0``'s west edge to the gap between the symbol
+  buffers, where release 1.2 placed all of them again. On the new outline
+  that took revision B's bands over their 60% limit.
+- Revision B's bin limit follows its rule, nine tenths of revision A's
+  fullest bin, from 64.6% to 72%.
+- The committed feed points are those of the new grids.
+- The review of the new outline (the design review, O1 to O6).
+
+What was tried and not kept
+===========================
+
+A region that held the pilot tracker's datapath over the notch during
+global placement cleared revision A's notch corner (109 crossings against
+7,843) but took revision B's elbow to 66.4%, and the flow does not use it
+(run record Release 1.3: the notch corner on the new outline).
+
+=================
 Release 1.2 notes
 =================
 

@@ -89,7 +89,7 @@ insertion of 4.496 ns (bound 3.89 ns).
 None of the three trials meets the corner target on revision B without breaking its bands, its
 global routing or the clock, so the release flow places the datapath freely, as before, and the
 region stays in the history (commit ``5642dc1``, taken out again in the next commit). The corner
-target stays open: revision B's fullest spot is the corner, at about 148% of what detailed routing
+target stays open: revision B's fullest spot is the corner, at 140% of what detailed routing
 can fill, with no gcell edge short of free tracks in any route and clean detailed routing (figures
 of the release layout are in the README). A fix at the cause needs room over the notch for the
 datapath on revision B as well, which the new outline's band over the notch no longer has.

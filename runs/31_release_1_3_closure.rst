@@ -111,20 +111,68 @@ Revision B
 Revision B's ECO runs on this revision A unchanged but for the north strip (run record Release
 1.3: the notch corner on the new outline). Its placement passes the floorplan check: bands of 59.9%
 and 60.0% against 60%, and the fullest bin at 71.1% against 72%. None of its four global routes
-ends with an edge short of free tracks, the fullest spot being 135 to 143% of what detailed routing
+ends with an edge short of free tracks, the fullest spot being 131 to 140% of what detailed routing
 can fill (the last one at the notch's corner, near (1255.8, 924.6) um), and detailed routing ends
 with no violation.
 
-Its clock tree is not closed. The narrower columns split revision B's sinks differently, and the
-tap of the acquisition gate's registers in the west leg's second column (55 registers, from y =
-179 to 935 um, the tap at (815, 446) um) took a trunk chain of 2,449 um with four buffers. Every
-other tap was padded to it: the clock pins at ss came to 5.07 to 6.26 ns in the flow's measure,
-where revision B's bound is 3.92 ns. On the trial layouts of the same revision A with other north
-strip rules, revision B's clock pins spread over 0.78 to 1.04 ns. Revision B was not signed off on
-the new outline, and its rows of ``runs/signoff.csv`` are still release 1.2's.
+Its clock tree is not closed. On the first build the tap of the acquisition gate's registers in
+the west leg's second column (55 registers, from y = 179 to 935 um, the tap at (815, 446) um) took
+a trunk chain of 2,449 um with four buffers, and every other tap was padded to it: the clock pins at
+ss came to 5.07 to 6.26 ns in the flow's measure. Every other path from the hub to that tap ran over
+a macro, and the path search did not count the notch, so the chain ran through it and the
+legalizer put its buffers back into the rows. The search now counts the notch like a macro (commit
+``2343c11``). Revision A's trunk is unchanged by it, byte for byte, and revision B's chain is back
+to two buffers, but the routed balance still leaves revision B's pins from 3.98 to 4.65 ns, mean
+4.289 ns: its third round, of sizes alone, found taps up to 5.63 ns and brought them back only to
+4.41 ns, and the rotator's rate gate stays 0.3 ns after the aim.
+
+Sign-off of revision B on that layout, groups timing and layout (``--only``, so not a verdict):
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        45 of 45 items passed
+   FAIL  clocks       14 of 16 items passed
+           fail slew/func/tt_025C_1v80: 151.5 ps (at most 150), u_port.u_fifo_in.u_sync_read.q[3]$_DFF_PP0_/CLK; 8 of 9921 pins over
+   PASS  routing      6 of 6 items passed
+   PASS  ir           2 of 2 items passed
+   figures: ... cell_area_um2=6.8166e+05 wire_length_um=3.5182e+06 power_mw=111.54 period_ns=12.207
+     setup_slack_ns=0.45159 hold_slack_ns=0.075499 ...
+
+.. list-table:: Revision B against the release's targets
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - release 1.3 so far
+     - target
+   * - setup at ss, func; hold at ff
+     - +0.399 ns; +0.080 ns
+     - +0.452 ns; +0.075 ns
+     - at least +0.3 ns; positive
+   * - clk_dsp insertion and skew at ss
+     - 3.753 ns, 0.253 ns
+     - 4.085 ns, 0.634 ns
+     - at most 3.92 ns and 0.38 ns
+   * - power, clock share
+     - 107.05 mW, 24.34 mW
+     - 111.54 mW, 28.16 mW
+     - at most 108.12 mW
+   * - cell area
+     - 661,706 um2
+     - 681,656 um2
+     - at most 668,323 um2
+   * - static IR drop
+     - 0.64%
+     - 0.66%
+     - 3%
+
+Revision B is not signed off on the new outline, and its rows of ``runs/signoff.csv`` are still
+release 1.2's.
 
 Not checked
 -----------
 
-Revision B's sign-off, the views of both revisions and the release run were not run on the new
-outline. The tap columns were judged on revision A alone.
+Revision B's function, logic and deck groups, its own checks on the final layout, the views of both
+revisions and the release run were not run on the new outline. The tap columns were judged on
+revision A alone.

@@ -351,12 +351,12 @@ both modes. Overflow is what global routing reported, and DRC is the detailed ro
      - 657,354 (F3, A)
    * - ``31_release_1_3_closure``, both revisions on the new outline, tap columns of 450 um
      - revision A: full sign-off with ``--record``, SIGNOFF PASS; insertion 3.872, skew 0.220;
-       revision B: routed, floorplan check passes, clock pins 5.07 to 6.26 ns at ss, not signed
-       off
-     - +0.545 (A, sign-off)
+       revision B: routed, floorplan check passes, sign-off's timing and layout groups fail on clock
+       slew (8 pins at 151.5 ps), insertion 4.085, skew 0.634; not signed off
+     - +0.545 (A), +0.452 (B), sign-off
      - 0
-     - +0.063 (A, sign-off)
-     - none short on either; B's fullest spot 143% at the corner
+     - +0.063 (A), +0.075 (B), sign-off
+     - none short on either; B's fullest spot 140% at the corner
      - 0 on both
      - 660,371 (A, sign-off)
 

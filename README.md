@@ -9,62 +9,64 @@ pseudorange, Doppler and carrier phase over a 32-bit packet port. It is one
 flat sky130 block, `mouflon_trk`, with eight SRAM macros in an L-shaped
 outline, running at 81.92 MHz.
 
-This is release 1.2, which gates the register banks that
-rarely load: 81 clock gates in the RTL hold 3,233 flops that took every
-clock edge before (`runs/23_bank_clock_gates.rst`), the layout changes
-that closed revision B with them (`runs/24_release_1_2_closure.rst`), the
-clk_dsp tree's gates taps and balance on the routed layout
-(`runs/25_clock_balance.rst`), and the hold repair after that balance with
-its last round of sizes (`runs/26_balance_hold.rst`), what crowds
-revision B's notch corner (`runs/27_notch_corner.rst`), and three
-testbench runs that catch the gates' new survivor and reach four more
-branches (`runs/28_bench_runs.rst`). The
-block holds two revisions. Revision A is for the current stepping. Revision
-B is for the next one, whose filter grows by a second subband path: the
-notch's top edge stands 106.08 um higher, and the layout is made by an ECO
-on revision A's final database, with the same RTL, scan chains, SRAM places
-and west and north pins. Both revisions are signed off: the release run
-from a fresh clone of commit `50897d5` gave SIGNOFF PASS on both, and every
-own check passes (see Status). Release 1.1 (commit `b42a774`) signs both off without the
-bank gates and builds from its commit. The release notes are in
-`doc/release.rst`.
+This is release 1.3, in progress. It derives the outline again from the
+frozen netlist at the specification's 42% starting utilization: 2,531.84 by
+1,708.16 um in place of 2,531.84 by 1,746.24 um (`runs/29_outline_1_3.rst`).
+Revision A is signed off on the new outline: sign-off with `--record` gave
+SIGNOFF PASS (`runs/31_release_1_3_closure.rst`). Revision B is laid out on
+it but not yet closed: its clock tree misses its insertion and skew bounds,
+and the notch's inner corner, which the release was to clear, stays the
+fullest spot of its die (`runs/30_notch_corner_region.rst`). The release
+run of release 1.3 has not been made.
+
+The block holds two revisions. Revision A is for the current stepping.
+Revision B is for the next one, whose filter grows by a second subband path:
+the notch's top edge stands 100.64 um higher, and the layout is made by an
+ECO on revision A's final database, with the same RTL, scan chains, SRAM
+places and west and north pins.
+
+Release 1.2 (commit `50897d5`) is the last release signed off on both
+revisions, with the bank clock gates, on the earlier outline; release 1.1
+(commit `b42a774`) signs both off without the gates. Each builds from its
+commit (`git checkout 50897d5`, then `make signoff`). Their die of 4,421,200
+um2 is over the die_area_um2 goal that the limits now set (4,338,600 um2),
+so sign-off of those commits fails that goal against today's limits. The
+release notes are in `doc/release.rst`.
 
 ![Routed layout of revision A](runs/layout.png)
 
 ## Targets and results
 
-The layout, timing and power figures come from the sign-off runs recorded in
-`runs/signoff.csv` (sources of commit `b64c5da`, at 8 layout threads; run
-record `runs/26_balance_hold.rst`), and the release run from a fresh clone
-of commit `50897d5` gave the same figures. The testbench's figures come from
-the function run of commit `50897d5` (run record `runs/28_bench_runs.rst`),
-and the release run gave the same. Slack that involves an SRAM rests on the
+Release 1.3's targets, on the outline of 2,531.84 by 1,708.16 um. Revision
+A's figures come from its sign-off with `--record` on the layout of commit
+`f5798e9`'s flow, whose layouts `2343c11` leaves byte for byte the same
+(`runs/signoff.csv`, run record `runs/31_release_1_3_closure.rst`).
+Revision B's come from sign-off's timing and layout groups on the layout of
+commit `2343c11` (same record), which is not a verdict. Release 1.2's
+figures are in the release notes. Slack that involves an SRAM rests on the
 kit's typical-only view with a 10% derate and is an estimate, and so are
 power and IR drop, where each SRAM counts as 2.5 mW.
 
 | target | specification | revision A | revision B | status |
 |---|---|---|---|---|
-| clk_dsp at ss, 1.60 V, 100 C, 5% OCV, 0.35 ns uncertainty | 12.207 ns, and at least 0.3 ns of setup slack | setup slack +0.595 ns (func), +16.25 ns (shift) | setup slack +0.399 ns (func), +18.65 ns (shift) | met |
-| clk_sys, asynchronous, 0.6 ns uncertainty | 20 ns | within the same slack | within the same slack | met |
-| scan shift | 50 ns on both clocks | shift mode timed at every corner | the same | met |
-| hold at ff, 0.05 ns uncertainty | 0 ns | +0.083 ns, both modes | +0.080 ns, both modes | met |
-| samples and mark | 4.3 ns input delay | budget and slack checks pass | the same | met |
-| packet streams | 10 ns input and output delay | budget and slack checks pass | the same | met |
+| clk_dsp at ss, 1.60 V, 100 C, 5% OCV, 0.35 ns uncertainty | 12.207 ns, and at least 0.3 ns of setup slack | setup slack +0.545 ns (func) | +0.452 ns (func) | met |
+| hold at ff, 0.05 ns uncertainty | positive in both modes | +0.063 ns | +0.075 ns | met |
+| samples, mark and packet streams | 4.3 ns and 10 ns port budgets | budget and slack checks pass | the same | met |
 | modes | func and shift, full scan, clock gating | 8 chains, 9,921 scan flops, 5 unit gates and 81 bank gates | the same chains, in revision A's order | met |
-| outline | L, bounding box about 3:2; locked goal die_area_um2 at most 4,421,300 | 2,531.84 by 1,746.24 um, 1.45:1, 4,421,200 um2 | the same box, notch 106.08 um taller | met |
-| starting utilization | 42%, and about 47% for revision B; the frozen outline is kept | 39.7% at the floorplan (the bank gates took out the enable multiplexers) | 44.1% at the outline | under the 42% that set the outline |
-| band density at placement | at most 60% (the floorplan's own limit); 59% on revision B, fullest 100 um bin 69% | 51.0% north-east, 51.4% elbow | 56.1% north-east, 57.2% elbow; fullest bin 65.6% | met |
-| global routing | no gcell edge short of free tracks | none | none, in each of the stage's three routes | met |
-| static IR drop | 3% per rail | 0.61% | 0.64% | met |
+| outline | L, bounding box about 3:2; locked goal die_area_um2 at most 4,338,600 | 2,531.84 by 1,708.16 um, 1.48:1, 4,324,788 um2 | the same box, notch 100.64 um taller | met |
+| starting utilization | 42% on A (at least 41.5%), about 47% on B (at least 46%) | 41.9% at the floorplan | 46.6% at the outline | met |
+| band density at placement | at most 60%; fullest 100 um bin on B at most 72% | 53.3% north-east, 54.3% elbow | 59.9% north-east, 60.0% elbow; fullest bin 71.1% | met, B within 0.1 point |
+| global routing, detailed routing | no gcell edge short of free tracks; clean | none short in any route; clean | none short in any route; clean | met |
+| notch corner | at most 100% of what detailed routing can fill | no spot of the die over 100% | the corner is the fullest spot, 140% | open on B (`runs/30_notch_corner_region.rst`) |
+| static IR drop | 3% per rail | 0.62% | 0.66% | met |
+| power on the workload at tt | at most 1% over release 1.2 (106.50 mW on A, 107.05 mW on B) | 108.48 mW, 25.92 mW of it clock | 111.54 mW, 28.16 mW of it clock | open on both |
+| cell area | at most 1% over release 1.2 (648,995 um2 on A, 661,706 um2 on B) | 660,371 um2 | 681,656 um2 | open on both |
+| clk_dsp insertion delay and skew at ss | at most 3.89 and 0.37 ns on A, 3.92 and 0.38 ns on B | 3.872 ns, 0.220 ns | 4.085 ns, 0.634 ns; 8 clock pins at 151.5 ps of slew at tt against 150 | met on A, open on B |
 | cycles per channel update, per acquisition hypothesis | at most 2,304 | 2,304, 2,304 | the same RTL | met |
-| power on the workload at tt | lower than release 1.1's (122.49 mW on A, 123.21 mW on B), within 20% of the predicted saving | 106.50 mW, 24.53 mW of it clock (release 1.1: 122.49, 29.38); predicted 109.88 | 107.05 mW, 24.34 mW of it clock (release 1.1: 123.21, 29.68) | lower on both; the saving on A is 27% over the prediction (cause in the run record Bank clock gates, `runs/23_bank_clock_gates.rst`) |
-| cell area | no larger than release 1.1's (674,451 um2 on A, 686,487 um2 on B) | 648,995 um2, 59,458 cells | 661,706 um2, 58,000 cells | met |
-| clk_dsp insertion delay and skew at ss | at most 3.89 and 0.37 ns on A, 3.92 and 0.38 ns on B | 3.74 ns, 0.25 ns | 3.75 ns, 0.25 ns | met |
-| SRAM address and mask pin slew | 0.08 ns, what the inv_16 at the pin gives | own check passes on all 167 pins | the same | met |
-| revision comparison | no SRAM moved, no kept pin moved | | passes, and fails on a seeded bad copy | met |
-| testbench coverage | at least 99.5% of lines and 99.4% of branches, no exclusion | 99.69% of lines, 99.63% of branches | the same RTL and testbench | met |
-| mutants | at least 26 of 30 over all modules and 14 of 20 in control logic | 26 of 30, 16 of 20 | the same | met |
-| sign-off | SIGNOFF PASS and the project's own checks | SIGNOFF PASS with the release bars (`50897d5`); own checks pass | SIGNOFF PASS with the release bars (`50897d5`); own checks pass | met |
+| testbench coverage | at least 99.5% of lines and 99.4% of branches | 99.69% of lines, 99.63% of branches | the same RTL and testbench | met |
+| mutants | at least 26 of 30 and 14 of 20 | 26 of 30, 16 of 20 | the same | met |
+| sign-off | SIGNOFF PASS, own checks, the comparison of the revisions | SIGNOFF PASS (`--record`); own floorplan check passes | not signed off; own floorplan check passes | open on B |
+| release run | `make signoff SIGNOFF_FLAGS=--release` from a fresh clone, then the views | | | not run |
 
 Synthesis gives 43,727 cells with the bank gates, mostly for the flops of
 the packet port and the tracker (`runs/place_twiddle_width.rst`); half the
@@ -77,16 +79,17 @@ and taps on OpenRCX's extraction (`runs/25_clock_balance.rst`).
 
 ## Status
 
-Both revisions with the bank gates pass every check of the sign-off command
-with the release bars, so sign-off gives SIGNOFF PASS on both, and
-`signoff/pending` is empty. Every own check passes on both. The RTL and the outline are frozen (the specification,
-section RTL freeze); the bank gates are a clock gating change under that
-rule, with the power report of the run record as its reason. The outline is
-a locked goal of sign-off: die_area_um2, the bounding box, at most
-4,421,300 um2. The testbench's shared parts, its first six runs and their
-cases (`tb/`, `tests/cases/bench/`) stand in the locked files beside the
-limits, and sign-off's lock check compares them; the top module, the three
-runs of this release and their cases are the project's.
+Release 1.3 is in progress. Revision A on the new outline passes every check
+of the sign-off command (`--record`, so not yet with the release bars) and
+its own floorplan check. Revision B is laid out on the new outline, passes
+its own floorplan check, routes clean and meets setup and hold, but its
+clock tree misses the insertion, skew and clock slew limits, so it is not
+signed off. `signoff/pending` is empty, since no row was added for checks
+that were not run. The RTL is frozen (the specification, section RTL
+freeze), and so is the new outline, which is a locked goal of sign-off:
+die_area_um2, the bounding box, at most 4,338,600 um2. The whole testbench
+(`tb/`, `tests/cases/bench/`) stands in the locked files beside the limits,
+and sign-off's lock check compares it.
 
 Closed:
 
@@ -111,18 +114,18 @@ Closed:
   simulation and the four-state check after reset.
 - Revision B's ECO (`eco/`, `make revision-b`), its sign-off configuration
   with a frozen table, and the comparison of the two final layouts
-  (`make compare-revisions`). Revision B's bands at placement stand at
-  56.1% and 57.2%, under 59%, its fullest bin at 65.6%, and each of its global
-  routes ends with no short edge, since its placement keeps the north edge
-  strip free.
+  (`make compare-revisions`). On the new outline revision B's bands at
+  placement stand at 59.9% and 60.0%, its fullest bin at 71.1%, and each of
+  its global routes ends with no short edge, since its placement keeps the
+  north edge strip free of its own cells and keeps revision A's there.
 - The 81 bank clock gates (the specification, section Clocks, resets and
   crossings), reviewed before their layout (`doc/design_review.rst`, G1 to
   G4), and `make clock-power`, which gives the clock power by part and the
   register banks of a signed-off layout.
-- clk_dsp insertion delay and skew within this release's bounds on both
-  revisions (3.74 and 0.25 ns on A against 3.89 and 0.37; 3.75 and 0.25 ns
-  on B against 3.92 and 0.38): each column's bank gates on a tap of their
-  own (`runs/25_clock_balance.rst`), and `make balance`, which evens out the
+- clk_dsp insertion delay and skew within the bounds on revision A (3.872
+  and 0.220 ns against 3.89 and 0.37 on the new outline, with tap columns
+  of 450 um over the notch and in the west leg): each column's bank gates on
+  a tap of their own (`runs/25_clock_balance.rst`), and `make balance`, which evens out the
   drive buffers, gates and taps on OpenRCX's extraction of the routed
   layout, each group aimed at its latest point's fastest size, in two
   rounds and a third of sizes alone, and then extracts the balanced layout
@@ -138,47 +141,55 @@ Closed:
   each mode, the netlist and a pin table; `scripts/model_figures.py` reads
   the models' clock figures for the integration notes.
 
-Open: nothing stands in `signoff/pending`. Two mutants of the control
-draw survive that change outputs only with four windows in the sequencer's
-queue (95 and 100), and no input that the interface specification allows
-fills the queue to four with this RTL: an argument from the queue rules and
-a search of the model, not a proof (`doc/verification.rst`, Coverage and
-mutants). The saving on A is 27% over the prediction, against the 20% that
-this release aimed at (below).
+Open:
 
-Release run: `make signoff SIGNOFF_FLAGS=--release` from a fresh clone of
-commit `50897d5`, at the default thread count, gave SIGNOFF PASS on both
-revisions, with the lock compared, sign-off's record check passing on both
-(17 of 17 items) and every own check passing, in 72 minutes
-beside other runs. Its netlist and both final layouts are byte for byte the
-recorded ones. `make views` and `make check-views` on that build pass every
-item on both revisions (`runs/28_bench_runs.rst`).
+- Revision B's clock tree on the new outline: insertion 4.085 ns and skew
+  0.634 ns at ss against 3.92 and 0.38 ns, and 8 clock pins at 151.5 ps of
+  slew at tt against 150 ps. The routed balance's round of sizes leaves taps
+  up to 0.16 ns off their aim (`runs/31_release_1_3_closure.rst`).
+- Revision B's notch corner asks for 140% of what detailed routing can fill,
+  against the 100% aimed at. Holding the pilot datapath over the notch cleared
+  revision A's corner but overfilled revision B's elbow
+  (`runs/30_notch_corner_region.rst`).
+- Power and cell area are 1.9% and 1.8% over release 1.2's on revision A
+  (108.48 mW, 660,371 um2), and 4.2% and 3.0% on revision B, against 1%. No
+  attempt was made on them.
+- Revision B's full sign-off, the own checks on the final layouts of both
+  revisions, the comparison of the revisions, the views and the release run.
 
-Other weaknesses: the measured saving on A is 27% over the prediction,
-because the prediction gave each register only its share of the leaf net's
-switching (`runs/23_bank_clock_gates.rst`); revision A's setup slack
-moves by tenths with small changes ahead of global routing (+0.618,
-+0.399, +0.590 and +0.595 ns in this release's recorded runs), and
-revision B, which starts from A's final database, moves with any change on
-A: the hold cells that the balance's last step adds on A moved B's tree by
-0.3 ns before the trunk step's 5% excess and took B's setup slack from
-+0.642 to +0.399 ns (`runs/26_balance_hold.rst`); the third round of the
-balance corrects by sizes alone, so a point more than a pad off its aim
-after the second round could stay off it; the netlist fills 39.7% of the frozen outline's
-free area, under the 42% it was derived from; revision B's global routing
-in the north edge strip changed from failing to clean with small changes
-of its placement until the strip was kept free, and the margin at the
-notch's inner corner (135% of what detailed routing can fill, no short
-edge) is small: the pilot tracker's datapath lies across that corner
-between its units on both sides, and its nets make over half of the
-crossings there (`runs/27_notch_corner.rst`); the flow's own final figures and the SRAM pin slew check use the
-router's extraction, which reads long wires with less coupling than
-sign-off's (`runs/19_view_extraction.rst`); the lock count's stop at 15
-cannot be seen at the ports, so a count that wrapped would pass the
-testbench; and the design's own assertions in the correlator and the
-arctangent do not wait for reset, so that on some random start states
-(not those that sign-off uses) they stop a run before the reset acts
-(`runs/28_bench_runs.rst`).
+Release 1.2's release run (`make signoff SIGNOFF_FLAGS=--release` from a
+fresh clone of commit `50897d5`) gave SIGNOFF PASS on both revisions with
+every own check passing, on the earlier outline (`runs/28_bench_runs.rst`).
+
+Other weaknesses:
+
+- Revision B's bands stand within 0.1 point of their 60% limit, so a small
+  change on revision A can take them over it. The cells that revision B
+  keeps in the north strip are what holds them there
+  (`runs/30_notch_corner_region.rst`).
+- Revision B starts from revision A's final database and moves with any
+  change on it: a trunk chain on revision B ran through the notch until the
+  path search counted it (`runs/31_release_1_3_closure.rst`).
+- The frozen height leaves 1.36 um, about 40 scan flops, before the
+  floorplan stops on a larger netlist (the design review, O4).
+- The balance's third round corrects by sizes alone, so a point more than a
+  pad off its aim after the second round can stay off it
+  (`runs/26_balance_hold.rst`).
+- The measured saving of the bank gates on release 1.2's revision A was 27%
+  over the prediction, because the prediction gave each register only its
+  share of the leaf net's switching (`runs/23_bank_clock_gates.rst`).
+- The flow's own final figures and the SRAM pin slew check use the router's
+  extraction, which reads long wires with less coupling than sign-off's
+  (`runs/19_view_extraction.rst`).
+- Two mutants of the control draw (95 and 100) change outputs only with
+  four windows in the sequencer's queue, which no allowed input reaches with
+  this RTL by an argument and a model search, not a proof
+  (`doc/verification.rst`, Coverage and mutants).
+- The lock count's stop at 15 cannot be seen at the ports, so a count that
+  wrapped would pass the testbench (`runs/28_bench_runs.rst`).
+- The design's own assertions in the correlator and the arctangent do not
+  wait for reset, so some random start states, not sign-off's, stop a run
+  before the reset acts (`runs/28_bench_runs.rst`).
 
 ## Using the repository
 
@@ -215,4 +226,4 @@ for revision B, both with the specification's limits in
 `signoff/mouflon_trk.limits.toml`; the project needs it and writes none of
 its checks. The design tools and which step each runs are listed in
 `tools/README.rst`. The runs that decided something are recorded in `runs/`,
-with revision B's layout in `runs/layout_b.png`.
+with release 1.2's revision B in `runs/layout_b.png`.
