@@ -202,7 +202,7 @@ design, bench, coverage, mutants), revision A's flow through placement, the
 floorplan check on the placed layout and on a seeded bad one, the
 equivalence proof, sign-off's early run and the four-state check after reset
 with its bad case, and ends with one line that counts them. It took
-6 minutes 8 seconds on a clean clone of commit `646e083`, at 8 threads.
+5 minutes 42 seconds on a clean clone of commit `05c5a6a`, at 8 threads.
 `.ci/run` installs what they need and calls it.
 
 | command | what it does |
