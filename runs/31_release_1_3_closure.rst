@@ -173,6 +173,9 @@ release 1.2's.
 Not checked
 -----------
 
-Revision B's function, logic and deck groups, its own checks on the final layout, the views of both
-revisions and the release run were not run on the new outline. The tap columns were judged on
-revision A alone.
+The project's own checks of ``make signoff`` (floorplan, scan shift, four-state check after reset
+and SRAM pin slew on both revisions, and the comparison of the revisions with its bad case) pass on
+the layouts of this record, with revision B's bands at 59.9% and 60.0%, its fullest bin at 71.1%,
+every chain in revision A's order and 142 items of the comparison. Revision B's function, logic and
+deck groups, the views of both revisions and the release run were not run on the new outline. The
+tap columns were judged on revision A alone.

@@ -65,7 +65,7 @@ power and IR drop, where each SRAM counts as 2.5 mW.
 | cycles per channel update, per acquisition hypothesis | at most 2,304 | 2,304, 2,304 | the same RTL | met |
 | testbench coverage | at least 99.5% of lines and 99.4% of branches | 99.69% of lines, 99.63% of branches | the same RTL and testbench | met |
 | mutants | at least 26 of 30 and 14 of 20 | 26 of 30, 16 of 20 | the same | met |
-| sign-off | SIGNOFF PASS, own checks, the comparison of the revisions | SIGNOFF PASS (`--record`); own floorplan check passes | not signed off; own floorplan check passes | open on B |
+| sign-off | SIGNOFF PASS, own checks, the comparison of the revisions | SIGNOFF PASS (`--record`); own checks pass | not signed off; own checks and the comparison pass | open on B |
 | release run | `make signoff SIGNOFF_FLAGS=--release` from a fresh clone, then the views | | | not run |
 
 Synthesis gives 43,727 cells with the bank gates, mostly for the flops of
@@ -154,8 +154,11 @@ Open:
 - Power and cell area are 1.9% and 1.8% over release 1.2's on revision A
   (108.48 mW, 660,371 um2), and 4.2% and 3.0% on revision B, against 1%. No
   attempt was made on them.
-- Revision B's full sign-off, the own checks on the final layouts of both
-  revisions, the comparison of the revisions, the views and the release run.
+- Revision B's full sign-off, the views and the release run. The own checks
+  (`make signoff`'s list: floorplan, scan shift, four-state check after
+  reset and SRAM pin slew on both revisions, and the comparison of the
+  revisions with its bad case) pass on the layouts of commit `2343c11`'s
+  flow.
 
 Release 1.2's release run (`make signoff SIGNOFF_FLAGS=--release` from a
 fresh clone of commit `50897d5`) gave SIGNOFF PASS on both revisions with
