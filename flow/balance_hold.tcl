@@ -22,6 +22,7 @@ foreach {layer adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 read_spef $::env(BALANCE_SPEF)
+set db [ord::get_db]
 set block [ord::get_db_block]
 set report_file $::env(BALANCE_REPORT)
 
@@ -63,6 +64,43 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 set pins_before [net_pins]
+
+# Sign-off holds every register's clock pin to 150 ps of slew at tt. On revision B a clk_sys leaf
+# buffer, a clkbuf_4 with 8 registers, gave 151.5 ps there and 0.243 ns at ss, a ratio of 1.6; the
+# slowest pin of revision A had 120.6 ps at tt and 0.187 ns at ss. A clock buffer whose registers see
+# more than clock_pin_slew at ss here takes the next size up of the balance's clock buffers until they
+# don't.
+proc clock_pin_slew_drivers {} {
+  set drivers {}
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] <= $::clock_pin_slew} continue
+    set driver [driver_iterm [[sta::sta_to_db_pin $pin] getNet]]
+    if {$driver ne ""} {
+      dict set drivers [$driver getInst] 1
+    }
+  }
+  dict keys $drivers
+}
+set ladder [lreverse $clock_balance_sizes]
+set upsized 0
+for {set step 0} {$step < [llength $ladder]} {incr step} {
+  set drivers [clock_pin_slew_drivers]
+  set grown 0
+  foreach inst $drivers {
+    set index [lsearch $ladder [[$inst getMaster] getName]]
+    if {$index >= 0 && $index + 1 < [llength $ladder]} {
+      $inst swapMaster [$db findMaster [lindex $ladder [expr {$index + 1}]]]
+      incr grown
+    }
+  }
+  incr upsized $grown
+  if {!$grown} break
+}
+set left [llength [clock_pin_slew_drivers]]
+utl::info FLW 100 "$upsized clock buffer sizes up for register clock pins over $clock_pin_slew ns of slew at ss, $left drivers over it still"
+if {$left} {
+  utl::warn FLW 101 "$left clock drivers at their largest size leave register clock pins over $clock_pin_slew ns of slew at ss"
+}
 
 # The clock trees' cells, those that drive a clock net, are held as the tree step and the balance
 # left them.

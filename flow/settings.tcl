@@ -150,6 +150,9 @@ set clock_balance_slew 0.3
 # the balance's last round, by sizes alone, leaves points this near their group's median
 set clock_balance_tolerance 0.03
 set clock_balance_gate_sizes {sky130_fd_sc_hd__sdlclkp_4 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_1}
+# the slew at ss above which the balance's last step sizes up a register's clock driver: sign-off's
+# 150 ps at tt is about 0.24 ns at ss (balance_hold.tcl), less an eighth in hand
+set clock_pin_slew 0.21
 
 # Timing repair after the tree and on the global routes, at both corners. Every repair keeps the setup
 # margin, hold repair included. It is three standard deviations of the gap between the estimate on
