@@ -107,14 +107,11 @@ set scan_buffer sky130_fd_sc_hd__buf_2
 set scan_hop_limit 25.0
 set port_buffer sky130_fd_sc_hd__buf_4
 
-# clock tree: clock buffers by size, and leaf clusters of at most 24 sinks within 100 um. Clusters of
-# 60 um gave revision A of release 1.3 1,147 leaf buffers for 8,660 registers, 7.5 each, and 25.92 mW
-# of clock power; 100 um gave 744, 23.95 mW, 8,000 um2 less cell area and 0.02 ns less insertion, for
-# 0.11 ns more skew at sign-off (run record Release 1.3: the leaf clusters and revision B's clock).
+# clock tree: clock buffers by size, and leaf clusters of at most 24 sinks within 60 um
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_cluster_size 24
-set clock_cluster_diameter 100.0
+set clock_cluster_diameter 60.0
 
 # bank gates: one level of clkbuf_16 behind each, and a trunk buffer beside a gate whose bank is spread,
 # or one for each part of it that a tree of 800 um of wire spans
