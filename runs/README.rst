@@ -359,7 +359,19 @@ both modes. Overflow is what global routing reported, and DRC is the detailed ro
      - none short on either; B's fullest spot 140% at the corner
      - 0 on both
      - 660,371 (A, sign-off)
+   * - ``32_clock_slew_leaf_clusters``, revision B's clock slew, and trials e15 to e20 on the clock,
+       power and area
+     - revision B: full sign-off with ``--record``, SIGNOFF PASS, slowest register clock pin 127.7 ps
+       at tt, insertion 4.085, skew 0.634; trial e19 (leaf clusters of 100 um): revision A 106.28 mW
+       and 652,349 um2 at sign-off, revision B setup -0.769 (sign-off), not kept
+     - +0.452 (B), sign-off
+     - 0
+     - +0.075 (B), sign-off
+     - as run 31
+     - 0
+     - 681,669 (B) of cells, sign-off
 
-The routed layouts of the last runs are in ``layout.png`` (revision A, release 1.3's outline) and
-``layout_b.png`` (revision B, release 1.2's signed-off layout), drawn without the power grid. The placement
-rows count cells without taps and time the placement with ideal clocks.
+The routed layouts of the last runs are in ``layout.png`` (revision A, run 31's signed-off layout)
+and ``layout_b.png`` (revision B, run 32's signed-off layout), both on release 1.3's outline and
+drawn without the power grid. The placement rows count cells without taps and time the placement
+with ideal clocks.
