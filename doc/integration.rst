@@ -16,10 +16,11 @@ netlist and scan chains, so everything below holds for both unless a
 paragraph says otherwise. The outline, pins and feeds below are those of
 release 1.3, whose outline is derived again from the frozen netlist (see
 Changes from release 1.2). The clock arrivals under Clocks and resets come
-from release 1.2's recorded sign-off of both revisions, and the timing
-models' figures from the views of release 1.2's release run, whose layouts
-are the same files (run record on hold after the balance, a last round of
-sizes, and the trunk's step). The other figures come
+from the sign-off of both revisions in release 1.3's release run, and the
+timing models' figures from the views made on that run's layouts, which are
+the layouts recorded in run records Release 1.3: closing both revisions on
+the new outline (revision A) and Release 1.3: revision B's clock slew, and
+the attempts on its clock, power and area (revision B). The other figures come
 from release 1.0's layouts (runs 13, 16 and 19) unless a paragraph names a
 later run.
 
@@ -41,8 +42,10 @@ the west edge and the south edge stay where they were. For the top level:
   to 1,183.54 um.
 - Each revision has two east and two west supply feeds fewer.
 
-The timing models and abstracts of release 1.3 are not made yet, and the
-figures under Hand-off views below are release 1.2's.
+The timing models and abstracts are release 1.3's, made on the release
+run's layouts. Against release 1.2, clk_dsp arrives about 0.13 ns later at
+ss on revision A and 0.33 ns later on revision B, and clk_sys 0.10 ns later
+on revision A (Clocks and resets, Hand-off views).
 
 Outline and abutment
 ====================
@@ -210,27 +213,28 @@ one revision is checked again for the other.
      - clk_sys, revision A
      - clk_sys, revision B
    * - ss_100C_1v60
-     - 3.74
-     - 3.75
-     - 2.69
-     - 2.58
+     - 3.87
+     - 4.08
+     - 2.79
+     - 2.62
    * - tt_025C_1v80
-     - 2.06
-     - 2.07
-     - 1.49
-     - 1.42
+     - 2.13
+     - 2.24
+     - 1.56
+     - 1.46
    * - ff_n40C_1v95
-     - 1.36
-     - 1.36
-     - 0.99
-     - 0.94
+     - 1.41
+     - 1.48
+     - 1.03
+     - 0.97
 
-The arrivals are the same in both modes. At ss the port registers lie
-within 0.07 ns of the mean on revision A and 0.11 ns on revision B. The
-clk_sys arrival at ss has moved between release 1.2's recorded sign-offs,
-from 2.44 to 2.69 ns on revision A and from 2.40 to 2.72 ns and back to
-2.58 ns on revision B, with the tree builder's own clk_sys tree of seven
-levels; what moves it is not known.
+The arrivals are the same in both modes. Sign-off's port skew at ss is
+0.04 ns for clk_dsp and 0.07 ns for clk_sys on revision A, and 0.15 and
+0.25 ns on revision B. The clk_sys arrival at ss has moved between the
+recorded sign-offs, from 2.44 to 2.69 ns on revision A in release 1.2 and to
+2.79 ns in release 1.3, and from 2.40 to 2.72, 2.58 and now 2.62 ns on
+revision B, with the tree builder's own clk_sys tree of seven levels; what
+moves it is not known.
 
 Each reset pin is asynchronous, held low at least 40 ns, and released in
 either order. The filter's samples count from the first mark after RUN is
@@ -334,7 +338,7 @@ pins reach the flops straight, and in the periods that the top level gives
 the clocks. Clock insertion and the arcs of the other ports are the same in
 both, since the scan flops keep their data and scan arcs in either mode.
 
-.. list-table:: Functional model figures, at the smallest input slew (ns), release 1.2
+.. list-table:: Functional model figures, at the smallest input slew (ns), release 1.3
    :header-rows: 1
 
    * - corner
@@ -345,40 +349,40 @@ both, since the scan flops keep their data and scan arcs in either mode.
      - clk_sys minimum period
    * - ss_100C_1v60
      - A
-     - 3.21 to 3.77
-     - 10.93
-     - 2.15 to 2.61
-     - 8.14
+     - 3.40 to 3.91
+     - 11.03
+     - 2.30 to 2.80
+     - 8.19
    * - ss_100C_1v60
      - B
-     - 3.19 to 3.83
-     - 11.04
-     - 1.98 to 2.50
-     - 7.79
+     - 3.49 to 4.24
+     - 11.00
+     - 2.02 to 2.74
+     - 8.63
    * - tt_025C_1v80
      - A
-     - 1.78 to 2.13
-     - 5.62
-     - 1.20 to 1.43
+     - 1.89 to 2.18
+     - 5.99
+     - 1.30 to 1.57
      - 4.21
    * - tt_025C_1v80
      - B
-     - 1.78 to 2.17
+     - 1.93 to 2.31
      - 5.86
-     - 1.10 to 1.37
-     - 4.00
+     - 1.13 to 1.56
+     - 4.47
    * - ff_n40C_1v95
      - A
-     - 1.19 to 1.42
-     - 3.67
-     - 0.81 to 0.94
-     - 2.82
+     - 1.27 to 1.46
+     - 4.00
+     - 0.87 to 1.05
+     - 2.76
    * - ff_n40C_1v95
      - B
-     - 1.20 to 1.45
-     - 3.68
-     - 0.74 to 0.91
-     - 2.62
+     - 1.28 to 1.50
+     - 3.85
+     - 0.76 to 1.02
+     - 2.91
 
 The insertion runs from the earliest to the latest clock arrival that the
 model gives for either edge. The shift models give the same figures. The
@@ -391,19 +395,20 @@ clkbuf_16 and a long wire on its pin, and 0.07 ns to clk_dsp, whose pin
 drives the trunk's hub close by. On revision B the driver adds 0.32 ns to
 clk_sys. The models leave the driver out, so the top level's own clock
 driver adds its delay on top of the model's insertion. Less that driver
-(0.24 and 0.32 ns as measured in release 1.0), sign-off's arrival at the
-clk_sys port registers is about 2.45 ns at ss on revision A and 2.40 ns on
+(0.24 and 0.32 ns as measured in release 1.0), sign-off's mean arrival at
+clk_sys in release 1.3 is about 2.55 ns at ss on revision A and 2.30 ns on
 revision B, inside each model's range.
 
 The SPEF files are extracted by OpenROAD from the final DEF with the kit's
 rules for each corner, as sign-off extracts the layout. The router's own
 extraction gave long wires about 40% less coupling capacitance, which put
 the models' clk_sys insertion 0.13 ns early at ss, so it is not used for
-the views. The total net capacitance now equals sign-off's at every corner.
-Via resistances differ slightly, and the mean clock arrival over all
-registers comes within 5 ps of the figure on sign-off's parasitics.
+the views. In release 1.2's views the total net capacitance equalled
+sign-off's at every corner, via resistances differed slightly, and the mean
+clock arrival over all registers came within 5 ps of the figure on
+sign-off's parasitics.
 
-.. list-table:: Total net capacitance (pF)
+.. list-table:: Total net capacitance (pF), release 1.2's views
    :header-rows: 1
 
    * - corner
@@ -464,13 +469,13 @@ model replaced by the slow one, and on revision A's views held against an
 outline with the notch edge moved north (obstructions in the notch, sample
 pins below the edge, sample wires ending short of it).
 
-Both revisions' views of release 1.2's release run pass every item. Each
+Both revisions' views of release 1.3's release run pass every item. Each
 abstract has 129 pins and 51 obstructions, none of them in the notch, and
 every model has all 127 signal pins of the abstract. The routed sample
-wires end 0.34 um north of the notch top edge, at y = 873.12 um in revision
-A and 979.20 um in revision B.
+wires end 0.34 um north of the notch top edge, at y = 854.42 um in revision
+A and 955.06 um in revision B.
 
-.. list-table:: View check slack (ns), release 1.2
+.. list-table:: View check slack (ns), release 1.3
    :header-rows: 1
 
    * - corner
@@ -481,47 +486,47 @@ A and 979.20 um in revision B.
      - shift, the block to scan_out[0]
    * - ss_100C_1v60
      - A
-     - 6.099
-     - 6.134
-     - 32.063
-     - 23.101
+     - 5.075
+     - 6.308
+     - 31.966
+     - 24.001
    * - ss_100C_1v60
      - B
-     - 6.434
-     - 5.954
-     - 32.037
-     - 23.445
+     - 4.996
+     - 6.651
+     - 32.102
+     - 22.858
    * - tt_025C_1v80
      - A
-     - 5.195
-     - 7.898
-     - 31.189
-     - 26.211
+     - 4.707
+     - 7.972
+     - 31.156
+     - 26.700
    * - tt_025C_1v80
      - B
-     - 5.386
-     - 7.841
-     - 31.195
-     - 26.381
+     - 4.708
+     - 8.177
+     - 31.212
+     - 26.059
    * - ff_n40C_1v95
      - A
-     - 4.803
-     - 8.618
-     - 30.804
-     - 27.554
+     - 4.505
+     - 8.660
+     - 30.787
+     - 27.823
    * - ff_n40C_1v95
      - B
-     - 4.931
-     - 8.593
-     - 30.818
-     - 27.619
+     - 4.483
+     - 8.798
+     - 30.822
+     - 27.424
 
 The top level of the check clocks the filter 4.0 ns after its clock pin at
-every corner, about the block's port register arrival at ss (3.74 ns on
-revision A and 3.75 ns on revision B in release 1.2's last recorded
-sign-off; 4.10 and 3.97 ns in its first). At tt and
-ff the block's arrival is earlier, so the input path there shows less slack
-than a top level matched to each corner would.
+every corner, about the block's port register arrival at ss (3.87 ns on
+revision A and 4.08 ns on revision B in release 1.3's release run; 3.74 and
+3.75 ns in release 1.2's). At tt and ff the block's arrival is earlier, so
+the input path there shows less slack than a top level matched to each
+corner would.
 
 Comparing the revisions
 =======================

@@ -7,9 +7,12 @@ for the frozen netlist, 2,531.84 by 1,708.16 um, in place of release 1.0's
 2,531.84 by 1,746.24 um, which the netlist filled to only 39.7% once the
 bank clock gates were in. The RTL, the function, the constraints and their
 limits, the scan chains, the margins, the macro rows and the pins' sides
-and order are those of release 1.2. This release is not finished: revision
-A signs off on the new outline, and revision B is still being closed (the
-README, Status).
+and order are those of release 1.2. Both revisions sign off on the new
+outline with ``--record``, and the release run from a fresh clone of commit
+``a2fd6cf`` gave SIGNOFF PASS on both with the release bars, with every own
+check and the views' check passing. Revision B's clk_dsp insertion and
+skew, revision B's notch corner, and power and cell area on both revisions
+stay over their targets (the README, Status).
 
 What changed
 ============
@@ -34,6 +37,12 @@ What changed
   fullest bin, from 64.6% to 72%.
 - The committed feed points are those of the new grids.
 - The review of the new outline (the design review, O1 to O6).
+- The balance's last step sizes up a register's clock driver where its
+  clock pin sees more than 0.21 ns of slew at ss. Revision B had 8 clk_sys
+  register clock pins at 151.5 ps at tt, over sign-off's 150 ps; two of its
+  leaf buffers now go from clkbuf_4 to clkbuf_8, and its slowest pin is at
+  127.7 ps. Revision A's layout does not change (run record Release 1.3:
+  revision B's clock slew, and the attempts on its clock, power and area).
 
 What was tried and not kept
 ===========================
@@ -42,6 +51,15 @@ A region that held the pilot tracker's datapath over the notch during
 global placement cleared revision A's notch corner (109 crossings against
 7,843) but took revision B's elbow to 66.4%, and the flow does not use it
 (run record Release 1.3: the notch corner on the new outline).
+
+Leaf clusters of 100 um in place of 60 um met revision A's power and cell
+area targets (106.28 mW and 652,349 um2 at sign-off, against at most 107.57
+mW and 655,485 um2) and revision B's skew bound (0.320 ns), but revision B,
+which starts from that revision A, then missed setup by 0.769 ns, so the
+flow keeps 60 um. A tap placed to bring its farthest register nearest, a
+gap column east of the west leg's second row, narrower tap columns along
+the north edge and fewer repairs while spreading were each worse, and are
+in the same record.
 
 =================
 Release 1.2 notes

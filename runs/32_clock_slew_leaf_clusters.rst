@@ -197,9 +197,40 @@ flow, whose revision A is run record 31's, passed every check and wrote revision
      - 0.66%
      - 3%
 
+The release run
+---------------
+
+``make signoff SIGNOFF_FLAGS=--release`` from a fresh clone of commit ``a2fd6cf`` (with the locked
+files beside it, 8 layout threads and 8 sign-off jobs) built both layouts from synthesis, byte for
+byte those of the record runs (the final DEFs' checksums are equal), and took 64 minutes; ``make
+views`` and ``make check-views`` on the same build took 3 minutes more:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS mouflon_trk: 31 passed; not applicable: frozen, levels, faults
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS mouflon_trk_b: 32 passed; not applicable: levels, faults
+   pass  check-floorplan
+   pass  check-scan
+   pass  check-x
+   pass  check-x-netlist
+   pass  sram-pin-slew
+   pass  check-floorplan-b
+   pass  check-scan-b
+   pass  check-x-netlist-b
+   pass  sram-pin-slew-b
+   pass  compare-revisions
+   pass  compare-revisions-bad
+
+The figures equal the recorded rows of ``runs/signoff.csv``. The views' check passed every item on
+both revisions; the integration notes give its slack and the models' clock figures.
+
 Not checked
 -----------
 
 The trials e15, e16, e18 and e20 were judged on the flow's figures alone. The own checks were not run
-on any trial. Revision B of e19 was not run at sign-off beyond its timing groups. The clock figures
+on any trial; on the kept layouts they ran in the release run. Revision B of e19 was not run at sign-off beyond its timing groups. The clock figures
 of the causes above come from an own scratch script that is not in the repository.

@@ -363,7 +363,9 @@ both modes. Overflow is what global routing reported, and DRC is the detailed ro
        power and area
      - revision B: full sign-off with ``--record``, SIGNOFF PASS, slowest register clock pin 127.7 ps
        at tt, insertion 4.085, skew 0.634; trial e19 (leaf clusters of 100 um): revision A 106.28 mW
-       and 652,349 um2 at sign-off, revision B setup -0.769 (sign-off), not kept
+       and 652,349 um2 at sign-off, revision B setup -0.769 (sign-off), not kept; release run from a
+       fresh clone of ``a2fd6cf``: SIGNOFF PASS on both with the release bars, own checks and views
+       pass
      - +0.452 (B), sign-off
      - 0
      - +0.075 (B), sign-off

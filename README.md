@@ -9,15 +9,18 @@ pseudorange, Doppler and carrier phase over a 32-bit packet port. It is one
 flat sky130 block, `mouflon_trk`, with eight SRAM macros in an L-shaped
 outline, running at 81.92 MHz.
 
-This is release 1.3, in progress. It derives the outline again from the
+This is release 1.3. It derives the outline again from the
 frozen netlist at the specification's 42% starting utilization: 2,531.84 by
 1,708.16 um in place of 2,531.84 by 1,746.24 um (`runs/29_outline_1_3.rst`).
-Revision A is signed off on the new outline: sign-off with `--record` gave
-SIGNOFF PASS (`runs/31_release_1_3_closure.rst`). Revision B is laid out on
-it but not yet closed: its clock tree misses its insertion and skew bounds,
-and the notch's inner corner, which the release was to clear, stays the
-fullest spot of its die (`runs/30_notch_corner_region.rst`). The release
-run of release 1.3 has not been made.
+Both revisions are signed off on the new outline: sign-off with `--record`
+gave SIGNOFF PASS on revision A (`runs/31_release_1_3_closure.rst`) and on
+revision B (`runs/32_clock_slew_leaf_clusters.rst`). Five of the release's
+targets stay open with their figures and causes (Status, Open): revision B's
+clk_dsp insertion and skew, revision B's notch corner, and power and cell
+area on both revisions. The release run (`make signoff
+SIGNOFF_FLAGS=--release` from a fresh clone of commit `a2fd6cf`) gave
+SIGNOFF PASS on both revisions with every own check passing, and the views
+made on its build pass their check.
 
 The block holds two revisions. Revision A is for the current stepping.
 Revision B is for the next one, whose filter grows by a second subband path:
@@ -41,8 +44,10 @@ Release 1.3's targets, on the outline of 2,531.84 by 1,708.16 um. Revision
 A's figures come from its sign-off with `--record` on the layout of commit
 `f5798e9`'s flow, whose layouts `2343c11` leaves byte for byte the same
 (`runs/signoff.csv`, run record `runs/31_release_1_3_closure.rst`).
-Revision B's come from sign-off's timing and layout groups on the layout of
-commit `2343c11` (same record), which is not a verdict. Release 1.2's
+Revision B's come from its sign-off with `--record` on the layout of commit
+`07c7f00`'s flow, whose revision A is the same byte for byte. The release
+run of commit `a2fd6cf` built the same two layouts and read the same figures
+(`runs/signoff.csv`, run record `runs/32_clock_slew_leaf_clusters.rst`). Release 1.2's
 figures are in the release notes. Slack that involves an SRAM rests on the
 kit's typical-only view with a 10% derate and is an estimate, and so are
 power and IR drop, where each SRAM counts as 2.5 mW.
@@ -59,14 +64,14 @@ power and IR drop, where each SRAM counts as 2.5 mW.
 | global routing, detailed routing | no gcell edge short of free tracks; clean | none short in any route; clean | none short in any route; clean | met |
 | notch corner | at most 100% of what detailed routing can fill | no spot of the die over 100% | the corner is the fullest spot, 140% | open on B (`runs/30_notch_corner_region.rst`) |
 | static IR drop | 3% per rail | 0.62% | 0.66% | met |
-| power on the workload at tt | at most 1% over release 1.2 (106.50 mW on A, 107.05 mW on B) | 108.48 mW, 25.92 mW of it clock | 111.54 mW, 28.16 mW of it clock | open on both |
-| cell area | at most 1% over release 1.2 (648,995 um2 on A, 661,706 um2 on B) | 660,371 um2 | 681,656 um2 | open on both |
-| clk_dsp insertion delay and skew at ss | at most 3.89 and 0.37 ns on A, 3.92 and 0.38 ns on B | 3.872 ns, 0.220 ns | 4.085 ns, 0.634 ns; 8 clock pins at 151.5 ps of slew at tt against 150 | met on A, open on B |
+| power on the workload at tt | at most 1% over release 1.2 (106.50 mW on A, 107.05 mW on B) | 108.48 mW, 25.92 mW of it clock | 111.55 mW, 28.17 mW of it clock | open on both |
+| cell area | at most 1% over release 1.2 (648,995 um2 on A, 661,706 um2 on B) | 660,371 um2 | 681,669 um2 | open on both |
+| clk_dsp insertion delay and skew at ss | at most 3.89 and 0.37 ns on A, 3.92 and 0.38 ns on B | 3.872 ns, 0.220 ns | 4.085 ns, 0.634 ns | met on A, open on B |
 | cycles per channel update, per acquisition hypothesis | at most 2,304 | 2,304, 2,304 | the same RTL | met |
 | testbench coverage | at least 99.5% of lines and 99.4% of branches | 99.69% of lines, 99.63% of branches | the same RTL and testbench | met |
 | mutants | at least 26 of 30 and 14 of 20 | 26 of 30, 16 of 20 | the same | met |
-| sign-off | SIGNOFF PASS, own checks, the comparison of the revisions | SIGNOFF PASS (`--record`); own checks pass | not signed off; own checks and the comparison pass | open on B |
-| release run | `make signoff SIGNOFF_FLAGS=--release` from a fresh clone, then the views | | | not run |
+| sign-off | SIGNOFF PASS, own checks, the comparison of the revisions | SIGNOFF PASS (`--record`, then the release run); own checks pass | SIGNOFF PASS (`--record`, then the release run), the slowest register clock pin at 127.7 ps at tt; own checks and the comparison pass | met |
+| release run | `make signoff SIGNOFF_FLAGS=--release` from a fresh clone, then the views | SIGNOFF PASS with the release bars, 31 checks; own checks, views and their check pass | SIGNOFF PASS with the release bars, 32 checks; own checks, the comparison, views and their check pass | met, from a fresh clone of `a2fd6cf` |
 
 Synthesis gives 43,727 cells with the bank gates, mostly for the flops of
 the packet port and the tracker (`runs/place_twiddle_width.rst`); half the
@@ -79,17 +84,17 @@ and taps on OpenRCX's extraction (`runs/25_clock_balance.rst`).
 
 ## Status
 
-Release 1.3 is in progress. Revision A on the new outline passes every check
-of the sign-off command (`--record`, so not yet with the release bars) and
-its own floorplan check. Revision B is laid out on the new outline, passes
-its own floorplan check, routes clean and meets setup and hold, but its
-clock tree misses the insertion, skew and clock slew limits, so it is not
-signed off. `signoff/pending` is empty, since no row was added for checks
-that were not run. The RTL is frozen (the specification, section RTL
-freeze), and so is the new outline, which is a locked goal of sign-off:
-die_area_um2, the bounding box, at most 4,338,600 um2. The whole testbench
-(`tb/`, `tests/cases/bench/`) stands in the locked files beside the limits,
-and sign-off's lock check compares it.
+Release 1.3 is in progress. Both revisions on the new outline pass every
+check of the sign-off command, with `--record` and then with the release
+bars, and every own check. The release run from a fresh clone of commit
+`a2fd6cf` took 64 minutes at 8 cores, and 67 with the views and their
+check; both layouts it built are those of the record runs, byte for byte.
+`signoff/pending` is empty,
+since no row was added for checks that were not run. The RTL is frozen (the
+specification, section RTL freeze), and so is the new outline, which is a
+locked goal of sign-off: die_area_um2, the bounding box, at most 4,338,600
+um2. The whole testbench (`tb/`, `tests/cases/bench/`) stands in the locked
+files beside the limits, and sign-off's lock check compares it.
 
 Closed:
 
@@ -131,6 +136,11 @@ Closed:
   rounds and a third of sizes alone, and then extracts the balanced layout
   again and repairs hold to the 0.1 ns margin, and setup to its margin
   where it misses (`runs/26_balance_hold.rst`).
+- Revision B's clock slew: the balance's last step sizes up a register's
+  clock driver where its clock pin sees more than 0.21 ns at ss, which took
+  revision B's slowest register clock pin from 151.5 ps at tt to 127.7 ps
+  (limit 150) and left revision A's layout byte for byte the same
+  (`runs/32_clock_slew_leaf_clusters.rst`).
 - The cell area by cause, band and slack (`make area-causes`,
   `make area-causes-b`) and by the step that added it (`make cell-causes`),
   and the crowded gcell edges at the notch's inner corner with the units
@@ -143,22 +153,26 @@ Closed:
 
 Open:
 
-- Revision B's clock tree on the new outline: insertion 4.085 ns and skew
-  0.634 ns at ss against 3.92 and 0.38 ns, and 8 clock pins at 151.5 ps of
-  slew at tt against 150 ps. The routed balance's round of sizes leaves taps
-  up to 0.16 ns off their aim (`runs/31_release_1_3_closure.rst`).
+- Revision B's clock tree: insertion 4.085 ns and skew 0.634 ns at ss
+  against 3.92 and 0.38 ns. One bank gate (`u_sched.g_entry[3]`) makes the
+  skew: the repairs put two levels of buffers between it and its register
+  groups, which then arrive from 3.98 to 4.65 ns, and the balance does not
+  see inside a gate's net. The insertion follows the latest taps, the
+  acquisition gate's tap in the west leg and the rotator's tap along the
+  north edge, which stands at one end of its column's two register groups.
+  Five attempts are recorded (`runs/31_release_1_3_closure.rst`,
+  `runs/32_clock_slew_leaf_clusters.rst`); the best skew, 0.320 ns with leaf
+  clusters of 100 um, came with a setup miss on revision B.
 - Revision B's notch corner asks for 140% of what detailed routing can fill,
   against the 100% aimed at. Holding the pilot datapath over the notch cleared
   revision A's corner but overfilled revision B's elbow
   (`runs/30_notch_corner_region.rst`).
 - Power and cell area are 1.9% and 1.8% over release 1.2's on revision A
-  (108.48 mW, 660,371 um2), and 4.2% and 3.0% on revision B, against 1%. No
-  attempt was made on them.
-- Revision B's full sign-off, the views and the release run. The own checks
-  (`make signoff`'s list: floorplan, scan shift, four-state check after
-  reset and SRAM pin slew on both revisions, and the comparison of the
-  revisions with its bad case) pass on the layouts of commit `2343c11`'s
-  flow.
+  (108.48 mW, 660,371 um2), and 4.2% and 3.0% on revision B (111.55 mW,
+  681,669 um2), against 1%. Of three attempts, leaf clusters of 100 um met
+  both on revision A (106.28 mW, 652,349 um2 at sign-off) but took revision
+  B's setup to -0.769 ns, so the flow does not use them
+  (`runs/32_clock_slew_leaf_clusters.rst`).
 
 Release 1.2's release run (`make signoff SIGNOFF_FLAGS=--release` from a
 fresh clone of commit `50897d5`) gave SIGNOFF PASS on both revisions with
@@ -172,7 +186,14 @@ Other weaknesses:
   (`runs/30_notch_corner_region.rst`).
 - Revision B starts from revision A's final database and moves with any
   change on it: a trunk chain on revision B ran through the notch until the
-  path search counted it (`runs/31_release_1_3_closure.rst`).
+  path search counted it (`runs/31_release_1_3_closure.rst`), and leaf
+  clusters of 100 um, which changed only revision A's clock tree and
+  repairs, left revision B's global routes 0.95 ns short of setup on a path
+  that met it before (`runs/32_clock_slew_leaf_clusters.rst`).
+- The balance evens out taps, gates and a gate's drive buffers, but not the
+  group buffers behind a gate, so buffers that the repairs put into a gate's
+  net can spread that gate's registers unseen
+  (`runs/32_clock_slew_leaf_clusters.rst`).
 - The frozen height leaves 1.36 um, about 40 scan flops, before the
   floorplan stops on a larger netlist (the design review, O4).
 - The balance's third round corrects by sizes alone, so a point more than a
@@ -213,7 +234,7 @@ with its bad case, and ends with one line that counts them. It took
 | `make place` | synthesis, floorplan, scan flop swap, power grid, placement and scan chains |
 | `make gds` | revision A, every stage to the GDS (`make balance` is the clock balance on the routed layout, between routing and fill) |
 | `make revision-b` | revision B, the ECO's stages on revision A's final layout, to the GDS |
-| `make signoff` | both revisions from a clean checkout, the sign-off command on each, then the project's own checks on both (72 minutes at 8 cores in release 1.2's release run, beside other runs; `SIGNOFF_FLAGS=--release` adds the release bars, and `--record` must run on its own) |
+| `make signoff` | both revisions from a clean checkout, the sign-off command on each, then the project's own checks on both (64 minutes at 8 cores in release 1.3's release run; `SIGNOFF_FLAGS=--release` adds the release bars, and `--record` must run on its own) |
 | `make views`, `make check-views` | the hand-off views of both revisions and their check |
 | `make compare-revisions` | the comparison of the two final layouts |
 | `make cell-causes` | revision A's cells by the step that added them |
