@@ -28,8 +28,8 @@ the notch's top edge stands 100.64 um higher, and the layout is made by an
 ECO on revision A's final database, with the same RTL, scan chains, SRAM
 places and west and north pins.
 
-Release 1.2 (commit `50897d5`) is the last release signed off on both
-revisions, with the bank clock gates, on the earlier outline; release 1.1
+Release 1.2 (commit `50897d5`) signs off both revisions with the bank clock
+gates on the earlier outline; release 1.1
 (commit `b42a774`) signs both off without the gates. Each builds from its
 commit (`git checkout 50897d5`, then `make signoff`). Their die of 4,421,200
 um2 is over the die_area_um2 goal that the limits now set (4,338,600 um2),
@@ -84,13 +84,14 @@ and taps on OpenRCX's extraction (`runs/25_clock_balance.rst`).
 
 ## Status
 
-Release 1.3 is in progress. Both revisions on the new outline pass every
+Release 1.3's release run is made, and five of its targets stay open
+(below). Both revisions on the new outline pass every
 check of the sign-off command, with `--record` and then with the release
 bars, and every own check. The release run from a fresh clone of commit
 `a2fd6cf` took 64 minutes at 8 cores, and 67 with the views and their
 check; both layouts it built are those of the record runs, byte for byte.
-`signoff/pending` is empty,
-since no row was added for checks that were not run. The RTL is frozen (the
+`signoff/pending` is empty, since no row was added for checks that were not
+run. The RTL is frozen (the
 specification, section RTL freeze), and so is the new outline, which is a
 locked goal of sign-off: die_area_um2, the bounding box, at most 4,338,600
 um2. The whole testbench (`tb/`, `tests/cases/bench/`) stands in the locked
@@ -226,7 +227,7 @@ design, bench, coverage, mutants), revision A's flow through placement, the
 floorplan check on the placed layout and on a seeded bad one, the
 equivalence proof, sign-off's early run and the four-state check after reset
 with its bad case, and ends with one line that counts them. It took
-5 minutes 42 seconds on a clean clone of commit `05c5a6a`, at 8 threads.
+5 minutes 16 seconds on a clean clone of commit `747971c`, at 8 threads.
 `.ci/run` installs what they need and calls it.
 
 | command | what it does |
@@ -250,4 +251,4 @@ for revision B, both with the specification's limits in
 `signoff/mouflon_trk.limits.toml`; the project needs it and writes none of
 its checks. The design tools and which step each runs are listed in
 `tools/README.rst`. The runs that decided something are recorded in `runs/`,
-with release 1.2's revision B in `runs/layout_b.png`.
+with revision B in `runs/layout_b.png`.
