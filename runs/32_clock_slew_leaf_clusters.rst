@@ -86,7 +86,7 @@ record's closing figures.
    * - e20
      - e19, and columns of 650 um along the north edge in place of 1,300 um
      - pins 3.911 to 4.157 ns, mean 4.036 ns; 7,406 um2 more cell area than e19, setup +0.356 ns
-     - detailed routing left 34 shorts, which stopped the flow's extraction (RCX-0577)
+     - detailed routing left 34 shorts, which stopped the flow's extraction after routing
      - rejected
 
 Attempts on power and cell area
