@@ -88,6 +88,15 @@ record's closing figures.
      - pins 3.911 to 4.157 ns, mean 4.036 ns; 7,406 um2 more cell area than e19, setup +0.356 ns
      - detailed routing left 34 shorts, which stopped the flow's extraction after routing
      - rejected
+   * - e21
+     - in each balance round but the last, where repairs left two or more levels of their own
+       buffers between a bank gate and its group buffers, those buffers give way to one clkbuf_16
+       beside the gate (a trial copy of ``flow/balance.tcl``, on the flow of commit ``f1dc155``)
+     - no such gate; the final layout is byte for byte the released one
+     - only ``u_sched.g_entry[3]`` (5 buffers); pins 4.094 to 4.541 ns, mean 4.294 ns; sign-off's
+       timing groups pass: insertion 4.089 ns, skew 0.426 ns (0.634 released), setup +0.453 ns, hold
+       +0.064 ns
+     - better, still over 0.38 ns; made after the release run, so not in this release
 
 Attempts on power and cell area
 -------------------------------
@@ -231,6 +240,7 @@ both revisions; the integration notes give its slack and the models' clock figur
 Not checked
 -----------
 
-The trials e15, e16, e18 and e20 were judged on the flow's figures alone. The own checks were not run
+The trials e15, e16, e18 and e20 were judged on the flow's figures alone, and e21 on sign-off's
+timing groups; its revision B was not run through the rest of sign-off or the own checks. The own checks were not run
 on any trial; on the kept layouts they ran in the release run. Revision B of e19 was not run at sign-off beyond its timing groups. The clock figures
 of the causes above come from an own scratch script that is not in the repository.

@@ -161,9 +161,11 @@ Open:
   see inside a gate's net. The insertion follows the latest taps, the
   acquisition gate's tap in the west leg and the rotator's tap along the
   north edge, which stands at one end of its column's two register groups.
-  Five attempts are recorded (`runs/31_release_1_3_closure.rst`,
+  Six attempts are recorded (`runs/31_release_1_3_closure.rst`,
   `runs/32_clock_slew_leaf_clusters.rst`); the best skew, 0.320 ns with leaf
-  clusters of 100 um, came with a setup miss on revision B.
+  clusters of 100 um, came with a setup miss on revision B, and a trial made
+  after the release run that replaces that gate's repair buffers with one
+  clock buffer took the skew to 0.426 ns with setup and hold met.
 - Revision B's notch corner asks for 140% of what detailed routing can fill,
   against the 100% aimed at. Holding the pilot datapath over the notch cleared
   revision A's corner but overfilled revision B's elbow
