@@ -1,7 +1,7 @@
 # Mouflon-TRK block limits, from the specification's targets.
 kind = "block"
 kit = "sky130hd"
-cells = 76000                  # ceiling: twice the planned 38,000 cells
+cells = 38000                  # planned size: about 38,000 cells
 
 [limits]
 ir_drop_pct = 3.0              # per rail, with 2.5 mW per SRAM at full load

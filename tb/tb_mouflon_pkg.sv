@@ -73,10 +73,10 @@ package tb_mouflon_pkg;
       REG_ACQ_RATE_STEP: return 32'hFFFF_FFFF;
       REG_ACQ_RATE_COUNT: return 32'h0000_003F;
       REG_ACQ_THRESHOLD: return 32'h0000_FFFF;
-      REG_TRACK_GAINS: return 32'hFFFF_FFFF;
-      REG_TRACK_AIDING: return 32'hFFFF_FFFF;
-      REG_TRACK_LOCK: return 32'hFFFF_FFFF;
-      REG_TRACK_PULLIN: return 32'hFFFF_FFFF;
+      REG_TRACK_GAINS: return 32'h00FF_FFFF;
+      REG_TRACK_AIDING: return 32'h0000_FFFF;
+      REG_TRACK_LOCK: return 32'hFFFF_0FFF;
+      REG_TRACK_PULLIN: return 32'h000F_FFFF;
       default: return 32'h0000_0000;
     endcase
   endfunction
