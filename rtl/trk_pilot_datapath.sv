@@ -569,7 +569,8 @@ module trk_pilot_datapath (
           amplitude <= atan_magnitude;
         end
         3'd2: e_tau <= atan_angle;
-        default: e_tau <= e_tau - atan_angle;
+        // no timing error unless both halves of the band hold pilots
+        default: e_tau <= ((count_u != 6'd0) && (count_v != 6'd0)) ? e_tau - atan_angle : 16'sd0;
       endcase
     end
   end
@@ -991,6 +992,7 @@ module trk_pilot_datapath (
   logic signed [11:0] t_change;
   logic [8:0] t_wrapped;
   logic [8:0] t_now;
+  logic signed [9:0] t_floor;
   logic signed [32:0] dll_rate_sum;
   logic signed [20:0] dll_rate_limited;
   logic signed [27:0] timing_addend;
@@ -998,8 +1000,11 @@ module trk_pilot_datapath (
   logic [7:0] offset_up;
 
   assign t_now = timing[24:16];
-  assign timing_report = 32'($signed({1'b0, timing})) + 32'(dtau);
-  assign t_unwrapped = timing_sum[27:16];
+  // tau is signed, so T >> 16 is t - 1 when tau is negative
+  assign t_floor = $signed({1'b0, t_now}) - 10'(timing[15]);
+  assign timing_report = 32'($signed({t_floor, timing[15:0]})) + 32'(dtau);
+  // t_u = (T_u + 2^15) >> 16, the integer timing nearest T_u
+  assign t_unwrapped = timing_sum[27:16] + 12'(timing_sum[15]);
   assign t_change = t_unwrapped - 12'($signed({1'b0, t_now}));
   assign t_wrapped = 9'(t_unwrapped + ((t_unwrapped < 0) ? 12'sd288 : -12'sd288));
   assign dll_rate_sum = 33'($signed(dll_rate)) + ((gain_kdi != 4'd0) ? 33'(rounded) : 33'sd0);
@@ -1042,9 +1047,9 @@ module trk_pilot_datapath (
             wrap <= 2'sd0;
             dt <= 12'sd0;
             if (t_change < 0) begin
-              timing_new <= {t_now, 16'd0};
+              timing_new <= {t_now, 16'h8000};
             end else if (t_change > 0) begin
-              timing_new <= {t_now, 16'hffff};
+              timing_new <= {t_now, 16'h7fff};
             end else begin
               timing_new <= {t_now, timing_sum[15:0]};
             end

@@ -107,7 +107,7 @@ module trk_rotator
     rate_skip <= (job_rate << 13) - (job_rate << 6);
   end
 
-  // bin m of lane 1 has m - 256 = k - 128, so its ramp base adds 128 tau
+  // bin m of lane 1 has m - 256 = k - 128, so its ramp base adds 128 tau, with tau signed
   logic ramp_clk;
 
   trk_clock_gate u_cg_ramp (
@@ -118,8 +118,8 @@ module trk_rotator
   );
 
   always_ff @(posedge ramp_clk) begin
-    ramp_neg_tau <= -$signed({1'b0, job_tau});
-    ramp_base_upper <= RAMP_ROUND + {1'b0, job_tau, 7'd0};
+    ramp_neg_tau <= -$signed({job_tau[15], job_tau});
+    ramp_base_upper <= RAMP_ROUND + {job_tau[15], job_tau, 7'd0};
   end
 
   // ------------------------------------------------------------------
