@@ -90,6 +90,7 @@ module mouflon_trk
   logic [31:0] cfg_track_aiding;
   logic [31:0] cfg_track_lock;
   logic [31:0] cfg_track_pullin;
+  logic track_busy;
 
   logic [15:0] stat_window_drops;
   logic [31:0] stat_updates;
@@ -249,6 +250,7 @@ module mouflon_trk
   assign en_fft = engine_active | fft_busy;
   assign en_acq = engine_active | acq_busy | (cfgw_valid & (cfgw_target == TARGET_REPLICA));
   assign en_pilot = engine_active | pilot_busy | nco_req_valid | nco_cancel | coast_valid
+                  | tb_period_tick
                   | (cfgw_valid & (cfgw_target == TARGET_PILOT_MAP))
                   | (cfgw_valid & (cfgw_target == TARGET_CHAN_STATE));
 
@@ -533,6 +535,8 @@ module mouflon_trk
     .cfg_track_aiding(cfg_track_aiding),
     .cfg_track_lock(cfg_track_lock),
     .cfg_track_pullin(cfg_track_pullin),
+    .track_busy(track_busy),
+    .period_tick(tb_period_tick),
     .job_start(job_start),
     .job_kind(job_kind),
     .job_chan(job_chan),
@@ -620,6 +624,7 @@ module mouflon_trk
     .cfg_track_aiding(cfg_track_aiding),
     .cfg_track_lock(cfg_track_lock),
     .cfg_track_pullin(cfg_track_pullin),
+    .track_busy(track_busy),
     .stat_locked(tb_locked),
     .stat_period(tb_period),
     .stat_updates(stat_updates),

@@ -15,7 +15,9 @@ module trk_pilot
   input  logic [31:0] cfg_track_aiding,
   input  logic [31:0] cfg_track_lock,
   input  logic [31:0] cfg_track_pullin,
+  output logic track_busy,
 
+  input  logic period_tick,
   input  logic job_start,
   input  logic [1:0] job_kind,
   input  logic [3:0] job_chan,
@@ -226,7 +228,6 @@ module trk_pilot
   logic [4:0] pullin_count;
   logic pullin_step;
   logic pullin_end;
-  logic [31:0] pullin_end_period;
   logic report_start;
   logic [31:0] report_header;
   logic [31:0] report_timing;
@@ -282,7 +283,6 @@ module trk_pilot
     .pullin_count(pullin_count),
     .pullin_step(pullin_step),
     .pullin_end(pullin_end),
-    .pullin_end_period(pullin_end_period),
     .port_en(port_en),
     .port_we(port_we),
     .port_addr(port_addr),
@@ -296,6 +296,7 @@ module trk_pilot
     .report_cycles(report_cycles),
     .report_phase(report_phase),
     .report_amplitude(report_amplitude),
+    .track_busy(track_busy),
     .busy(datapath_busy)
   );
 
@@ -337,11 +338,9 @@ module trk_pilot
     .write_addr(state_p0_addr),
     .write_flags(state_p0_wdata[1:0]),
     .write_timing(state_p0_wdata[24:16]),
-    .job_start(job_start),
-    .job_period(job_period),
+    .period_tick(period_tick),
     .pullin_step(pullin_step),
     .pullin_end(pullin_end),
-    .pullin_end_period(pullin_end_period),
     .chan_active(chan_active),
     .chan_offset(chan_offset),
     .pullin_valid(pullin_valid),

@@ -1,9 +1,9 @@
 // Per-channel flags kept in flops, and the pull-in control. ACTIVE, PULLIN
 // and the integer timing are copied from every write to CONTROL and TIMING
 // on the state memory's port. One channel at a time runs pull-in, and the
-// next one starts only once a job has come 18 periods after the last
-// pull-in ended. A host write that clears ACTIVE of the channel in pull-in
-// ends it as if at the latest job's period.
+// next one starts once 17 period ticks of the time base have passed since
+// the last pull-in ended, so that its first window is requested at the 18th. A host write that clears ACTIVE of the
+// channel in pull-in ends it at once.
 module trk_pilot_channels (
   input  logic clk,
   input  logic rst_n,
@@ -14,12 +14,10 @@ module trk_pilot_channels (
   input  logic [1:0] write_flags,
   input  logic [8:0] write_timing,
 
-  input  logic job_start,
-  input  logic [31:0] job_period,
+  input  logic period_tick,
 
   input  logic pullin_step,
   input  logic pullin_end,
-  input  logic [31:0] pullin_end_period,
 
   output logic [15:0] chan_active,
   output logic [143:0] chan_offset,
@@ -29,7 +27,7 @@ module trk_pilot_channels (
   output logic busy
 );
 
-  localparam int PULLIN_GAP = 18;
+  localparam int PULLIN_GAP = 17;
 
   // copies of ACTIVE, PULLIN and t
   logic [15:0] pullin_wanted;
@@ -73,16 +71,12 @@ module trk_pilot_channels (
     end
   end
 
-  // pull-in state
-  logic gap_wait;
-  logic [31:0] gap_start;
-  logic [31:0] gap_elapsed;
+  // pull-in state, with the ticks left of the gap after the last pull-in
+  logic [4:0] gap_ticks;
   logic start;
   logic abort;
-  logic [31:0] latest_period;
 
-  assign gap_elapsed = job_period - gap_start;
-  assign start = ~pullin_valid & ~gap_wait & (|pullin_wanted);
+  assign start = ~pullin_valid & (gap_ticks == 5'd0) & (|pullin_wanted);
   assign abort = pullin_valid & control_write & write_host & (write_chan == pullin_chan) & ~write_flags[0];
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -90,21 +84,10 @@ module trk_pilot_channels (
       pullin_valid <= 1'b0;
       pullin_chan <= '0;
       pullin_count <= '0;
-      gap_wait <= 1'b0;
-      gap_start <= '0;
-      latest_period <= '0;
+      gap_ticks <= '0;
     end else begin
-      if (job_start) begin
-        latest_period <= job_period;
-      end
-      if (pullin_end) begin
+      if (pullin_end || abort) begin
         pullin_valid <= 1'b0;
-        gap_wait <= 1'b1;
-        gap_start <= pullin_end_period;
-      end else if (abort) begin
-        pullin_valid <= 1'b0;
-        gap_wait <= 1'b1;
-        gap_start <= latest_period;
       end else if (start) begin
         pullin_valid <= 1'b1;
         pullin_chan <= next_chan;
@@ -112,8 +95,11 @@ module trk_pilot_channels (
       end else if (pullin_step) begin
         pullin_count <= pullin_count + 5'd1;
       end
-      if (gap_wait && job_start && !pullin_end && gap_elapsed >= 32'(PULLIN_GAP)) begin
-        gap_wait <= 1'b0;
+
+      if (pullin_end || abort) begin
+        gap_ticks <= 5'(PULLIN_GAP);
+      end else if (period_tick && gap_ticks != 5'd0) begin
+        gap_ticks <= gap_ticks - 5'd1;
       end
     end
   end

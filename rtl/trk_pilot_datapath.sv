@@ -58,7 +58,6 @@ module trk_pilot_datapath (
   input  logic [4:0] pullin_count,
   output logic pullin_step,
   output logic pullin_end,
-  output logic [31:0] pullin_end_period,
 
   output logic port_en,
   output logic port_we,
@@ -75,6 +74,7 @@ module trk_pilot_datapath (
   output logic [31:0] report_phase,
   output logic [31:0] report_amplitude,
 
+  output logic track_busy,
   output logic busy
 );
 
@@ -531,8 +531,6 @@ module trk_pilot_datapath (
       endcase
     end
   end
-
-  assign pullin_end_period = period;
 
   // the scan takes CONTROL from the port in the cycle it arrives
   assign scan_start = (state == S_JOB) && (step == 5'd5);
@@ -1083,6 +1081,11 @@ module trk_pilot_datapath (
   assign report_cycles = phase_high;
   assign report_phase = phase_low;
   assign report_amplitude = pilots ? {2'b00, pilot_count, amplitude} : 32'd0;
+
+  // TRACK fields in use, from the first gain of an update to its pull-in limit
+  assign track_busy = ((state == S_LOOP) & (step >= 5'd4))
+                    | ((phase == P_AID) & (pilots | (state == S_AID)))
+                    | ((phase == P_DLL) & ~((state == S_DLL) & (step > 5'd8)));
 
   assign busy = (state != S_IDLE) | update_active | nco_rsp_valid | coast_ready | job_taken
               | scan_start | update_taken | report_start | pullin_step | pullin_end | atan_busy

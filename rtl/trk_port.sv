@@ -39,6 +39,7 @@ module trk_port (
   output logic [31:0] cfg_track_aiding,
   output logic [31:0] cfg_track_lock,
   output logic [31:0] cfg_track_pullin,
+  input  logic track_busy,
 
   input  logic stat_locked,
   input  logic [31:0] stat_period,
@@ -87,6 +88,7 @@ module trk_port (
   logic register_write;
   logic [15:0] register_write_address;
   logic [31:0] register_write_data;
+  logic register_write_held;
   logic [15:0] register_read_address;
   logic [31:0] register_read_data;
   logic cfg_irq_en;
@@ -168,6 +170,7 @@ module trk_port (
     .register_write(register_write),
     .register_write_address(register_write_address),
     .register_write_data(register_write_data),
+    .register_write_held(register_write_held),
     .register_read_address(register_read_address),
     .register_read_data(register_read_data),
     .cfgw_valid(cfgw_valid),
@@ -192,6 +195,8 @@ module trk_port (
     .write_data(register_write_data),
     .read_address(register_read_address),
     .read_data(register_read_data),
+    .track_busy(track_busy),
+    .write_held(register_write_held),
     .report_drop(report_drop),
     .packet_error(packet_error),
     .stat_locked(stat_locked),

@@ -1,7 +1,8 @@
 // Applies a checked configuration packet from the collector's buffer. Register
 // writes go out one a cycle, memory writes one word per handshake with the
 // unit that owns the memory, and a register read is answered with a read
-// response report. The collector is released once the last word is out.
+// response report. The collector is released once the last word is out. A
+// register write that the register file holds stops the sequence until it lands.
 module trk_port_apply
   import trk_pkg::*;
 (
@@ -16,6 +17,7 @@ module trk_port_apply
   output logic register_write,
   output logic [15:0] register_write_address,
   output logic [31:0] register_write_data,
+  input  logic register_write_held,
   output logic [15:0] register_read_address,
   input  logic [31:0] register_read_data,
 
@@ -79,7 +81,7 @@ module trk_port_apply
       size_q <= '0;
       address_q <= '0;
       target_q <= '0;
-    end else begin
+    end else if (!register_write_held) begin
       case (state_q)
         IDLE: begin
           if (packet_valid) begin
@@ -135,21 +137,23 @@ module trk_port_apply
     end
   end
 
-  assign packet_done = (state_q == FINISH);
+  assign packet_done = (state_q == FINISH) & ~register_write_held;
 
   // ------------------------------------------------------------------
   // register writes
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       register_write <= 1'b0;
-    end else begin
+    end else if (!register_write_held) begin
       register_write <= (state_q == REGISTERS);
     end
   end
 
   always_ff @(posedge clk) begin
-    register_write_address <= address_q;
-    register_write_data <= read_word;
+    if (!register_write_held) begin
+      register_write_address <= address_q;
+      register_write_data <= read_word;
+    end
   end
 
   assign register_read_address = address_q;

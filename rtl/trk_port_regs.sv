@@ -8,6 +8,8 @@ module trk_port_regs (
   input  logic [31:0] write_data,
   input  logic [15:0] read_address,
   output logic [31:0] read_data,
+  input  logic track_busy,
+  output logic write_held,
 
   input  logic report_drop,
   input  logic packet_error,
@@ -69,6 +71,22 @@ module trk_port_regs (
   logic [15:0] report_drops;
   logic [15:0] packet_errors;
 
+  // TRACK fields, the only bits stored
+  logic [23:0] track_gains;
+  logic [15:0] track_aiding;
+  logic [15:0] track_lock_amplitude;
+  logic [11:0] track_lock_phase;
+  logic [19:0] track_pullin;
+
+  assign cfg_track_gains = {8'd0, track_gains};
+  assign cfg_track_aiding = {16'd0, track_aiding};
+  assign cfg_track_lock = {track_lock_amplitude, 4'd0, track_lock_phase};
+  assign cfg_track_pullin = {12'd0, track_pullin};
+
+  // A TRACK write is held, and the applier with it, while a tracker update
+  // uses the registers, so that the update sees one value of each.
+  assign write_held = write & track_busy & (write_address[15:2] == ADDRESS_TRACK_GAINS[15:2]);
+
   // ------------------------------------------------------------------
   // configuration
   always_ff @(posedge clk or negedge rst_n) begin
@@ -87,10 +105,11 @@ module trk_port_regs (
       cfg_acq_rate_step <= '0;
       cfg_acq_rate_count <= '0;
       cfg_acq_threshold <= '0;
-      cfg_track_gains <= '0;
-      cfg_track_aiding <= '0;
-      cfg_track_lock <= '0;
-      cfg_track_pullin <= '0;
+      track_gains <= '0;
+      track_aiding <= '0;
+      track_lock_amplitude <= '0;
+      track_lock_phase <= '0;
+      track_pullin <= '0;
     end else if (write) begin
       case (write_address)
         ADDRESS_CTRL: begin
@@ -114,10 +133,27 @@ module trk_port_regs (
         ADDRESS_ACQ_RATE_STEP: cfg_acq_rate_step <= write_data;
         ADDRESS_ACQ_RATE_COUNT: cfg_acq_rate_count <= write_data[5:0];
         ADDRESS_ACQ_THRESHOLD: cfg_acq_threshold <= write_data[15:0];
-        ADDRESS_TRACK_GAINS: cfg_track_gains <= write_data;
-        ADDRESS_TRACK_AIDING: cfg_track_aiding <= write_data;
-        ADDRESS_TRACK_LOCK: cfg_track_lock <= write_data;
-        ADDRESS_TRACK_PULLIN: cfg_track_pullin <= write_data;
+        ADDRESS_TRACK_GAINS: begin
+          if (!track_busy) begin
+            track_gains <= write_data[23:0];
+          end
+        end
+        ADDRESS_TRACK_AIDING: begin
+          if (!track_busy) begin
+            track_aiding <= write_data[15:0];
+          end
+        end
+        ADDRESS_TRACK_LOCK: begin
+          if (!track_busy) begin
+            track_lock_amplitude <= write_data[31:16];
+            track_lock_phase <= write_data[11:0];
+          end
+        end
+        ADDRESS_TRACK_PULLIN: begin
+          if (!track_busy) begin
+            track_pullin <= write_data[19:0];
+          end
+        end
         default: begin
         end
       endcase
