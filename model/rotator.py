@@ -64,7 +64,7 @@ def signed_bin(m):
 
 
 def ramp_index(m, tau):
-    theta = arith.wrap32((signed_bin(m) * (tau & 0xFFFF)) << 8)
+    theta = arith.wrap32((signed_bin(m) * arith.signed(tau & 0xFFFF, 16)) << 8)
     return arith.phasor_index(theta)
 
 
@@ -73,12 +73,12 @@ _RAMP_BINS = np.array([signed_bin(m) for m in range(256)], dtype=np.int64)
 
 def ramp_arrays(real, imag, tau, width=None):
     width = arith.width_or_default(width)
-    theta = ((_RAMP_BINS * (tau & 0xFFFF)) << 8) & arith.MASK32
+    theta = ((_RAMP_BINS * arith.signed(tau & 0xFFFF, 16)) << 8) & arith.MASK32
     index = ((theta + (1 << 21)) >> 22) & 0x3FF
     return turn(np.asarray(real, dtype=np.int64), np.asarray(imag, dtype=np.int64), index, width)
 
 
 def ramp(bins, tau, width=None):
-    """A channel's readout with its fractional timing removed; bins in natural order."""
+    """A channel's readout with its fractional timing removed; bins in natural order, tau signed."""
     real, imag = arith.to_arrays(bins)
     return arith.to_pairs(*ramp_arrays(real, imag, tau, width))

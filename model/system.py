@@ -333,6 +333,8 @@ class Block:
                                                self.lock_index + first))
         if pullin is not None and map_ok and map_channel != pullin:
             self.at(self.now + self.timing.coast_delay, self.coast, map_channel, next_period)
+        # the pull-in gap counts this tick only once the request above has seen the pull-in as it was
+        self.tracker.period_tick()
         self.engine_try()
 
     def acquisition_ready(self):

@@ -10,6 +10,8 @@ ANGLES = [8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1]
 FLL_SCALE = {1: 58254, 2: 29127, 16: 3641}
 PLL_FREQUENCY_SCALE = 3641
 AMPLITUDE_MAX = (1 << 24) - 1
+TAU_MIN = -(1 << 15)
+TAU_MAX = (1 << 15) - 1
 DLL_RATE_MIN = -(1 << 20)
 DLL_RATE_MAX = (1 << 20) - 1
 
@@ -287,8 +289,8 @@ def update(channel, period, words, sums, config, in_pullin, pullin_count=0, coas
     gain_periods = 1 if in_pullin else 16
 
     phase_p, freq_p = nco_at(words, period)
-    timing = words[TIMING] & 0x1FFFFFF
-    t = timing >> 16
+    t = integer_timing(words)
+    timing = (t << 16) + signed(words[TIMING] & 0xFFFF, 16)
     dll_rate = signed(words[DLL_RATE], 32)
     prev_phase = signed(words[PREVIOUS] >> 16, 16)
     prev_period = words[PREVIOUS] & 0xFFFF
@@ -350,18 +352,19 @@ def update(channel, period, words, sums, config, in_pullin, pullin_count=0, coas
     wrap = 0
     dt = 0
     if kind == UPDATE_KIND_TRACKING and not coasted and prev_valid and gap >= 8:
-        t_u = timing_u >> 16
-        new_timing = timing_u
+        t_u = (timing_u + (1 << 15)) >> 16
+        new_t = t_u
         if t_u < 0:
-            new_timing = timing_u + (SYMBOL << 16)
+            new_t = t_u + SYMBOL
             wrap = -1
         elif t_u >= SYMBOL:
-            new_timing = timing_u - (SYMBOL << 16)
+            new_t = t_u - SYMBOL
             wrap = 1
         dt = t_u - t
+        new_timing = timing_word(new_t, timing_u - (t_u << 16))
     else:
-        new_tau = min(max(timing_u - (t << 16), 0), 0xFFFF)
-        new_timing = (t << 16) + new_tau
+        new_tau = min(max(timing_u - (t << 16), TAU_MIN), TAU_MAX)
+        new_timing = timing_word(t, new_tau)
 
     length = frame_len_of(control)
     offset = offset_of(control)
@@ -427,7 +430,7 @@ def update(channel, period, words, sums, config, in_pullin, pullin_count=0, coas
 class Tracker:
     """The tracker's channel state, pull-in control and update counter, one event at a time."""
 
-    PULLIN_GAP = 18
+    PULLIN_GAP = 17
 
     def __init__(self, pilot_map=None, channel_words=None):
         self.pilot_map = list(pilot_map) if pilot_map is not None else [0] * 1024
@@ -440,9 +443,9 @@ class Tracker:
         self.offset = [0] * 16
         self.pullin_channel = None
         self.pullin_count = 0
-        self.gap_end = None
-        self.gap_pending = False
+        self.gap_ticks = 0
         self.latest_job_period = 0
+        self.pullin_ends = []
         self.updates = 0
         self.held = {}
 
@@ -465,18 +468,24 @@ class Tracker:
 
     # pull-in
     def end_pullin(self, period):
+        """The pull-in ends; period is that of its last update, or of the latest job for a host's clear.
+
+        The gap counts period ticks from here, so job periods neither end it nor hold it.
+        """
+        self.pullin_ends.append((self.pullin_channel, period))
         self.pullin_channel = None
-        self.gap_end = period
-        self.gap_pending = True
+        self.gap_ticks = self.PULLIN_GAP
+
+    def period_tick(self):
+        """A tick of the time base, after the sequencer has requested the next period's window."""
+        self.gap_ticks = max(self.gap_ticks - 1, 0)
+        self.try_start_pullin()
 
     def job_started(self, period):
         self.latest_job_period = period
-        if self.gap_pending and (period - self.gap_end) % (1 << 32) >= self.PULLIN_GAP:
-            self.gap_pending = False
-        self.try_start_pullin()
 
     def try_start_pullin(self):
-        if self.pullin_channel is not None or self.gap_pending:
+        if self.pullin_channel is not None or self.gap_ticks:
             return
         for channel in range(16):
             if self.active[channel] and self.pullin_flag[channel]:

@@ -42,6 +42,13 @@ def test_registers_keep_their_fields_only():
     assert registers.slot_channel(9) == 0xC and registers.slot_channel(8) == 0
 
 
+def test_track_registers_return_their_fields_only():
+    registers = packets.Registers()
+    for _, address, value in packets.write_operations(packets.check_packet([0x14000010] + [0xFFFFFFFF] * 4)):
+        registers.write(address, value)
+    assert [registers.read(0x10 + i) for i in range(4)] == [0x00FFFFFF, 0x0000FFFF, 0xFFFF0FFF, 0x000FFFFF]
+
+
 def test_bad_packets_are_dropped():
     good = packets.register_write(packets.CTRL, 1)
     assert packets.check_packet(good).error == ""

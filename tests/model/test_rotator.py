@@ -50,12 +50,14 @@ def test_tone_with_rate_is_removed():
         assert abs(i - 12000) <= 4 and abs(q) <= 40
 
 
-def test_ramp_index_of_negative_bins():
+def test_ramp_index_of_negative_bins_and_signed_tau():
     assert rotator.ramp_index(0, 0xFFFF) == 0
     assert rotator.ramp_index(1, 0x4000) == 1
     assert rotator.ramp_index(255, 0x4000) == 1023
-    assert rotator.ramp_index(64, 0xC000) == 192
-    assert rotator.ramp_index(128, 0x8000) == (-128 * 2) % 1024
+    assert rotator.ramp_index(64, 0xC000) == 1024 - 64
+    assert rotator.ramp_index(128, 0x8000) == 256
+    assert rotator.ramp_index(1, 0xFFFF) == 0
+    assert rotator.ramp_index(1, 0x8000) == 1024 - 2
 
 
 def test_ramp_undoes_a_fractional_delay_of_any_spectrum():
@@ -63,10 +65,10 @@ def test_ramp_undoes_a_fractional_delay_of_any_spectrum():
     spectrum = rng.normal(size=256) + 1j * rng.normal(size=256)
     spectrum *= 300
     signed_bins = np.array([rotator.signed_bin(m) for m in range(256)])
-    delay = 0.8125
+    delay = -0.1875
     delayed = np.fft.ifft(spectrum * np.exp(-2j * np.pi * signed_bins * delay / 256)) * 256
     samples = [(int(round(v.real)), int(round(v.imag))) for v in delayed]
-    out = rotator.ramp(fft.forward(samples), int(delay * 65536), 16)
+    out = rotator.ramp(fft.forward(samples), int(delay * 65536) & 0xFFFF, 16)
     error = np.abs(np.array([complex(i, q) for i, q in out]) - spectrum)
     assert error.max() < 8
 

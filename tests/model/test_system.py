@@ -191,3 +191,55 @@ def test_a_write_to_a_channel_in_flight_waits_for_its_write_back():
     early = (job.start - 2000) // 8, packets.TARGET_CHAN_STATE, 0, 0
     third = system.predict(registers(acq=False), stream, writes=[early], **config)
     assert (0, job.period) not in third.results.channel_reports
+
+
+def test_a_pullin_ended_by_the_host_leaves_a_gap_of_period_ticks():
+    # hypothesis jobs carry the current period, so a job of an older window starts after the latest one
+    frame_len = 5
+    ended, waiting = 2, 6
+    emitters = [emitter(6000.0, 200.3, frame_len=frame_len, seed=3),
+                emitter(-4000.0, 120.3, frame_len=frame_len, seed=4)]
+    stream = signals.sample_stream(emitters, 288 * frame_len * 7, frame_len=frame_len, noise=200)
+    channels = {}
+    for channel, hertz, t in ((ended, 6000.0 + 9000.0, 200), (waiting, -4000.0 + 200.0, 120)):
+        control = tracker.control_word(pullin=True, patterns=(1, 0, 0, 0), frame_len=frame_len)
+        channels[channel] = tracker.handover_words(control, freq=signals.hertz_word(hertz), t=t, ref_period=1)
+    config = dict(replica=signals.replica_words(SEQUENCES), pilot_map=pilot_map(), channels=channels)
+    chosen = registers(frame_len, slots=((12, waiting),))
+    first = system.predict(chosen, stream, **config)
+    job = [j for j in first.results.jobs if j.kind == system.JOB_CHANNEL and j.channel == ended][1]
+    clear = (job.start + 700) // 8, packets.TARGET_CHAN_STATE, 16 * ended, 0
+    block = system.predict(chosen, stream, writes=[clear], **config)
+
+    reports = [(time, words) for time, words in block.results.reports if words[0] >> 28 == packets.REPORT_CHANNEL]
+    end_time, last = [(time, words) for time, words in reports if words[0] >> 20 & 0xF == ended][-1]
+    assert last[0] & 0xFFFF == job.period and last[0] >> 18 & 1
+    latest = max(j.period for j in block.results.jobs if j.start <= end_time)
+    assert any(j.start > end_time and j.period < latest for j in block.results.jobs)
+    pulled = [words[0] & 0xFFFF for _, words in reports if words[0] >> 20 & 0xF == waiting and words[0] >> 18 & 1]
+    # the gap passes at the 17th tick after the end, whose request still goes to the slot
+    assert pulled[0] == end_time // (8 * 288) + 19
+    assert pulled[0] >= job.period + 18
+
+
+def test_an_update_takes_the_track_registers_once():
+    stream = signals.sample_stream([emitter(3000.0, 50.3)], 288 * FRAME * 3, frame_len=FRAME, noise=200)
+    control = tracker.control_word(patterns=(1, 0, 0, 0), frame_len=FRAME)
+    channels = {0: tracker.handover_words(control, freq=signals.hertz_word(3000.0), t=50, ref_period=5)}
+    chosen = registers(acq=False)
+    base = system.predict(chosen, stream, pilot_map=pilot_map(), channels=channels)
+    job = [j for j in base.results.jobs if j.kind == system.JOB_CHANNEL][1]
+    read = job.start + base.timing.readout_last + base.timing.update_read
+
+    def reports_with_kp4_from(cycle):
+        write = cycle // 8, packets.TARGET_REGISTERS, packets.TRACK_GAINS, 4
+        block = system.predict(chosen, stream, writes=[write], pilot_map=pilot_map(), channels=channels)
+        return [block.results.channel_reports[(0, period)][0] for period in (job.period, job.period + 16)]
+
+    unchanged = [base.results.channel_reports[(0, period)][0] for period in (job.period, job.period + 16)]
+    early = reports_with_kp4_from(job.start - 1000)
+    before = reports_with_kp4_from(read - 80)
+    during = reports_with_kp4_from(read + 80)
+    assert before[0] == early[0] != unchanged[0]
+    # a write after the update has read the registers waits for the next update
+    assert during[0] == unchanged[0] and during[1] != unchanged[1]

@@ -155,7 +155,7 @@ def test_delay_error_moves_timing_later():
 
 def test_integer_timing_wraps_into_the_next_period():
     control = tracker.control_word(frame_len=16, offset=0)
-    words = state_words(t=287, tau=0xFF00, ref=16, control=control)
+    words = state_words(t=287, tau=0x7F00, ref=16, control=control)
     words[tracker.LOCK] = tracker.lock_word(0, False, True)
     words[tracker.PREVIOUS] = tracker.previous_word(0, 0)
     turn = 0.01
@@ -163,12 +163,13 @@ def test_integer_timing_wraps_into_the_next_period():
     v = (int(4000 * math.cos(2 * math.pi * turn)), int(4000 * math.sin(2 * math.pi * turn)))
     result = tracker.update(1, 16, words, tracker.PilotSums(u, 4, v, 4), tracker.settings(), False)
     assert result.words[tracker.TIMING] >> 16 == 0
+    assert tracker.signed(result.words[tracker.TIMING] & 0xFFFF, 16) == 0x7F00 + result.detail["dtau"] - 0x10000
     assert result.words[tracker.REF_PERIOD] == 16 + 16 + 1
     assert tracker.offset_of(result.words[tracker.CONTROL]) == 15
     # the same update without a valid gap keeps t and limits tau
     words[tracker.PREVIOUS] = tracker.previous_word(0, 12)
     result = tracker.update(1, 16, words, tracker.PilotSums(u, 4, v, 4), tracker.settings(), False)
-    assert result.words[tracker.TIMING] == tracker.timing_word(287, 0xFFFF)
+    assert result.words[tracker.TIMING] == tracker.timing_word(287, 0x7FFF)
     assert result.words[tracker.REF_PERIOD] == 32
 
 
@@ -190,16 +191,32 @@ def test_pullin_converges_or_drops():
 
 def test_tracker_runs_one_pullin_at_a_time_with_a_gap():
     unit = tracker.Tracker()
-    unit.job_started(100)
     unit.write(16 * 2 + tracker.CONTROL, tracker.control_word(pullin=True))
     unit.write(16 * 1 + tracker.CONTROL, tracker.control_word(pullin=True))
     assert unit.pullin_channel == 2
     unit.write(16 * 2 + tracker.CONTROL, 0)
-    assert unit.pullin_channel is None and unit.gap_end == 100
-    unit.job_started(117)
     assert unit.pullin_channel is None
-    unit.job_started(118)
+    for _ in range(16):
+        unit.period_tick()
+        assert unit.pullin_channel is None
+    unit.period_tick()
     assert unit.pullin_channel == 1 and unit.pullin_count == 0
+
+
+def test_job_periods_neither_end_nor_hold_the_gap():
+    unit = tracker.Tracker()
+    unit.job_started(100)
+    unit.write(16 * 2 + tracker.CONTROL, tracker.control_word(pullin=True))
+    unit.write(16 * 3 + tracker.CONTROL, tracker.control_word(pullin=True))
+    unit.write(16 * 2 + tracker.CONTROL, 0)
+    # an older window's job after the latest one, then periods counted again from a new lock
+    for period in [99, 100, 0, 1, 2, 0xFFFFFFFF, 150] + list(range(3, 12)):
+        unit.job_started(period)
+        assert unit.pullin_channel is None
+        unit.period_tick()
+    assert unit.pullin_channel is None
+    unit.period_tick()
+    assert unit.pullin_channel == 3
 
 
 def run_channel(stream, unit, channel, period, config):
