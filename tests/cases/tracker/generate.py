@@ -35,6 +35,7 @@ EVENT_OTHER_JOB = 9
 EVENT_DUMP = 10
 EVENT_SWEEP = 11
 EVENT_SWITCH_DURING_SCAN = 12
+EVENT_TICK = 13
 
 NONE = MASK32
 JOB_OVERLAP = 1
@@ -170,6 +171,12 @@ class Scenario:
         self.model.job_started(period)
         self.out.event(EVENT_OTHER_JOB, period)
 
+    def ticks(self, count):
+        """Period ticks of the time base, which count the pull-in gap."""
+        for _ in range(count):
+            self.model.period_tick()
+        self.out.event(EVENT_TICK, count)
+
     def job(self, chan, period, flags=0, delay=0):
         """One channel job: NCO answer, job start, readout and the update's report."""
         answer = self.nco(chan, period)
@@ -180,7 +187,7 @@ class Scenario:
         pilots = self.model.pilots_of(pattern)
         t = trk.integer_timing(words)
         start = 288 * period + t + 32
-        window_timing = t + answer[3] / 65536
+        window_timing = t + trk.signed(answer[3], 16) / 65536
         sat = self.satellites.get(chan)
         if sat is None:
             bins = [(0, 0)] * 256
@@ -223,10 +230,9 @@ def handover(scenario, chan, sat, period, freq_error, delay_error, patterns, fra
     """Hand-over words from a detection with the given errors."""
     start = 288 * period + int(sat.delay0) + 32
     timing = sat.delay(start) + delay_error
-    t = int(math.floor(timing))
-    tau = int(round((timing - t) * 65536))
-    if tau == 65536:
-        t, tau = t + 1, 0
+    t = int(math.floor(timing + 0.5))
+    tau = min(int(round((timing - t) * 65536)), 32767)
+    t %= 288
     start = 288 * period + t + 32
     freq = round((sat.freq(start) + freq_error / SAMPLE_RATE) * 2 ** 32) & MASK32
     rate = round(sat.r0 * 2 ** 32) & MASK32
@@ -293,6 +299,7 @@ def build(out):
     for i in range(40):
         scenario.job(3, slot_period + 16 * i)
         scenario.other_job(slot_period + 16 * i + 1)
+        scenario.ticks(16)
     scenario.dump(3)
     scenario.expect_channel(3)
     last3 = slot_period + 16 * 39
@@ -309,7 +316,7 @@ def build(out):
     scenario.expect_pullin()
 
     # channel 7: noise alone, so pull-in never converges and the channel is dropped. It is
-    # handed over at once, and its pull-in waits until a job 18 periods after the last ended.
+    # handed over at once, and its pull-in waits for the 17th period tick after the last ended.
     ended = period5 - 1
     scenario.satellites[7] = Satellite(doppler=0.0, rate=0.0, delay=40.0, phase=0.0, amplitude=0, noise=200,
                                        entries=spread, seed=7)
@@ -317,8 +324,10 @@ def build(out):
     scenario.write_channel(7, words)
     scenario.expect_pullin()
     scenario.other_job(ended + 17)
+    scenario.ticks(16)
     scenario.expect_pullin()
     scenario.other_job(ended + 18)
+    scenario.ticks(1)
     scenario.expect_pullin()
     run_pullin(scenario, 7, ended + 19, limit=20)
     scenario.expect_pullin()
@@ -329,10 +338,10 @@ def build(out):
     scenario.coast(3, last3 + 16)
     scenario.job(3, last3 + 32)
 
-    # channel 13: the host clears ACTIVE during its pull-in, which ends at once; the gap
-    # then counts from the latest job
+    # channel 13: the host clears ACTIVE during its pull-in, which ends at once and starts the gap
     ended = ended + 19 + 15
     scenario.other_job(ended + 18)
+    scenario.ticks(18)
     words = handover(scenario, 13, sat5, ended + 19, 0.0, 0.0, (0, 0, 0, 0), 0, 0)
     scenario.write_channel(13, words)
     scenario.expect_pullin()
@@ -343,8 +352,10 @@ def build(out):
     scenario.expect_channel(13)
     scenario.write_state(13, trk.CONTROL, words[trk.CONTROL])
     scenario.other_job(ended + 20 + 17)
+    scenario.ticks(16)
     scenario.expect_pullin()
     scenario.other_job(ended + 20 + 18)
+    scenario.ticks(1)
     scenario.expect_pullin()
     scenario.write_state(13, trk.CONTROL, words[trk.CONTROL] & ~1)
     scenario.expect_pullin()
@@ -356,7 +367,7 @@ def build(out):
     scenario.satellites[11] = sat11
     start = 288 * p11 + 50 + 32
     words = trk.handover_words(trk.control_word(True, False, (0, 0, 0, 0), 0, 0),
-                               freq=round(sat11.freq(start) * 2 ** 32) & MASK32, t=50, tau=64000,
+                               freq=round(sat11.freq(start) * 2 ** 32) & MASK32, t=50, tau=31232,
                                ref_period=p11, phase64=round((sat11.phase(start) % 1) * 2 ** 32))
     words[trk.PREVIOUS] = trk.previous_word(0, p11 - 1)
     words[trk.LOCK] = trk.lock_word(0, False, True)
@@ -402,7 +413,7 @@ def build_sweep(out, scenario):
     pilots = scenario.model.pilots_of(pattern)
     answer = trk.nco_answer(base, period)
     t = trk.integer_timing(base)
-    bins = sat.bins(entries, 288 * period + t + 32, answer[0], answer[1], t + answer[3] / 65536)
+    bins = sat.bins(entries, 288 * period + t + 32, answer[0], answer[1], t + trk.signed(answer[3], 16) / 65536)
     block = out.bin_block(bins)
 
     def outcome(words, held):

@@ -216,6 +216,7 @@ module tb;
     .cfg_track_aiding(cfg_track_aiding),
     .cfg_track_lock(cfg_track_lock),
     .cfg_track_pullin(cfg_track_pullin),
+    .track_busy(1'b0),
     .stat_locked(stat_locked),
     .stat_period(stat_period),
     .stat_updates(stat_updates),
@@ -254,7 +255,10 @@ module tb;
       'h09, 'h0a: return 32'hffff_ffff;
       'h0b: return 32'h0000_003f;
       'h0c: return 32'h0000_ffff;
-      'h10, 'h11, 'h12, 'h13: return 32'hffff_ffff;
+      'h10: return 32'h00ff_ffff;
+      'h11: return 32'h0000_ffff;
+      'h12: return 32'hffff_0fff;
+      'h13: return 32'h000f_ffff;
       default: return 32'h0000_0000;
     endcase
   endfunction

@@ -28,6 +28,7 @@ module tb;
   localparam int EVENT_DUMP = 10;
   localparam int EVENT_SWEEP = 11;
   localparam int EVENT_SWITCH_DURING_SCAN = 12;
+  localparam int EVENT_TICK = 13;
 
   // cases
   logic [31:0] sizes [4];
@@ -59,6 +60,8 @@ module tb;
   logic [31:0] cfg_track_aiding = '0;
   logic [31:0] cfg_track_lock = '0;
   logic [31:0] cfg_track_pullin = '0;
+  logic track_busy;
+  logic period_tick = 1'b0;
   logic job_start = 1'b0;
   logic [1:0] job_kind = JOB_CHANNEL;
   logic [3:0] job_chan = '0;
@@ -103,7 +106,7 @@ module tb;
   logic [7:0] state_p0_addr;
   logic [31:0] state_p0_wdata, state_p0_rdata, state_p1_rdata;
 
-  assign gate_enable = engine_active | busy | nco_req_valid | coast_valid
+  assign gate_enable = engine_active | busy | nco_req_valid | coast_valid | period_tick
                      | (cfgw_valid & (cfgw_target == TARGET_PILOT_MAP))
                      | (cfgw_valid & (cfgw_target == TARGET_CHAN_STATE));
 
@@ -116,6 +119,8 @@ module tb;
     .cfg_track_aiding(cfg_track_aiding),
     .cfg_track_lock(cfg_track_lock),
     .cfg_track_pullin(cfg_track_pullin),
+    .track_busy(track_busy),
+    .period_tick(period_tick),
     .job_start(job_start),
     .job_kind(job_kind),
     .job_chan(job_chan),
@@ -580,6 +585,14 @@ module tb;
           wait_reports();
           wait_idle();
           compare_dump(int'(ev[1]), int'(ev[2]), "state");
+        end
+        EVENT_TICK: begin
+          for (int i = 0; i < int'(ev[1]); i++) begin
+            @(negedge clk);
+            period_tick = 1'b1;
+            @(negedge clk);
+            period_tick = 1'b0;
+          end
         end
         EVENT_SWITCH_DURING_SCAN: begin
           switch_pending = 1;
