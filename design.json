@@ -66,6 +66,9 @@
       "tb/tb_test_reads.sv",
       "tb/tb_test_queue.sv",
       "tb/tb_test_edges.sv",
+      "tb/tb_test_timing.sv",
+      "tb/tb_test_gap.sv",
+      "tb/tb_test_races.sv",
       "tb/tb_mouflon_trk.sv"
     ],
     "inc": [],
@@ -80,7 +83,10 @@
       "+test=loops",
       "+test=reads",
       "+test=queue",
-      "+test=edges"
+      "+test=edges",
+      "+test=timing",
+      "+test=gap",
+      "+test=races"
     ]
   },
   "spec": "doc/spec.rst",

@@ -153,6 +153,9 @@ module tb_mouflon_trk;
   tb_test_reads u_test_reads ();
   tb_test_queue u_test_queue ();
   tb_test_edges u_test_edges ();
+  tb_test_timing u_test_timing ();
+  tb_test_gap u_test_gap ();
+  tb_test_races u_test_races ();
 
   // ------------------------------------------------------------------
   // checks
@@ -479,6 +482,9 @@ module tb_mouflon_trk;
       "reads": u_test_reads.run();
       "queue": u_test_queue.run();
       "edges": u_test_edges.run();
+      "timing": u_test_timing.run();
+      "gap": u_test_gap.run();
+      "races": u_test_races.run();
       default: fail($sformatf("unknown run %s", test));
     endcase
     finish();

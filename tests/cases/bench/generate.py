@@ -95,7 +95,10 @@ def expect_words(entries):
 
 class PilotEmitter(signals.Emitter):
     """An emitter whose pilots take the VALUE of each bin in the pilot map. With pilots_only it sends
-    nothing but its pilots, so that all of its power lands in the pilot bins."""
+    nothing but its pilots, so that all of its power lands in the pilot bins. With sync_pilots its sync
+    symbols carry the pilots of their pattern in place of a sync sequence."""
+
+    sync_pilots = False
 
     def __init__(self, pilot_map, pilots_only=False, **kwargs):
         super().__init__(**kwargs)
@@ -108,7 +111,7 @@ class PilotEmitter(signals.Emitter):
             bins = np.zeros(256, dtype=complex)
         symbol = index % self.frame_len
         pattern = self.pattern_of(symbol)
-        if symbol != 0 and pattern is not None:
+        if (symbol != 0 or self.sync_pilots) and pattern is not None:
             for m in range(256):
                 entry = self.pilot_map[256 * pattern + m]
                 if entry & 1:
@@ -178,9 +181,15 @@ class Satellite:
         return phase & tracker.MASK64, (f + n * r) & arith.MASK32
 
     def view(self, t=None, tau=None):
-        """Integer timing, fractional timing and OFFSET of a channel that places the symbol at t + tau."""
+        """Integer timing, signed fractional timing and OFFSET of a channel that places the symbol start at
+        t + tau / 2^16 samples into the period, with t the nearest sample."""
         t = self.t if t is None else t
         tau = self.tau if tau is None else tau
+        start = (t << 16) + tau
+        t = (start + (1 << 15)) >> 16
+        tau = start - (t << 16)
+        # a start rounded up to 288 is sample 0 of the next period
+        t %= SYMBOL
         delay = SYMBOL * self.frame_start + self.t + self.tau / 65536
         symbol = round((t + tau / 65536 - delay) / SYMBOL)
         return t, tau, symbol % self.frame_len
@@ -353,8 +362,8 @@ def tracking_case(name, periods, seed):
         1: (287, 0x8000, -95e3, -3, 600.0, None),
         2: (0, 0x0100, 47e3, 1, 600.0, None),
         3: (210, 0xF000, -240e3, -2, 600.0, None),
-        4: (0, 0x8000, 3e3, 0, 6000.0, (287, 0xC000)),
-        5: (287, 0x8000, -5e3, 0, 6000.0, (0, 0x4000)),
+        4: (0, 0x2000, 3e3, 0, 6000.0, (287, 0x6000)),
+        5: (287, 0x4000, -5e3, 0, 6000.0, (0, 0x0000)),
         6: (150, 0x2000, 11e3, 0, 600.0, None),
         7: (40, 0x9000, -21e3, 0, 600.0, None),
         8: (143, 0x5555, 7e3, 0, 600.0, None),
@@ -393,7 +402,8 @@ def tracking_case(name, periods, seed):
         t, tau = handed[channel]
         channels[channel] = satellite.hand_over(channel, t=t, tau=tau)
         switched = satellite.hand_over(channel, t=t, tau=tau, patterns=CONTROL_SWITCHED)[tracker.CONTROL]
-        channel_params.append((t, channels[channel][tracker.CONTROL], switched))
+        channel_params.append((tracker.integer_timing(channels[channel]), channels[channel][tracker.CONTROL],
+                               switched))
     config = configuration(registers, pilot_map, None, channels)
     block = predict(registers, stream, pilot_map, None, channels)
 
@@ -442,7 +452,7 @@ def host_hand_over(detection, sync_offset, frame_len, ref_period):
     curvature = 2 * peak - lower - upper
     fraction = 0.5 * (upper - lower) / curvature if curvature > 0 else 0.0
     hertz = (fields["shift"] + fraction) * BIN_HZ
-    start = (sync_offset - capture.PREFIX_SAMPLES + fields["position"]) % SYMBOL
+    start = (sync_offset - capture.PREFIX_SAMPLES + arith.signed(fields["position"], 8)) % SYMBOL
     control = tracker.control_word(True, True, PATTERNS_BY_TYPE, frame_len, 0)
     words = tracker.handover_words(control, freq=signals.hertz_word(hertz), t=start, ref_period=ref_period)
     return words[:11], hertz
@@ -590,7 +600,437 @@ def loops_case(name, periods, seed, reset_after):
         "expect_reports": len(entries), "first_period": 2, "last_period": periods - 3, "ready_percent": 70,
         "watchdog_us": 5000, "interval": 16, "sync_offset": sync_offset, "seed": seed,
         "reset_sample": reset_cycle // 8, "reset_period": min(late) - 1,
-    }, name, [(timings[c], channels[c][tracker.CONTROL], 0) for c in range(16)])
+    }, name, [(tracker.integer_timing(channels[c]), channels[c][tracker.CONTROL], 0) for c in range(16)])
+
+
+def handed_timing(words):
+    """The symbol start that a TIMING word gives, in samples x 2^16."""
+    return (tracker.integer_timing(words) << 16) + arith.signed(words[tracker.TIMING] & 0xFFFF, 16)
+
+
+def half_band_case(name, periods, seed):
+    """Two tracking channels whose pilots lie in one half of the band, 32 pilots in bins 156 to 249 and
+    their mirror in bins 7 to 100, handed over at their exact timing with a carrier phase error of 0.15
+    cycle and the default TRACK registers. With no timing discriminator their timing never moves."""
+    frame_len = 5
+    upper = list(range(156, 250, 3))
+    pilot_map = [0] * 1024
+    for index, m in enumerate(upper):
+        pilot_map[256 + m] = 1 | (index % 4) << 1
+        pilot_map[512 + 256 - m] = 1 | ((index + 1) % 4) << 1
+    # channel: update slot, t, tau, first symbol's period, Doppler in Hz, pattern of every symbol, phase error
+    plan = {0: (2, 145, 0x7A1C, 2, 6e3, 1, 0.15), 1: (3, 60, 0x1000, 4, -9e3, 2, -0.15)}
+    satellites = {}
+    channels = {}
+    slots = [0] * 16
+    for channel, (slot, t, tau, frame_start, hertz, pattern, error) in plan.items():
+        satellite = Satellite(pilot_map, frame_len, t, tau, frame_start, hertz, 0, 0.1 + 0.3 * channel, 3000.0,
+                              seed + channel, patterns=(pattern,) * 4)
+        satellite.emitter.sync_pilots = True
+        satellites[channel] = satellite
+        words = satellite.hand_over(slot)
+        phase64 = ((words[tracker.CYCLES] << 32 | words[tracker.PHASE]) + round(error * 2 ** 32)) & tracker.MASK64
+        words[tracker.PHASE] = phase64 & arith.MASK32
+        words[tracker.CYCLES] = phase64 >> 32
+        channels[channel] = words
+        slots[slot] = channel
+    length = SYMBOL * periods
+    stream = signals.sample_stream([s.emitter for s in satellites.values()], length, frame_len=frame_len,
+                                   noise=150.0, seed=seed)
+    slot_valid = sum(1 << slot for slot, *_ in plan.values())
+    registers = register_values(frame_len, 100, slot_valid, slots, rate_count=1)
+    registers.append((packets.CTRL, packets.ctrl(run=True)))
+    config = configuration(registers, pilot_map, None, channels)
+    block = predict(registers, stream, pilot_map, None, channels)
+
+    # the case must show what the run checks
+    reports = model_reports(block)
+    problems = []
+    for channel, words in channels.items():
+        own = [r for r in reports if r[0] >> 20 & 0xF == channel]
+        if len(own) < 3 or any(r[0] >> 16 & 0xF or r[5] >> 24 != 32 for r in own):
+            problems.append(f"channel {channel} reports {[hex(r[0]) for r in own]}")
+        if any(r[1] != handed_timing(words) & arith.MASK32 for r in own):
+            problems.append(f"channel {channel} moves its timing: {[hex(r[1]) for r in own]}")
+    if problems:
+        raise SystemExit(f"{name}: " + "; ".join(problems))
+    entries = [(report, COMPARE_ALL, entry_flags(report, periods - 3)) for report in reports]
+    print(f"{name}: {len(entries)} channel reports, timing held at "
+          + ", ".join(f"{handed_timing(w):08x}" for w in channels.values()))
+    write_hex(f"{name}_samples.hex", sample_words(stream), 9, f"samples of {name}, bit 32 the mark")
+    write_hex(f"{name}_config.hex", packet_words(config), 9, f"configuration of {name}, bit 32 the last flag")
+    write_hex(f"{name}_expect.hex", expect_words(entries), 8, f"expected channel reports of {name}")
+    write_params(name, {
+        "samples": length, "frame_len": frame_len, "config_words": len(packet_words(config)),
+        "expect_reports": len(entries), "first_period": 2, "last_period": periods - 3, "ready_percent": 70,
+        "watchdog_us": 200 + periods * 30, "interval": 16, "pilot_counts": pilot_counts(pilot_map),
+        "sync_offset": 100, "seed": seed,
+    }, name, [(tracker.integer_timing(channels[c]), channels[c][tracker.CONTROL], handed_timing(channels[c]))
+              if c in channels else (0, 0, 0) for c in range(16)])
+
+
+def start_fraction_case(name, periods, seed):
+    """Two signals whose symbol starts lie 0.58 sample after a sample, handed over with PULLIN set, tau 0
+    and 200 Hz of Doppler error, one with t the start rounded up and one rounded down. The symbol types
+    alternate between a pattern with its pilots' centroid at about +18.5 bins and its mirror, so a
+    residual delay looks like a frequency error to the pull-in."""
+    frame_len = 6
+    pilot_map = [0] * 1024
+    positive = list(range(20, 101, 5))
+    negative = [256 - m for m in range(20, 101, 10)]
+    for index, m in enumerate(positive + negative):
+        pilot_map[256 + m] = 1 | (index % 4) << 1
+        pilot_map[512 + (256 - m) % 256] = 1 | (index % 4) << 1
+    patterns = (1, 2, 1, 2)
+    # channel: update slot, symbol start, t handed over, first symbol's period, Doppler in Hz, carrier phase
+    plan = {0: (4, 170.58, 171, 1, 5e3, 0.7), 1: (5, 60.58, 60, 3, -3e3, 0.1)}
+    satellites = {}
+    channels = {}
+    slots = [0] * 16
+    for channel, (slot, start, t, frame_start, hertz, phase) in plan.items():
+        whole = int(start)
+        satellite = Satellite(pilot_map, frame_len, whole, round((start - whole) * 65536), frame_start, hertz, 0,
+                              phase, 4000.0, seed + channel, patterns=patterns)
+        satellite.emitter.sync_pilots = True
+        satellites[channel] = satellite
+        words = satellite.hand_over(slot, t=t, tau=0)
+        words[tracker.CONTROL] |= 2
+        words[tracker.FREQ] = (words[tracker.FREQ] + signals.hertz_word(200.0)) & arith.MASK32
+        channels[channel] = words
+        slots[slot] = channel
+    length = SYMBOL * periods
+    stream = signals.sample_stream([s.emitter for s in satellites.values()], length, frame_len=frame_len,
+                                   noise=100.0, seed=seed)
+    slot_valid = sum(1 << slot for slot, *_ in plan.values())
+    registers = register_values(frame_len, 100, slot_valid, slots, rate_count=1)
+    registers.append((packets.CTRL, packets.ctrl(run=True)))
+    config = configuration(registers, pilot_map, None, channels)
+    block = predict(registers, stream, pilot_map, None, channels)
+
+    # the case must show what the run checks: each pull-in converges and the channel tracks its start
+    reports = model_reports(block)
+    problems = []
+    for channel, (slot, start, *_) in plan.items():
+        own = [r for r in reports if r[0] >> 20 & 0xF == channel]
+        pullin = [r[0] & 0xFFFF for r in own if r[0] >> 18 & 1]
+        after = [r for r in own if (r[0] & 0xFFFF) > max(pullin, default=periods) and not r[0] >> 16 & 0xD]
+        if any(r[0] >> 19 & 1 for r in own) or not pullin or len(after) < 2:
+            problems.append(f"channel {channel} reports {[hex(r[0]) for r in own]}")
+        elif abs(arith.signed(after[-1][1], 32) / 65536 - start) > 0.1:
+            problems.append(f"channel {channel} tracks at {arith.signed(after[-1][1], 32) / 65536}")
+    if problems:
+        raise SystemExit(f"{name}: " + "; ".join(problems))
+    entries = [(report, COMPARE_ALL, entry_flags(report, periods - 3)) for report in reports]
+    ends = [max(r[0] & 0xFFFF for r in reports if r[0] >> 20 & 0xF == channel and r[0] >> 18 & 1)
+            for channel in plan]
+    print(f"{name}: {len(entries)} channel reports, pull-ins converge in periods {ends}")
+    write_hex(f"{name}_samples.hex", sample_words(stream), 9, f"samples of {name}, bit 32 the mark")
+    write_hex(f"{name}_config.hex", packet_words(config), 9, f"configuration of {name}, bit 32 the last flag")
+    write_hex(f"{name}_expect.hex", expect_words(entries), 8, f"expected channel reports of {name}")
+    write_params(name, {
+        "samples": length, "frame_len": frame_len, "config_words": len(packet_words(config)),
+        "expect_reports": len(entries), "first_period": 1, "last_period": periods - 3, "ready_percent": 70,
+        "watchdog_us": 200 + periods * 30, "interval": 16, "pilot_counts": pilot_counts(pilot_map),
+        "sync_offset": 100, "seed": seed,
+    }, name, [(tracker.integer_timing(channels[c]), channels[c][tracker.CONTROL], round(plan[c][1] * 65536))
+              if c in channels else (0, 0, 0) for c in range(16)])
+
+
+# ----------------------------------------------------------------------
+# pull-in gap
+
+def reports_of_channel(reports, channel):
+    return [r for r in reports if r[0] >> 20 & 0xF == channel]
+
+
+GAP_ENDED = 2
+GAP_WAITING = 6
+
+
+def gap_case(name, abort_after, periods, seed):
+    """F = 5 with the acquisition on, so that hypothesis jobs come between the channel jobs. Channel 2 is
+    handed over with PULLIN set and 9 kHz of Doppler error, so that its pull-in runs long, and channel 6
+    with PULLIN set waits for it. Four tracking channels hold update slots. The host clears ACTIVE of
+    channel 2 during pull-in update abort_after, and the write lands at that update's write-back."""
+    frame_len = 5
+    sync_offset = 100
+    rng = np.random.default_rng(seed)
+    pilot_map = default_pilot_map()
+    # channel: t, tau, first symbol's period, Doppler in Hz, error of the handed Doppler in Hz, amplitude
+    plan = {GAP_ENDED: (200, 0x3000, 2, 6e3, 9e3, 1000.0), GAP_WAITING: (120, 0x5000, 1, -4e3, 200.0, 6000.0),
+            8: (40, 0x4000, 3, 11e3, 0.0, 400.0), 9: (250, 0x3000, 4, -13e3, 0.0, 400.0),
+            10: (90, 0x4800, 0, 2e3, 0.0, 400.0), 11: (160, 0x5000, 2, -20e3, 0.0, 400.0)}
+    slots = {1: 8, 4: 9, 9: 10, 12: GAP_WAITING, 13: 11}
+    satellites = {}
+    for channel, (t, tau, frame_start, hertz, _, amplitude) in plan.items():
+        satellites[channel] = Satellite(pilot_map, frame_len, t, tau, frame_start, hertz, 0,
+                                        float(rng.uniform(0, 1)), amplitude, seed + channel)
+    length = SYMBOL * periods
+    stream = signals.sample_stream([s.emitter for s in satellites.values()], length, frame_len=frame_len,
+                                   noise=300.0, seed=seed)
+    replica = signals.replica_words([signals.sync_sequence(0), signals.sync_sequence(1)])
+    first_slot = {channel: slot for slot, channel in slots.items()}
+    channels = {}
+    for channel, satellite in satellites.items():
+        words = satellite.hand_over(first_slot.get(channel, 1))
+        if channel in (GAP_ENDED, GAP_WAITING):
+            words[tracker.CONTROL] |= 2
+            words[tracker.FREQ] = (words[tracker.FREQ] + signals.hertz_word(plan[channel][4])) & arith.MASK32
+        channels[channel] = words
+    slot_list = [slots.get(slot, 0) for slot in range(16)]
+    slot_valid = sum(1 << slot for slot in slots)
+    registers = register_values(frame_len, sync_offset, slot_valid, slot_list,
+                                acq_shift=packets.acq_shift(-4, 8, 3), rate_count=1, threshold=0xFFFF)
+    registers.append((packets.CTRL, packets.ctrl(run=True, acq_en=True)))
+    config = configuration(registers, pilot_map, replica, channels)
+
+    # the clear is sent while the channel is in flight for that update, so it is held to the write-back
+    first = predict(registers, stream, pilot_map, replica, channels)
+    jobs = [j for j in first.results.jobs if j.kind == system.JOB_CHANNEL and j.channel == GAP_ENDED]
+    late_sample = (jobs[abort_after - 1].start + 700) // 8
+    cleared = channels[GAP_ENDED][tracker.CONTROL] & ~3
+    late = packets.channel_state_packets(GAP_ENDED, [cleared])
+    block = predict(registers, stream, pilot_map, replica, channels, [(late_sample, p) for p in late])
+
+    # the case must show what the run checks
+    reports = model_reports(block)
+    ended = reports_of_channel(reports, GAP_ENDED)
+    waiting = reports_of_channel(reports, GAP_WAITING)
+    end_time = next(time for time, words in block.results.reports if words == ended[-1])
+    last_period = ended[-1][0] & 0xFFFF
+    pullin_periods = [r[0] & 0xFFFF for r in waiting if r[0] >> 18 & 1]
+    latest = max(j.period for j in block.results.jobs if j.start <= end_time)
+    older = [j for j in block.results.jobs if j.start > end_time and j.period < latest]
+    problems = []
+    if len(ended) != abort_after or not all(r[0] >> 18 & 1 for r in ended):
+        problems.append(f"channel {GAP_ENDED} reports {[hex(r[0]) for r in ended]}")
+    if [c for c, _ in block.tracker.pullin_ends[:2]] != [GAP_ENDED, GAP_WAITING]:
+        problems.append(f"pull-ins end as {block.tracker.pullin_ends}")
+    if not pullin_periods or pullin_periods[0] < last_period + 18:
+        problems.append(f"channel {GAP_WAITING} pulls in at {pullin_periods}")
+    if not older:
+        problems.append("no job of an older window starts after the pull-in ends")
+    if waiting[-1][0] >> 18 & 1 or not tracker.active_of(block.tracker.state[GAP_WAITING][tracker.CONTROL]):
+        problems.append(f"channel {GAP_WAITING} does not converge: {[hex(r[0]) for r in waiting]}")
+    if block.slots.drops:
+        problems.append(f"{block.slots.drops} windows dropped")
+    if problems:
+        raise SystemExit(f"{name}: " + "; ".join(problems))
+
+    entries = [(report, COMPARE_ALL, entry_flags(report, periods - 3)) for report in reports]
+    print(f"{name}: {len(entries)} channel reports, pull-in of channel {GAP_ENDED} ends after period "
+          f"{last_period}, the job of period {older[0].period} follows one of period {latest}, channel "
+          f"{GAP_WAITING} pulls in at periods {pullin_periods}")
+    write_hex(f"{name}_samples.hex", sample_words(stream), 9, f"samples of {name}, bit 32 the mark")
+    write_hex(f"{name}_config.hex", packet_words(config + late), 9,
+              f"configuration of {name} and the write that clears ACTIVE in a pull-in, bit 32 the last flag")
+    write_hex(f"{name}_expect.hex", expect_words(entries), 8, f"expected channel reports of {name}")
+    write_params(name, {
+        "samples": length, "frame_len": frame_len, "config_words": len(packet_words(config)),
+        "expect_reports": len(entries), "first_period": 1, "last_period": periods - 3, "ready_percent": 70,
+        "watchdog_us": 200 + periods * 30, "interval": 16, "late_words": len(packet_words(late)),
+        "late_period": abort_after, "late_sample": late_sample, "sync_offset": sync_offset, "seed": seed,
+    }, name, [(tracker.integer_timing(channels[c]), channels[c][tracker.CONTROL],
+               pullin_periods[0] if c == GAP_WAITING else 0) if c in channels else (0, 0, 0) for c in range(16)])
+
+
+# ----------------------------------------------------------------------
+# register writes that race tracker updates
+
+# A register write that the testbench starts k cycles after it sends sample n, which is the model's cycle
+# 8 n + k, holds its value 17 cycles later, within a cycle, through the clk_sys stream and the port.
+RACE_LEAD = 17
+
+
+def read_cycle(block, job):
+    """Model cycle at which the update of a channel job reads its state and the TRACK registers."""
+    return job.start + block.timing.readout_last + block.timing.update_read
+
+
+def placed(read, new):
+    """Sample before which the model applies a write that the update reading at cycle read sees or not."""
+    return read // 8 - 4 if new else read // 8 + 4
+
+
+def race_files(name, what, runs, writes, per_channel, both_outcomes, raced):
+    """Writes NAME_expect.hex with the model's reports of every run, one run for each combination of old and
+    new values that the raced updates may use, and NAME_races.hex: the run count, whether a channel's
+    reports depend on its own updates alone, whether the sweep must show both outcomes, the write count,
+    the raced update count, the first entry, entry count and updates with the old and with the new value
+    of each run (of each channel's own, if per channel), and each write as its sample, cycles after that
+    sample, address and value."""
+    entries = []
+    table = []
+    for reports, last_period, old, new in runs:
+        table += [len(entries), len(reports), old, new]
+        entries += [(report, COMPARE_ALL, entry_flags(report, last_period)) for report in reports]
+    words = [len(runs), int(per_channel), int(both_outcomes), len(writes), raced] + table
+    for sample, cycles, address, value in writes:
+        words += [sample, cycles, address, value]
+    write_hex(f"{name}_expect.hex", expect_words(entries), 8, f"expected channel reports of {what}, run by run")
+    write_hex(f"{name}_races.hex", words, 8, f"runs and register writes of {what}")
+    return len(entries)
+
+
+def sweep_writes(jobs, offsets, address, values):
+    """The testbench's writes: values[j + 1] aimed at offsets[j] cycles after the start of raced job j."""
+    writes = []
+    for j, job in enumerate(jobs):
+        sample, cycles = divmod(job.start + offsets[j] - RACE_LEAD, 8)
+        writes.append((sample, cycles, address, values[j + 1]))
+    return writes
+
+
+def race_runs(block, registers, stream, pilot_map, channels, jobs, rounds, address, values, last_period):
+    """The model's reports for every combination of old and new values over the rounds of raced jobs:
+    in run b, the job of round j of its channel sees the write aimed at it if bit j of b is set."""
+    runs = []
+    for combination in range(1 << rounds):
+        writes = []
+        for index, (job, round_index) in enumerate(jobs):
+            new = combination >> round_index & 1
+            packet = packets.register_write(address, values[index + 1])
+            writes.append((placed(read_cycle(block, job), new), packet))
+        runs.append((model_reports(predict(registers, stream, pilot_map, None, channels, writes)), last_period,
+                     rounds - bin(combination).count("1"), bin(combination).count("1")))
+    return runs
+
+
+def race_sweep_case(name, what, frame_len, rounds, stream, pilot_map, channels, registers, address, values,
+                    offsets):
+    """The channel jobs of periods 1 to rounds x 16 are raced, one write each, aimed at the offsets from the
+    starts of their jobs."""
+    periods = len(stream) // SYMBOL
+    config = configuration(registers, pilot_map, None, channels)
+    block = predict(registers, stream, pilot_map, None, channels)
+    raced = [j for j in block.results.jobs if j.kind == system.JOB_CHANNEL and 1 <= j.period <= 16 * rounds]
+    jobs = [(job, (job.period - 1) // 16) for job in raced]
+    sequence = [values[index % 2] for index in range(len(raced) + 1)]
+    runs = race_runs(block, registers, stream, pilot_map, channels, jobs, rounds, address, sequence, periods - 3)
+    writes = sweep_writes(raced, offsets, address, sequence)
+
+    # the last round shows what each channel's raced updates did
+    same = [c for c in channels
+            if reports_of_channel(runs[0][0], c)[-1] == reports_of_channel(runs[-1][0], c)[-1]]
+    if same:
+        raise SystemExit(f"{name}: the last reports of channels {same} do not tell the old value from the new")
+    count = race_files(name, what, runs, writes, True, True, len(raced))
+    print(f"{name}: {len(raced)} raced updates, {len(runs)} model runs, {count} expected reports")
+    write_hex(f"{name}_samples.hex", sample_words(stream), 9, f"samples of {what}, bit 32 the mark")
+    write_hex(f"{name}_config.hex", packet_words(config), 9, f"configuration of {what}, bit 32 the last flag")
+    write_params(name, {
+        "samples": len(stream), "frame_len": frame_len, "config_words": len(packet_words(config)),
+        "expect_reports": count, "first_period": 1, "last_period": periods - 3, "ready_percent": 80,
+        "watchdog_us": 200 + periods * 30, "interval": 16, "sync_offset": 100,
+    }, what)
+
+
+def race_aiding_case(name, rounds, offsets, seed):
+    """16 channels that coast in their slots (PULLIN clear, no pilot in any symbol type's pattern), each
+    with an f' of its own, and TRACK_AIDING written 0xFFFF and 0 by turns."""
+    frame_len = 16
+    rng = np.random.default_rng(seed)
+    pilot_map = default_pilot_map()
+    stream = signals.sample_stream([], SYMBOL * (16 * (rounds + 1) + 3), frame_len=frame_len, noise=300.0,
+                                   seed=seed)
+    channels = {}
+    for channel in range(16):
+        control = tracker.control_word(True, False, (0, 0, 0, 0), frame_len, 0)
+        if channel == 0:
+            freq, t, tau = 0xFFC119CE, 60, 0x4A3D
+        else:
+            # an f' below 0 gives a positive aid, so tau starts low, and the other way round
+            sign = 1 if channel % 2 else -1
+            freq = sign * int(rng.integers(2_000_000, 6_000_000))
+            t, tau = int(rng.integers(0, 288)), 0x6800 if sign > 0 else 0x0800
+        channels[channel] = tracker.handover_words(control, freq=freq, t=t, tau=tau, ref_period=channel)[:11]
+    registers = register_values(frame_len, 100, 0xFFFF, list(range(16)))
+    registers.append((packets.CTRL, packets.ctrl(run=True)))
+    race_sweep_case(name, "coasts raced by TRACK_AIDING writes", frame_len, rounds, stream, pilot_map, channels,
+                    registers, packets.TRACK_AIDING, (0, 0xFFFF), offsets)
+
+
+def race_gains_case(name, rounds, offsets, seed):
+    """16 tracking channels, each in a slot whose symbol has pilots, and TRACK_GAINS written with KP 4 and
+    KP 1 by turns. KD 6 keeps tau well inside its range, since the 16 signals disturb each other's delay
+    discriminators."""
+    frame_len = 16
+    rng = np.random.default_rng(seed)
+    pilot_map = default_pilot_map()
+    satellites = []
+    for channel in range(16):
+        satellites.append(Satellite(pilot_map, frame_len, int(rng.integers(0, 288)),
+                                    int(rng.integers(0x3000, 0x5000)), int(rng.integers(0, frame_len)),
+                                    float(rng.uniform(-30e3, 30e3)), 0, float(rng.uniform(0, 1)), 1200.0,
+                                    seed + channel))
+    stream = signals.sample_stream([s.emitter for s in satellites], SYMBOL * (16 * (rounds + 1) + 3),
+                                   frame_len=frame_len, noise=400.0, seed=seed)
+    slots = slots_with_pilots(satellites)
+    channels = {channel: satellites[channel].hand_over(slots.index(channel)) for channel in range(16)}
+    registers = register_values(frame_len, 100, 0xFFFF, slots, gains=6 << 16 | 1)
+    registers.append((packets.CTRL, packets.ctrl(run=True)))
+    race_sweep_case(name, "tracking updates raced by TRACK_GAINS writes", frame_len, rounds, stream, pilot_map,
+                    channels, registers, packets.TRACK_GAINS, (6 << 16 | 1, 6 << 16 | 4), offsets)
+
+
+PULLIN_OLD = 15 << 16 | 1
+PULLIN_NEW = 1 << 16 | 0xFFFF
+
+
+def race_pullin_case(name, offsets, both_outcomes, seed):
+    """One channel in pull-in with a bound of 1, so that it never converges, and a limit of 15. Each of its
+    pull-in updates 2 to 15, whose frequency discriminators are valid, is raced by a write of a bound of
+    65,535 and a limit of 1, aimed at the offsets from the starts of their jobs, and the old value is
+    written back 2,000 cycles after each job starts. With the new value an update converges, with the old
+    one the pull-in goes on, and it ends dropped at its limit."""
+    frame_len = 16
+    periods = 20
+    pilot_map = default_pilot_map()
+    satellite = Satellite(pilot_map, frame_len, 150, 0x4000, 0, 5e3, 0, 0.4, 5000.0, seed)
+    stream = signals.sample_stream([satellite.emitter], SYMBOL * periods, frame_len=frame_len, noise=200.0,
+                                   seed=seed)
+    words = satellite.hand_over(1)
+    words[tracker.CONTROL] |= 2
+    words[tracker.FREQ] = (words[tracker.FREQ] + signals.hertz_word(2e3)) & arith.MASK32
+    channels = {0: words}
+    registers = register_values(frame_len, 100, 0, [0] * 16, pullin=PULLIN_OLD)
+    registers.append((packets.CTRL, packets.ctrl(run=True)))
+    config = configuration(registers, pilot_map, None, channels)
+
+    block = predict(registers, stream, pilot_map, None, channels)
+    pulled = [j for j in block.results.jobs if j.kind == system.JOB_CHANNEL]
+    raced = pulled[1:15]
+    restore = [((job.start + 2000) // 8, packets.register_write(packets.TRACK_PULLIN, PULLIN_OLD)) for job in raced]
+    runs = []
+    for first_new in list(range(len(raced))) + [None]:
+        writes = list(restore)
+        for index, job in enumerate(raced):
+            packet = packets.register_write(packets.TRACK_PULLIN, PULLIN_NEW)
+            writes.append((placed(read_cycle(block, job), index == first_new), packet))
+        reports = model_reports(predict(registers, stream, pilot_map, None, channels, writes))
+        old = len(raced) if first_new is None else first_new
+        runs.append((reports, periods - 3, old, int(first_new is not None)))
+    writes = sweep_writes(raced, offsets, packets.TRACK_PULLIN, [PULLIN_OLD] + [PULLIN_NEW] * len(raced))
+    for job in raced:
+        sample, cycles = divmod(job.start + 2000 - RACE_LEAD, 8)
+        writes.append((sample, cycles, packets.TRACK_PULLIN, PULLIN_OLD))
+    writes.sort()
+
+    # with the old value the pull-in runs to its limit, with the new one it converges
+    outcomes = [[r[0] >> 16 & 0xF for r in reports] for reports, *_ in runs]
+    if outcomes[-1] != [0x4] * 14 + [0xC] or any(o[-1] & 0x4 or o[-1] & 0x8 for o in outcomes[:-1]):
+        raise SystemExit(f"{name}: the pull-in reports {outcomes}")
+    what = "a pull-in raced by TRACK_PULLIN writes"
+    count = race_files(name, what, runs, writes, False, both_outcomes, len(raced))
+    print(f"{name}: {len(raced)} raced pull-in updates aimed at offsets {offsets[0]} to {offsets[-1]}, "
+          f"{len(runs)} model runs, {count} expected reports")
+    write_hex(f"{name}_samples.hex", sample_words(stream), 9, f"samples of {what}, bit 32 the mark")
+    write_hex(f"{name}_config.hex", packet_words(config), 9, f"configuration of {what}, bit 32 the last flag")
+    write_params(name, {
+        "samples": len(stream), "frame_len": frame_len, "config_words": len(packet_words(config)),
+        "expect_reports": count, "first_period": 1, "last_period": periods - 3, "ready_percent": 80,
+        "watchdog_us": 200 + periods * 30, "interval": 1, "sync_offset": 100,
+    }, what)
 
 
 def main():
@@ -599,6 +1039,17 @@ def main():
     tracking_case("tracking", 160, 31)
     acquisition_case("acquisition", 134, 41)
     loops_case("loops", 45, 51, 20)
+    half_band_case("half_band", 40, 71)
+    start_fraction_case("start_fraction", 58, 82)
+    for abort_after in (2, 3, 4):
+        gap_case(f"gap_{abort_after}", abort_after, 36, 91)
+    # Offsets from the job start: an update reads its state from about 1,176 on, a coast takes AIDING at
+    # about 1,210, a tracking update KP at about 1,220, and a pull-in update tests its bound at about 1,220
+    # and its limit at about 1,252. The pull-in runs walk back from after the limit test to before the loop.
+    race_aiding_case("race_aiding", 4, [1192 + index % 32 for index in range(64)], 101)
+    race_gains_case("race_gains", 4, [1200 + index % 32 for index in range(64)], 111)
+    for part, last in enumerate((1262, 1248, 1224)):
+        race_pullin_case(f"race_pullin_{part + 1}", list(range(last, last - 14, -1)), part == 2, 121)
 
 
 if __name__ == "__main__":
