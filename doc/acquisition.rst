@@ -231,8 +231,8 @@ start, a detection in progress is dropped, and hypotheses still in flight
 complete without being counted. A report already started is still sent.
 
 ``stat_hypotheses`` counts hypotheses that complete while acquisition stays
-enabled, neighbours included. ``stat_detections`` counts detections taken,
-which is the number of detection reports.
+enabled, neighbours included. ``stat_detections`` is the ``DETECTIONS``
+count (see the interface specification, Registers).
 
 Detection report
 ----------------

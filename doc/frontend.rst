@@ -236,8 +236,11 @@ of a channel readout until its last bin has left on ``bin_*``.
 The ramp multiplies by C(p) + jS(p), which equals C(-p) - jS(-p), so the
 lanes use the same multiplier with the index -p modulo 1,024. With
 m_s = k in lane 0 and m_s = k - 128 in lane 1, -p is taken exactly, ties
-included, as bits 23:14 of -m_s tau + 2^13 - 1. Lane 0 sums 2^13 - 1 and the
-product k (-tau), and lane 1 adds 128 tau, formed when the job starts.
+included, as bits 23:14 of -m_s tau + 2^13 - 1 with tau signed. Only bits
+23:0 of that sum count, so its terms are sign-extended to 24 bits and added
+modulo 2^24. Lane 0 sums 2^13 - 1 and the product k (-tau), and lane 1 adds
+128 tau. Both are formed when the job starts: -tau in 17 bits, since
+tau = -32,768 gives 32,768, and lane 1's base 2^13 - 1 + 128 tau in 24 bits.
 
 .. list-table:: Ramp pipeline, in cycles after ``ro_valid``
    :header-rows: 1

@@ -198,9 +198,8 @@ The port budgets count from the mean clock arrival at the block's port
 registers. The top level's tree must therefore clock the filter's and the
 fabric's registers at that arrival after the block's clock pin, for the
 4.3 ns and 10 ns budgets to hold. At ss the filter's registers must see
-clk_dsp about 3.74 ns after the block's clock pin on revision A and
-3.75 ns on revision B. Before the block's clk_dsp trunk this was about
-4.9 ns.
+clk_dsp at the revision's arrival in the table below. Before the block's
+clk_dsp trunk this was about 4.9 ns.
 Revision B's trees are built again by its ECO, so a top level balanced for
 one revision is checked again for the other.
 

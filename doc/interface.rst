@@ -115,7 +115,10 @@ A write packet carries COUNT data words and its last word has
 reads registers only. A packet with another opcode, a read of another
 target, a COUNT of 0 or a ``pkt_in_last`` in the wrong place is dropped whole
 and counted in ``PACKET_ERRORS``. A packet is applied only once all its words
-have arrived, so it takes effect whole or not at all.
+have arrived, so it takes effect whole or not at all. A register packet is
+written one register a clk_dsp cycle, or slower where a TRACK register
+waits for a tracker update (the specification, section Pilot tracker,
+Registers), so for those cycles the block can act on it in part.
 
 .. list-table:: Targets
    :header-rows: 1
@@ -237,7 +240,8 @@ Registers
    * - 0x21
      - PERIOD
      - ro
-     - symbol periods since lock
+     - symbol periods since lock, held while the time base is not locked
+       until the next lock starts it again from 0
    * - 0x22
      - UPDATES
      - ro
@@ -271,7 +275,8 @@ Every register resets to 0. Writes to read-only registers and to unused
 addresses are ignored, and reads of unused addresses and of bits that a
 register does not store return 0. A packet's address wraps at 2^16, and
 inside each memory at its size. ``WINDOW_DROPS`` stops at 65,535, and the
-other counters wrap. ``DETECTIONS`` counts detection reports.
+other counters wrap. ``DETECTIONS`` counts detections taken, one dropped by
+clearing ``ACQ_EN`` included.
 
 The TRACK registers and the channel state words are laid out in the
 specification, section Pilot tracker (Registers and Channel state), and the
@@ -282,6 +287,7 @@ Operating rules
 
 * ``RUN`` cleared must stay clear for at least 256 clk_dsp cycles before it
   is set again, so that a job already started has read its window slot.
+* ``FRAME`` is written while ``RUN`` is clear.
 * ``ACQ_RATE_START``, ``ACQ_RATE_STEP`` and ``ACQ_RATE_COUNT`` are written
   while ``ACQ_EN`` is clear. Clearing ``ACQ_EN`` restarts the search.
 * A channel is handed over by writing its state words with ACTIVE set, as

@@ -105,7 +105,11 @@ which it arrived, after every earlier packet.
 
 * A register write makes one register write per clk_dsp cycle, at ADDRESS,
   ADDRESS + 1 and so on, modulo 2^16. Writes to read-only and unused
-  addresses are ignored.
+  addresses are ignored. A write to one of the four TRACK registers waits
+  while the tracker's ``track_busy`` is high and is made in the first cycle
+  in which it is low. The packet's later words and every later packet wait
+  behind it, so the order is kept, and the packet stays in the collector
+  meanwhile, as during a slow memory write.
 * A memory write sends one word on ``cfgw_valid``, ``cfgw_target``,
   ``cfgw_addr`` and ``cfgw_data`` per handshake, in address order, and holds
   each word until ``cfgw_ready_acq`` (replica) or ``cfgw_ready_pilot`` (pilot
@@ -173,6 +177,8 @@ Where requests meet
    * - a register write and a status update
      - never the same register, since status registers are read-only and
        writes to them are ignored
+   * - a write to a TRACK register and a tracker update that uses it
+     - the write waits until the update has passed the registers
    * - a counter read and its increment in the same cycle
      - the read returns the value before the increment
    * - a packet error and a report drop in the same cycle

@@ -104,10 +104,15 @@ symbol carries pilots.
 
 A newly activated channel runs pull-in. It takes the window of every
 symbol period, displacing the slot map's channel, which gets a coasted
-update in its place. Pull-in ends when the frequency error falls below the
+update in its place. A pull-in of 16 updates and the windows already
+requested for it when it ends take up to 19 successive periods (P to
+P + 18), so one pull-in can displace the same slot's channel twice, in
+periods P and P + 16. Pull-in ends when the frequency error falls below the
 configured bound, or after at most 16 updates, when a channel that has not
-converged is dropped. A new pull-in starts only 16 periods after the last
-one ended, so every displaced channel has had a real update first.
+converged is dropped. A new pull-in starts only once 17 periods of the
+time base have begun since the last one ended, and its first window is
+that of the period after the 18th, so every displaced channel has had a
+real update first.
 
 Arithmetic
 ==========
@@ -216,7 +221,7 @@ A sync job uses phi_0 = 0, f_0 = 0 and the frame's rate hypothesis.
 
 During a channel readout, bin m (with m_s = m for m below 128 and m - 256
 otherwise) is turned by the timing ramp. With the fractional timing tau in
-samples times 2^16 (``job_tau``, unsigned), its phase is
+samples times 2^16 (``job_tau``, signed), its phase is
 theta = (m_s tau) << 8 modulo 2^32, its index is p = (theta + 2^21) >> 22,
 and the bin is multiplied by C(p) + j S(p):
 
@@ -281,6 +286,11 @@ rate index i, which steps by one at every sync job and wraps at
 two hypotheses are (q, s - 1) and (q, s + 1), each recording its magnitude at
 p, and the detection report then goes out. The search resumes after the
 detecting hypothesis.
+
+``ACQ_SHIFT`` can be written while the search runs. The search keeps its
+step k, and its next hypothesis takes shift ``SHIFT_MIN`` + k and the
+sequence given by the new value, so at most one hypothesis after the write
+lies outside the new range before the search wraps.
 
 Unit interfaces
 ===============
@@ -526,8 +536,8 @@ hold 3,233 flops behind 81 gates.
    * - correlator
      - as the engine, or a replica write waits
    * - pilot tracker
-     - as the engine, or an NCO request, a coast request or a pilot map or
-       channel-state write waits
+     - as the engine, at a period tick, or while an NCO request, a coast
+       request or a pilot map or channel-state write waits
 
 Test
 ====

@@ -104,7 +104,7 @@ tracker reads and writes them only through port 0, and port 1 is unused.
      - no
    * - 5
      - TIMING
-     - 24:16 integer timing t (0 to 287), 15:0 fractional timing tau (samples x 2^16)
+     - 24:16 integer timing t (0 to 287), 15:0 fractional timing tau (signed, samples x 2^16)
      - yes
    * - 6
      - REF_PERIOD
@@ -185,7 +185,7 @@ when word 0 is written.
    * - RATE
      - predicted Doppler rate, or 0
    * - TIMING
-     - symbol start from the detection's peak position, t below 288
+     - t = (SYNC_OFFSET + p - 32) mod 288 and tau 0, with p the detection's peak position taken as a signed 8-bit number
    * - REF_PERIOD
      - a period within 255 periods of every window the channel will get before its first update, normally the period of the detection
    * - DLL_RATE, PREVIOUS, LOCK
@@ -193,7 +193,13 @@ when word 0 is written.
    * - AMPLITUDE
      - any
    * - CONTROL
-     - ACTIVE 1, PULLIN 1, PATTERN, FRAME_LEN and OFFSET of the satellite
+     - ACTIVE 1, PULLIN 1, PATTERN, FRAME_LEN that of FRAME, and OFFSET 0, or 1 when SYNC_OFFSET + p - 32 is negative and FRAME_LEN - 1 when it is 288 or more, since the sync symbol then starts in the period before or after the frame's first
+
+The useful part of the satellite's sync symbol starts p samples into the
+sync window, so the symbol with its prefix starts at frame sample
+SYNC_OFFSET + p - 32. The peak gives that start only to the nearest sample,
+and since tau is signed, the pull-in, which keeps t, reaches a symbol start
+within half a sample on either side of t.
 
 A channel should appear in at most one update slot.
 
@@ -228,10 +234,10 @@ in the take-up cycle or earlier is always used by the update. A write to an
 inactive channel, or to an active one that is not in flight, is written
 within a few cycles.
 
-A write to CONTROL or TIMING also updates the tracker's copies of ACTIVE,
-PULLIN and t, which drive ``chan_active`` and ``chan_offset``. Clearing
-ACTIVE of the channel in pull-in ends its pull-in at once, with E (see
-Pull-in) set to the period of the latest ``job_start``.
+The tracker keeps copies of ACTIVE, PULLIN and t, which drive
+``chan_active`` and ``chan_offset``. A write to CONTROL updates the copies of
+ACTIVE and PULLIN, and a write to TIMING the copy of t. Clearing
+ACTIVE of the channel in pull-in ends its pull-in at once (see Pull-in).
 
 Registers
 ---------
@@ -335,7 +341,11 @@ table. Shift fields K give a gain of 2^-K.
      -
      - ignored
 
-The registers are read at the point of the update that uses them.
+The registers are read in the steps of an update that use them. A register
+write to one of the four that arrives between the first of those steps and
+the last waits in the packet port until the update has passed them, and the
+port's later register writes wait behind it, so every update uses one value
+of each register.
 
 NCO extrapolation
 -----------------
@@ -500,8 +510,8 @@ see its own correction.
 Delay loop
 ~~~~~~~~~~
 
-With G = 1 for a pull-in update and G = 16 otherwise, and T = TIMING
-(t x 2^16 + tau) as stored:
+With G = 1 for a pull-in update and G = 16 otherwise, and T = t x 2^16 +
+tau from TIMING, with tau signed:
 
   dtau = round(d, KD)
 
@@ -519,14 +529,17 @@ frequency predicts, 288 G f' A / 2^54 samples x 2^16.
 The integer timing may change only in a tracking update that found
 PREV_VALID set and D of 8 or more. This keeps t fixed while windows of the channel
 may already be cut with it (pull-in, and the few windows that follow a
-pull-in). If the change is allowed, t_u = T_u >> 16 and
+pull-in). If the change is allowed, t_u = (T_u + 2^15) >> 16, the integer
+timing nearest T_u with ties up, and
 
 * if t_u < 0: T' = T_u + 288 x 2^16, wrap = -1
 * if t_u >= 288: T' = T_u - 288 x 2^16, wrap = +1
 * otherwise T' = T_u, wrap = 0
 
 and dt = t_u - t. If it is not allowed, T' = t x 2^16 + tau' with tau' =
-T_u - t x 2^16 limited to 0 to 65,535, wrap = 0 and dt = 0.
+T_u - t x 2^16 limited to -32,768 to 32,767, wrap = 0 and dt = 0. Either
+way TIMING' holds t' = (T' + 2^15) >> 16 and tau' = T' - t' x 2^16, which
+lies in -32,768 to 32,767.
 
 A wrap of +1 moves the satellite's symbols one period later, so OFFSET' =
 OFFSET - 1, or L - 1 if OFFSET is 0. A wrap of -1 gives OFFSET' = OFFSET +
@@ -558,9 +571,10 @@ Lock
 
 A tracking update is good when the magnitude of a_phi is below LOCK_PHASE x 256 and
 (AMP >> 8) >= LOCK_AMPLITUDE. A good update sets LOCK_COUNT' =
-min(LOCK_COUNT + 1, 15) and sets LOCKED once LOCK_COUNT' reaches
-LOCK_UPDATES. An update that is not good clears both. A pull-in update
-clears both, and a coasted update leaves them.
+min(LOCK_COUNT + 1, 15). It sets LOCKED when LOCK_COUNT' is LOCK_UPDATES or
+more, and leaves a set LOCKED set. An update that is not good clears both.
+A pull-in update with pilots clears both, and a coasted update, in pull-in
+too, leaves them.
 
 Write-back
 ~~~~~~~~~~
@@ -597,12 +611,15 @@ period, so its frequency discriminator has the range of one period (about
 Pull-in of channel c starts when no pull-in runs, ACTIVE and PULLIN of c
 are set, c is the lowest such channel, and the gap since the last pull-in
 has passed. The tracker then raises ``pullin_valid`` with ``pullin_chan`` =
-c and clears its pull-in count. The gap has passed when, after the last
-pull-in ended at the update of period E, a ``job_start`` of any kind has
-come with (``job_period`` - E) mod 2^32 of 18 or more. After a reset no gap
-is pending. The 18 periods cover the few windows that were already
-requested for the pull-in channel when it ended, so that every slot then
-gets a window of its own before the next pull-in displaces it.
+c and clears its pull-in count. The gap starts in the cycle in which the
+last pull-in ended and has passed at the 17th ``period_tick`` after that
+cycle, so ``pullin_valid`` can rise two cycles after that tick and the
+window requested at the 18th tick is the first of the next pull-in. Only
+ticks count, so neither the periods of jobs nor a restart or new lock of
+the time base end the gap early or hold it. After a reset no gap is
+pending. The gap covers the few windows that were already requested for the pull-in
+channel when it ended, so that every slot then gets a window of its own
+before the next pull-in displaces it.
 
 Every update of the channel in pull-in (coasted ones too) adds one to the
 pull-in count, and then:
@@ -614,7 +631,7 @@ pull-in count, and then:
   ACTIVE' = 0, PULLIN' = 0, and its report has the dropped flag;
 * otherwise pull-in goes on.
 
-In the first two cases the pull-in ends at the write-back with E = P, and
+In the first two cases the pull-in ends at the write-back, and
 ``pullin_valid`` falls. A channel with PULLIN set that is waiting for its
 pull-in gets coasted updates in its slot.
 
@@ -638,7 +655,7 @@ and holds them until the tracker answers with a one-cycle pulse of
    * - nco_rate
      - RATE
    * - nco_tau
-     - tau of TIMING
+     - tau of TIMING, signed
 
 all from the stored words of channel c. The window itself is cut at
 sample 288 p + t + 32 with t from ``chan_offset``, and the rotator's ramp
@@ -715,9 +732,12 @@ Unit interface
    * - port
      - direction
      - behaviour
+   * - period_tick
+     - in
+     - the time base's one-cycle tick at the start of each symbol period, which counts the pull-in gap
    * - job_start, job_kind, job_chan, job_period
      - in
-     - a channel job starts a scan, and any job may end the pull-in gap. Taken in any cycle
+     - a channel job starts a scan. Taken in any cycle
    * - bin_valid, bin_k, bin_lo, bin_hi
      - in
      - the readout of the latest channel job, bin k on bin_lo and bin k + 128 on bin_hi
@@ -745,13 +765,16 @@ Unit interface
    * - stat_updates
      - out
      - reports sent since reset, coasted ones included, wrapping at 2^32
+   * - track_busy
+     - out
+     - high from the first cycle in which an update uses a TRACK register field (KI in the carrier loop, or AIDING in an update without pilots) to the last (PULLIN_LIMIT in the delay loop), from gates
    * - busy
      - out
      - the tracker has work in flight, a report waiting or a pull-in about to start
 
 The tracker's clock runs while ``engine_active``, ``busy``,
-``nco_req_valid``, ``coast_valid`` or a configuration write to one of its
-memories is high. Its flops ``chan_active``, ``chan_offset``, the pull-in
+``nco_req_valid``, ``coast_valid``, ``period_tick`` or a configuration write
+to one of its memories is high. Its flops ``chan_active``, ``chan_offset``, the pull-in
 state and ``stat_updates`` hold while the clock is stopped.
 
 Budgets

@@ -5,7 +5,7 @@ The top-level testbench ``tb_mouflon_trk`` drives the block through its
 ports only and checks what comes out of them. It was written from the
 specification, the interface specification and the unit sections, by an
 engineer who did not write the RTL. Each run is chosen by ``+test=NAME``, and
-the sign-off command runs the nine runs listed in ``design.json``, each with
+the sign-off command runs the twelve runs listed in ``design.json``, each with
 ``+period_ns`` for clk_dsp. A run prints ``BENCH PASS`` as its last line only
 when every check passed, and ``BENCH FAIL`` with the first failure otherwise.
 
@@ -68,8 +68,9 @@ The run times are the simulator's wall-clock seconds as the sign-off command
 measured them on the RTL of commit ``50897d5``, 29.9 s for the nine runs
 together (``rtl_simulation_s``), while a release build ran beside it. The six
 earlier runs took 11.3 s on an idle machine in release 1.1 and 25.9 s in the
-recorded run of release 1.2's layouts. The limit is 40 s, and we keep clear
-of it because the load moves the figure that much.
+recorded run of release 1.2's layouts. The gap and races runs were timed in
+a run of all twelve, 30.3 s together. The limit is 40 s, and we keep clear of
+it because the load moves the figure that much.
 
 .. list-table::
    :header-rows: 1
@@ -234,6 +235,61 @@ of it because the load moves the figure that much.
        at once and cuts the response, and only ``rst_dsp_n`` clears the
        registers
      - 2.2 s
+   * - timing
+     - two cases, each from a reset. First 40 periods at F = 5 with two
+       tracking channels and the default TRACK registers, whose patterns
+       hold 32 pilots in bins 156 to 249 and, for the other channel, in
+       bins 7 to 100, so that one half of the band has none. Both are
+       handed over at their exact timing with a carrier phase error of
+       0.15 cycle. Then 58 periods at F = 6 with pattern 1 (pilots at
+       bins +20 to +100 every 5 and -100 to -20 every 10) for symbol types
+       0 and 2 and its mirror for types 1 and 3, and two signals whose
+       symbols start 170.58 and 60.58 samples into the period. They are
+       handed over with PULLIN set, tau 0, t 171 and 60, and 200 Hz of
+       Doppler error
+     - Every report is compared with the model word for word. In the first
+       case every report gives the handed timing, so the carrier phase error
+       never moves it. In the second neither channel is dropped, each
+       pull-in converges and is followed by at least two tracking updates,
+       and the last timing lies within 0.1 sample of the symbol start.
+       WINDOW_DROPS, REPORT_DROPS and PACKET_ERRORS stay 0
+     - 2.3 s
+   * - gap
+     - three cases of 36 periods at F = 5, each from a reset, with the
+       acquisition enabled, so that hypothesis jobs come between the channel
+       jobs and a job of an older window can start after the latest one.
+       Channel 2 is handed over with PULLIN set and 9 kHz of Doppler error,
+       so its pull-in runs long, channel 6 with PULLIN set waits for it, and
+       four tracking channels hold update slots. The host clears channel 2's
+       ACTIVE during its second, third or fourth pull-in update
+     - Every report is compared with the model word for word. Channel 2
+       reports its pull-in updates up to the clear and nothing after.
+       Channel 6 starts its pull-in in the period that the model gives
+       (19 periods after the one in which the pull-in ended), never before
+       a period 18 after channel 2's last, and leaves its pull-in
+     - 3.1 s
+   * - races
+     - five cases, each from a reset, in which a TRACK register write is
+       aimed at a clk_dsp cycle of each raced update. 83 periods at F = 16
+       of 16 coasting channels, each with its own f' (channel 0 has
+       0xFFC119CE and TIMING 0x003C4A3D), with TRACK_AIDING written 0xFFFF
+       and 0 by turns, then 83 periods of 16 tracking channels with
+       TRACK_GAINS written with KP 4 and KP 1 by turns. Each write lands one
+       cycle later than the one before, in two passes of 32 cycles over the
+       part of the update that takes its TRACK fields. Then three cases of
+       one pull-in with a bound of 1 and a limit of 15, in which pull-in
+       updates 2 to 15 are raced by a write of a bound of 65,535 and a limit
+       of 1, written back after each update. There each write lands one
+       cycle earlier than the one before, from after the limit test back to
+       before the carrier loop
+     - The generator runs the model once for each combination of the old
+       and the new value that the raced updates can use. Every report must
+       equal the report of a model run that agrees with all earlier reports
+       of its channel (of the whole case for the pull-in), so an update that
+       takes one value in one step and the other in a later step fails. The
+       coasts, the tracking updates and the last pull-in case must show both
+       outcomes
+     - 6.0 s
 
 The model places the sequencer's and the tracker's events at estimated
 cycles, so the runs keep host writes clear of the period boundaries: the
