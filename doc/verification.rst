@@ -68,9 +68,10 @@ The run times are the simulator's wall-clock seconds as the sign-off command
 measured them on the RTL of commit ``50897d5``, 29.9 s for the nine runs
 together (``rtl_simulation_s``), while a release build ran beside it. The six
 earlier runs took 11.3 s on an idle machine in release 1.1 and 25.9 s in the
-recorded run of release 1.2's layouts. The gap and races runs were timed in
-a run of all twelve, 30.3 s together. The limit is 40 s, and we keep clear of
-it because the load moves the figure that much.
+recorded run of release 1.2's layouts. The gap run was timed in a run of
+all twelve, 30.3 s together, and the races run in another, 31.9 s
+together. The limit is 40 s, and we keep clear of it because the load moves
+the figure that much.
 
 .. list-table::
    :header-rows: 1
@@ -269,14 +270,19 @@ it because the load moves the figure that much.
        a period 18 after channel 2's last, and leaves its pull-in
      - 3.1 s
    * - races
-     - five cases, each from a reset, in which a TRACK register write is
+     - six cases, each from a reset, in which a TRACK register write is
        aimed at a clk_dsp cycle of each raced update. 83 periods at F = 16
        of 16 coasting channels, each with its own f' (channel 0 has
        0xFFC119CE and TIMING 0x003C4A3D), with TRACK_AIDING written 0xFFFF
        and 0 by turns, then 83 periods of 16 tracking channels with
        TRACK_GAINS written with KP 4 and KP 1 by turns. Each write lands one
        cycle later than the one before, in two passes of 32 cycles over the
-       part of the update that takes its TRACK fields. Then three cases of
+       part of the update that takes its TRACK fields. Then 51 periods of 16
+       tracking channels with TRACK_LOCK written 0x000001FF (LOCK_PHASE 255
+       and LOCK_UPDATES 1, so every update sets LOCKED) and 0xFFFF0F01
+       (LOCK_AMPLITUDE 65,535, which no update reaches) by turns, one write a
+       cycle later than the one before in one pass of 32 cycles across the
+       step that compares the lock fields. Then three cases of
        one pull-in with a bound of 1 and a limit of 15, in which pull-in
        updates 2 to 15 are raced by a write of a bound of 65,535 and a limit
        of 1, written back after each update. There each write lands one
@@ -289,7 +295,7 @@ it because the load moves the figure that much.
        takes one value in one step and the other in a later step fails. The
        coasts, the tracking updates and the last pull-in case must show both
        outcomes
-     - 6.0 s
+     - 7.8 s
 
 The model places the sequencer's and the tracker's events at estimated
 cycles, so the runs keep host writes clear of the period boundaries: the

@@ -240,6 +240,7 @@ module tb_test_races;
   task automatic run();
     run_case("race_aiding");
     run_case("race_gains");
+    run_case("race_lock");
     run_case("race_pullin_1");
     run_case("race_pullin_2");
     run_case("race_pullin_3");

@@ -897,9 +897,9 @@ def race_runs(block, registers, stream, pilot_map, channels, jobs, rounds, addre
 
 
 def race_sweep_case(name, what, frame_len, rounds, stream, pilot_map, channels, registers, address, values,
-                    offsets):
+                    offsets, told_at_once=False):
     """The channel jobs of periods 1 to rounds x 16 are raced, one write each, aimed at the offsets from the
-    starts of their jobs."""
+    starts of their jobs. With told_at_once, each raced update's own report must tell the two values apart."""
     periods = len(stream) // SYMBOL
     config = configuration(registers, pilot_map, None, channels)
     block = predict(registers, stream, pilot_map, None, channels)
@@ -909,11 +909,18 @@ def race_sweep_case(name, what, frame_len, rounds, stream, pilot_map, channels, 
     runs = race_runs(block, registers, stream, pilot_map, channels, jobs, rounds, address, sequence, periods - 3)
     writes = sweep_writes(raced, offsets, address, sequence)
 
-    # the last round shows what each channel's raced updates did
-    same = [c for c in channels
-            if reports_of_channel(runs[0][0], c)[-1] == reports_of_channel(runs[-1][0], c)[-1]]
+    # the last round shows what each channel's raced updates did, or with told_at_once every raced report
+    same = []
+    for c in channels:
+        pairs = list(zip(reports_of_channel(runs[0][0], c), reports_of_channel(runs[-1][0], c)))
+        if told_at_once:
+            pairs = [(old, new) for old, new in pairs if 1 <= old[0] & 0xFFFF <= 16 * rounds]
+        else:
+            pairs = pairs[-1:]
+        if any(old == new for old, new in pairs):
+            same.append(c)
     if same:
-        raise SystemExit(f"{name}: the last reports of channels {same} do not tell the old value from the new")
+        raise SystemExit(f"{name}: the reports of channels {same} do not tell the old value from the new")
     count = race_files(name, what, runs, writes, True, True, len(raced))
     print(f"{name}: {len(raced)} raced updates, {len(runs)} model runs, {count} expected reports")
     write_hex(f"{name}_samples.hex", sample_words(stream), 9, f"samples of {what}, bit 32 the mark")
@@ -950,11 +957,8 @@ def race_aiding_case(name, rounds, offsets, seed):
                     registers, packets.TRACK_AIDING, (0, 0xFFFF), offsets)
 
 
-def race_gains_case(name, rounds, offsets, seed):
-    """16 tracking channels, each in a slot whose symbol has pilots, and TRACK_GAINS written with KP 4 and
-    KP 1 by turns. KD 6 keeps tau well inside its range, since the 16 signals disturb each other's delay
-    discriminators."""
-    frame_len = 16
+def tracking_race(frame_len, rounds, seed):
+    """Samples, pilot map, channels and slots of 16 tracking channels, each in a slot whose symbol has pilots."""
     rng = np.random.default_rng(seed)
     pilot_map = default_pilot_map()
     satellites = []
@@ -967,10 +971,37 @@ def race_gains_case(name, rounds, offsets, seed):
                                    frame_len=frame_len, noise=400.0, seed=seed)
     slots = slots_with_pilots(satellites)
     channels = {channel: satellites[channel].hand_over(slots.index(channel)) for channel in range(16)}
+    return stream, pilot_map, channels, slots
+
+
+def race_gains_case(name, rounds, offsets, seed):
+    """16 tracking channels, each in a slot whose symbol has pilots, and TRACK_GAINS written with KP 4 and
+    KP 1 by turns. KD 6 keeps tau well inside its range, since the 16 signals disturb each other's delay
+    discriminators."""
+    frame_len = 16
+    stream, pilot_map, channels, slots = tracking_race(frame_len, rounds, seed)
     registers = register_values(frame_len, 100, 0xFFFF, slots, gains=6 << 16 | 1)
     registers.append((packets.CTRL, packets.ctrl(run=True)))
     race_sweep_case(name, "tracking updates raced by TRACK_GAINS writes", frame_len, rounds, stream, pilot_map,
                     channels, registers, packets.TRACK_GAINS, (6 << 16 | 1, 6 << 16 | 4), offsets)
+
+
+# every tracking update good and locked at once, or none good (LOCK_AMPLITUDE above any AMP)
+LOCK_AT_ONCE = 1 << 8 | 0xFF
+LOCK_NEVER = 0xFFFF << 16 | 15 << 8 | 1
+
+
+def race_lock_case(name, rounds, offsets, seed):
+    """16 tracking channels, each in a slot whose symbol has pilots, and TRACK_LOCK written by turns with a
+    value that every update passes with LOCK_UPDATES 1 and one that no update passes, so that the LOCKED
+    flag of each raced update's report shows the value it used. The gains are those of race_gains."""
+    frame_len = 16
+    stream, pilot_map, channels, slots = tracking_race(frame_len, rounds, seed)
+    registers = register_values(frame_len, 100, 0xFFFF, slots, gains=6 << 16 | 1, lock=LOCK_AT_ONCE)
+    registers.append((packets.CTRL, packets.ctrl(run=True)))
+    race_sweep_case(name, "tracking updates raced by TRACK_LOCK writes", frame_len, rounds, stream, pilot_map,
+                    channels, registers, packets.TRACK_LOCK, (LOCK_AT_ONCE, LOCK_NEVER), offsets,
+                    told_at_once=True)
 
 
 PULLIN_OLD = 15 << 16 | 1
@@ -1044,10 +1075,12 @@ def main():
     for abort_after in (2, 3, 4):
         gap_case(f"gap_{abort_after}", abort_after, 36, 91)
     # Offsets from the job start: an update reads its state from about 1,176 on, a coast takes AIDING at
-    # about 1,210, a tracking update KP at about 1,220, and a pull-in update tests its bound at about 1,220
-    # and its limit at about 1,252. The pull-in runs walk back from after the limit test to before the loop.
+    # about 1,210, a tracking update KP at about 1,220 and the TRACK_LOCK fields a few cycles later, and a
+    # pull-in update tests its bound at about 1,220 and its limit at about 1,252. The pull-in runs walk back
+    # from after the limit test to before the loop.
     race_aiding_case("race_aiding", 4, [1192 + index % 32 for index in range(64)], 101)
     race_gains_case("race_gains", 4, [1200 + index % 32 for index in range(64)], 111)
+    race_lock_case("race_lock", 2, list(range(1208, 1240)), 131)
     for part, last in enumerate((1262, 1248, 1224)):
         race_pullin_case(f"race_pullin_{part + 1}", list(range(last, last - 14, -1)), part == 2, 121)
 
