@@ -312,7 +312,9 @@ proc centroid {points} {
   set n [expr {[llength $points] / 2}]
   list [expr {$sx / $n}] [expr {$sy / $n}]
 }
-# A source with only a few sinks in a column shares the tap of its nearest column with more.
+# A source with only a few sinks in a column shares the tap of its nearest column with more, if that
+# column's centre lies within its tap width: a bank gate alone in the north edge strip, on a tap 750 um
+# below it, arrives about 0.65 ns after the other taps, and the balance pads every tap to it.
 set shared 0
 dict for {key iterms} $groups {
   if {[llength $iterms] >= $clock_tap_min_sinks} {
@@ -332,10 +334,12 @@ dict for {key iterms} $groups {
       set nearest $other
     }
   }
-  if {$nearest ne ""} {
+  if {$nearest ne "" && $distance <= [dict get $clock_tap_width [lindex $nearest 1]]} {
     dict set groups $nearest [concat [dict get $groups $nearest] $iterms]
     dict unset groups $key
     incr shared
+  } elseif {$nearest ne ""} {
+    utl::info FLW 84 "[join $key _] keeps a tap of its own, [format %.0f $distance] um from the nearest column"
   }
 }
 
