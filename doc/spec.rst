@@ -142,7 +142,7 @@ Twiddle width
 -------------
 
 The width was chosen from trial synthesis and placement of the full RTL, to
-bring the placed cell count nearest the first plan's 38,000. Every width from
+bring the placed cell count nearest the planned 38,000. Every width from
 12 to 18 leaves the count well above it, so the smallest, 12, was taken.
 
 .. list-table:: Trial counts (slow corner, timing-driven placement)
@@ -167,14 +167,15 @@ a twiddle near -66 dB, well below the noise of the samples.
 Cell count
 ----------
 
-The block is planned at about 60,000 cells as placed, taps and fill aside.
-The first plan's 38,000 allowed about 3,000 cells for the layout, but the
-layout adds about 18,000, two thirds of them to hold the 0.75 ns slew limit
-and the load limits at ss. A buf_4 reaches that slew limit after about
-750 um of wire at ss, and scan_en alone reaches 9,942 loads through about
-1,160 buffers. Synthesis gives 43,623 cells at a width of 12. The routed
-layout of the closure sign-off holds 60,166, as ``make cell-causes`` counts
-them:
+The block is planned at about 38,000 cells as placed, taps and fill aside,
+and sign-off bounds the synthesized netlist at 1.5 times that, 57,000
+cells. The plan allowed about 3,000 cells for the layout, but the layout
+adds about 18,000, two thirds of them to hold the 0.75 ns slew limit and
+the load limits at ss, so the placed block holds about 60,000 and misses
+the plan. A buf_4 reaches that slew limit after about 750 um of wire at ss,
+and scan_en alone reaches 9,942 loads through about 1,160 buffers.
+Synthesis gives 43,623 cells at a width of 12. The routed layout of the
+closure sign-off holds 60,166, as ``make cell-causes`` counts them:
 
 .. list-table:: Cells of the routed layout, closure sign-off
    :header-rows: 1

@@ -390,13 +390,10 @@ Review findings
 Coverage and mutants
 --------------------
 
-The nine runs reach 99.69% of the RTL's lines (2,587 of 2,595) and 99.63%
-of its branches (1,356 of 1,361) in the function run of commit ``50897d5``
-(``signoff run signoff/mouflon_trk.toml --only coverage``). The bank clock
-gates of release 1.2 took out enable branches that the runs covered, which
-left 99.34% with the first six runs. The edges run reaches four of the nine
-branches that were left. The five still left are these, and no input
-reaches any of them:
+The twelve runs reach 99.69% of the RTL's lines (2,590 of 2,598) and
+99.64% of its branches (1,368 of 1,373) in a coverage run on commit
+``70ff18f`` (``signoff run signoff/mouflon_trk.toml --only coverage``). The
+five branches left are these, and no input reaches any of them:
 
 .. list-table::
    :header-rows: 1
@@ -423,7 +420,9 @@ reaches any of them:
 
 The mutant check catches 26 of the 30 mutants drawn over all modules (87%,
 the bar is 85%) and 16 of the 20 drawn in control logic (80%, the bar is
-70%), on the same draw as before the three new runs, which caught 25 and 16.
+70%), in a run on the RTL of commit ``842f157`` with every run but the
+TRACK_LOCK case of races. The survivors are the same mutants as on the RTL
+before it.
 The reads run catches mutant 29, the output buffer's gate of word 5 held
 open, which overwrites word 5 of a report with each later word: before it,
 no run read more than five registers in one packet with values that differ.
