@@ -69,12 +69,15 @@ set pins_before [net_pins]
 # buffer, a clkbuf_4 with 8 registers, gave 151.5 ps there and 0.243 ns at ss, a ratio of 1.6; the
 # slowest pin of revision A had 120.6 ps at tt and 0.187 ns at ss. A clock buffer whose registers see
 # more than clock_pin_slew at ss here takes the next size up of the balance's clock buffers until they
-# don't.
+# don't. The SRAMs' clock pins are left out: sign-off's limit is on registers, and the buffers beside
+# the SRAMs are held where the tree step put them.
 proc clock_pin_slew_drivers {} {
   set drivers {}
   foreach pin [all_registers -clock_pins] {
     if {[get_property $pin slew_max] <= $::clock_pin_slew} continue
-    set driver [driver_iterm [[sta::sta_to_db_pin $pin] getNet]]
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock]} continue
+    set driver [driver_iterm [$iterm getNet]]
     if {$driver ne ""} {
       dict set drivers [$driver getInst] 1
     }
