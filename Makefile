@@ -108,7 +108,7 @@ build/groute/groute.odb: build/cts/cts.odb build/groute/inputs.sha
 
 route: build/route/route.odb
 build/route/inputs.sha: FORCE
-	$(call stamp,flow/route.tcl $(FLOW_COMMON))
+	$(call stamp,flow/route.tcl flow/route_violations.tcl $(FLOW_COMMON))
 build/route/route.odb: build/groute/groute.odb build/route/inputs.sha
 	$(call layout,flow/route.tcl,build/route/route.log) > /dev/null || (tail -20 build/route/route.log; exit 1)
 
@@ -132,7 +132,7 @@ define balance_round
 endef
 balance: build/balance/balance.odb
 build/balance/inputs.sha: FORCE
-	$(call stamp,flow/balance.tcl flow/balance_hold.tcl flow/write_def.tcl flow/extract_spef.tcl $(FLOW_COMMON))
+	$(call stamp,flow/balance.tcl flow/balance_hold.tcl flow/route_violations.tcl flow/write_def.tcl flow/extract_spef.tcl $(FLOW_COMMON))
 build/balance/balance.odb: build/route/route.odb build/balance/inputs.sha
 	$(call balance_round,build/balance,build/route/route.odb,round1,build/balance/round1.odb)
 	$(call balance_round,build/balance,build/balance/round1.odb,round2,build/balance/round2.odb)

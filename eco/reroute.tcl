@@ -55,7 +55,7 @@ if {[llength $slow_nets]} {
   global_route -end_incremental
   detailed_route_first [lmap net $slow_nets {$net getName}] \
       -output_drc build/route/drc.rpt -bottom_routing_layer met1 -top_routing_layer met4
-  route_violations_again
+  route_violations_again build/route/drc.rpt
   set left [near_limit_nets $routed_slew_limit build/route/near_slew.rpt]
   utl::info FLW 89 "[llength $left] nets stay within a tenth of the slew limit"
   check_antennas -report_file build/route/antenna.rpt

@@ -68,14 +68,14 @@ $(REVB)/groute/groute.odb: $(REVB)/cts/cts.odb $(REVB)/groute/inputs.sha
 
 revb-route: $(REVB)/route/route.odb
 $(REVB)/route/inputs.sha: FORCE
-	$(call stamp,flow/route.tcl eco/flow_step.tcl eco/reroute.tcl $(FLOW_COMMON))
+	$(call stamp,flow/route.tcl flow/route_violations.tcl eco/flow_step.tcl eco/reroute.tcl $(FLOW_COMMON))
 $(REVB)/route/route.odb: $(REVB)/groute/groute.odb $(REVB)/route/inputs.sha
 	$(call revb_layout,eco/flow_step.tcl,build/route/route.log,REVISION_B_STEP=flow/route.tcl REVISION_B_AFTER=eco/reroute.tcl) \
 	  > /dev/null || (tail -20 $(REVB)/route/route.log; exit 1)
 
 revb-balance: $(REVB)/balance/balance.odb
 $(REVB)/balance/inputs.sha: FORCE
-	$(call stamp,flow/balance.tcl flow/balance_hold.tcl flow/write_def.tcl flow/extract_spef.tcl $(FLOW_COMMON))
+	$(call stamp,flow/balance.tcl flow/balance_hold.tcl flow/route_violations.tcl flow/write_def.tcl flow/extract_spef.tcl $(FLOW_COMMON))
 $(REVB)/balance/balance.odb: $(REVB)/route/route.odb $(REVB)/balance/inputs.sha
 	$(call balance_round,build/balance,build/route/route.odb,round1,build/balance/round1.odb,$(REVB))
 	$(call balance_round,build/balance,build/balance/round1.odb,round2,build/balance/round2.odb,$(REVB))

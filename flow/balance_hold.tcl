@@ -11,6 +11,7 @@
 # changed.
 
 source flow/common.tcl
+source flow/route_violations.tcl
 
 read_db $::env(BALANCE_IN)
 read_corner_views
@@ -192,6 +193,7 @@ if {[dict size $touched_nets]} {
   global_route -end_incremental
   detailed_route_first [lmap net $nets {$net getName}] \
       -output_drc [file rootname $report_file].drc -bottom_routing_layer met1 -top_routing_layer met4
+  route_violations_again [file rootname $report_file].drc
   check_antennas -report_file [file rootname $report_file].antenna
 }
 
