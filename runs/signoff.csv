@@ -1,19 +1,19 @@
 name,figure,value
 mouflon_trk,bench_hypothesis_cycles,2304
 mouflon_trk,bench_symbol_cycles,2304
-mouflon_trk,cell_area_um2,660371
+mouflon_trk,cell_area_um2,656583
 mouflon_trk,core_area_um2,4.2785e+06
 mouflon_trk,die_area_um2,4.32479e+06
-mouflon_trk,excepted_endpoints,3732
+mouflon_trk,excepted_endpoints,3532
 mouflon_trk,exceptions,10
-mouflon_trk,hold_slack_ns,0.063099
+mouflon_trk,hold_slack_ns,0.065671
 mouflon_trk,max_delays_ns,93.3105
 mouflon_trk,period_ns,12.207
-mouflon_trk,power_mw,108.482
-mouflon_trk,setup_slack_ns,0.544945
-mouflon_trk,synth_cells,43727
-mouflon_trk,timed_endpoints,47364
-mouflon_trk,wire_length_um,3.53891e+06
+mouflon_trk,power_mw,107.842
+mouflon_trk,setup_slack_ns,0.627242
+mouflon_trk,synth_cells,42909
+mouflon_trk,timed_endpoints,46860
+mouflon_trk,wire_length_um,3.46038e+06
 mouflon_trk_b,bench_hypothesis_cycles,2304
 mouflon_trk_b,bench_symbol_cycles,2304
 mouflon_trk_b,cell_area_um2,681669
