@@ -16,13 +16,22 @@ netlist and scan chains, so everything below holds for both unless a
 paragraph says otherwise. The outline, pins and feeds below are those of
 release 1.3, whose outline is derived again from the frozen netlist (see
 Changes from release 1.2). The clock arrivals under Clocks and resets come
-from the sign-off of both revisions in release 1.3's release run, and the
-timing models' figures from the views made on that run's layouts, which are
-the layouts recorded in run records Release 1.3: closing both revisions on
-the new outline (revision A) and Release 1.3: revision B's clock slew, and
-the attempts on its clock, power and area (revision B). The other figures come
-from release 1.0's layouts (runs 13, 16 and 19) unless a paragraph names a
-later run.
+from the recorded sign-off of both revisions in release 1.4 (run record
+Release 1.4: both revisions laid out again on the mended RTL), and the
+timing models' figures from the views of release 1.3's release run, which
+release 1.4's views have not yet replaced. The other figures come from release 1.0's
+layouts (runs 13, 16 and 19) unless a paragraph names a later run.
+
+Changes from release 1.3
+========================
+
+Release 1.4 mends five faults of the RTL and lays both revisions out again.
+The outline, the pins and their order, the feeds and the SRAM places do not
+change. The netlist has 100 flops fewer, so the scan chains are shorter, and
+the clock trees are built again: the arrivals under Clocks and resets and
+the timing models are new. Software on the host reads tau in TIMING and in
+reports as signed (the specification, section Pilot tracker, Channel
+state).
 
 Changes from release 1.2
 ========================
@@ -212,28 +221,28 @@ one revision is checked again for the other.
      - clk_sys, revision A
      - clk_sys, revision B
    * - ss_100C_1v60
-     - 3.87
-     - 4.08
-     - 2.79
-     - 2.62
+     - 4.01
+     - 4.47
+     - 2.49
+     - 2.69
    * - tt_025C_1v80
-     - 2.13
-     - 2.24
-     - 1.56
-     - 1.46
+     - 2.20
+     - 2.45
+     - 1.39
+     - 1.49
    * - ff_n40C_1v95
-     - 1.41
-     - 1.48
-     - 1.03
-     - 0.97
+     - 1.46
+     - 1.61
+     - 0.92
+     - 0.99
 
 The arrivals are the same in both modes. Sign-off's port skew at ss is
-0.04 ns for clk_dsp and 0.07 ns for clk_sys on revision A, and 0.15 and
-0.25 ns on revision B. The clk_sys arrival at ss has moved between the
-recorded sign-offs, from 2.44 to 2.69 ns on revision A in release 1.2 and to
-2.79 ns in release 1.3, and from 2.40 to 2.72, 2.58 and now 2.62 ns on
-revision B, with the tree builder's own clk_sys tree of seven levels; what
-moves it is not known.
+0.10 ns for clk_dsp and 0.07 ns for clk_sys on revision A, and 0.40 and
+0.13 ns on revision B, whose latest port register is a sample capture
+register at 4.87 ns. The clk_sys arrival at ss has
+moved between the recorded sign-offs, from 2.44 to 2.69 ns on revision A
+in release 1.2, 2.79 ns in release 1.3 and 2.49 ns now, with the tree
+builder's own clk_sys tree of seven levels; what moves it is not known.
 
 Each reset pin is asynchronous, held low at least 40 ns, and released in
 either order. The filter's samples count from the first mark after RUN is
@@ -242,7 +251,7 @@ set, so the filter may run while the block is in reset.
 Test
 ====
 
-The block has 8 scan chains: chains 0 to 6 on clk_dsp (1,237 or 1,238 flops)
+The block has 8 scan chains: chains 0 to 6 on clk_dsp (1,222 or 1,223 flops)
 and chain 7 on clk_sys (1,261 flops), each from ``scan_in[i]`` to
 ``scan_out[i]``. Revision B keeps the same chains in the same order. Shift
 runs at 20 MHz on both clocks with ``scan_en`` and ``scan_mode`` high, and
@@ -521,9 +530,8 @@ A and 955.06 um in revision B.
      - 27.424
 
 The top level of the check clocks the filter 4.0 ns after its clock pin at
-every corner, about the block's port register arrival at ss (3.87 ns on
-revision A and 4.08 ns on revision B in release 1.3's release run; 3.74 and
-3.75 ns in release 1.2's). At tt and ff the block's arrival is earlier, so
+every corner, about the block's port register arrival at ss (Clocks and
+resets). At tt and ff the block's arrival is earlier, so
 the input path there shows less slack than a top level matched to each
 corner would.
 

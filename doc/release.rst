@@ -1,4 +1,71 @@
 =================
+Release 1.4 notes
+=================
+
+Release 1.4 mends five faults of the RTL that were seen at the block's
+ports with input that the interface specification allows, and lays both
+revisions of Mouflon-TRK out again on the mended netlist. The outline, the
+pins, the SRAM places, the constraints and their limits, the number of
+scan chains and the margins are those of release 1.3. Revision A signs off with
+``--record``; revision B does not (Figures and what is open). The release run has not finished.
+
+What changed for the host
+=========================
+
+- TRACK_GAINS, TRACK_AIDING, TRACK_LOCK and TRACK_PULLIN keep their fields
+  alone, so their other bits read 0, as the interface specification's
+  Registers section states.
+- The timing discriminator is 0 unless both halves of the band hold pilots,
+  so a channel whose pilots lie in one half keeps its timing instead of
+  moving it by its carrier phase error.
+- A new pull-in starts 17 period ticks of the time base after the last one
+  ended, with its first window at the 18th. A host's clear of ACTIVE, or a
+  restart or new lock of the time base, no longer lets the next pull-in
+  start at once.
+- A write to a TRACK register that arrives while a tracker update uses the
+  registers waits until the update has passed them, and the packet's later
+  writes wait behind it, so each update uses one value of each register.
+- tau in TIMING, in the NCO answer and in reports is signed, -32,768 to
+  32,767, so the symbol start is t + tau / 2^16. A pull-in reaches a start
+  within half a sample on either side of the handed t, so the hand-over
+  values that the Pilot tracker's Hand-over section gives, t from the
+  detection's peak position and tau 0, pull in. Hosts that read tau as
+  unsigned must read it as signed.
+
+What changed in the layout
+==========================
+
+- Synthesis gives 42,909 cells with 9,821 registers, against 43,727 and
+  9,921: the TRACK registers lose 40 flops, and the pull-in gap's count
+  takes 60 fewer than the period compare it replaces.
+- A small group of clock sinks shares a neighbouring column's clk_dsp tap
+  only within that column's tap width. On the mended netlist a bank gate
+  alone in the north edge strip had otherwise shared a tap 750 um below it,
+  and every tap was padded to its arrival, 0.65 ns later.
+- After a step routes some nets again, the nets left in routing violations
+  are routed again, for up to three rounds. Revision B's notch corner had
+  kept 52 and then 25 violations after the detoured and the near-slew nets
+  were routed again, and then 3 after the balance's hold repair. Revision
+  A's layout does not change with this step.
+- The balance's clock slew step leaves the SRAMs' clock pins out, since
+  sign-off's limit is on registers and the buffers beside the SRAMs are
+  held; on revision B it had stopped on one of them.
+
+Figures and what is open
+========================
+
+Revision A signs off with ``--record``: setup +0.627 ns, hold +0.066 ns,
+107.84 mW on the workload, 656,583 um2 of cells, clk_dsp insertion 4.009 ns
+and skew 0.281 ns at ss. Revision B does not sign off: its sign-off fails
+on 11 signal pins over the 0.75 ns slew limit at ss (worst 0.936 ns), its
+north-east band at placement stands at 60.0% against 60%, and its setup
+slack is +0.203 ns, under the 0.3 ns asked; insertion is 4.473 ns and skew
+0.716 ns. clk_dsp insertion on both revisions, revision B's skew and notch
+corner, power and cell area on both, the starting utilization on both and
+the planned cell count are over their targets (the README, Status; run
+record Release 1.4: both revisions laid out again on the mended RTL).
+
+=================
 Release 1.3 notes
 =================
 

@@ -372,8 +372,19 @@ both modes. Overflow is what global routing reported, and DRC is the detailed ro
      - as run 31
      - 0
      - 681,669 (B) of cells, sign-off
+   * - ``33_fault_mends_layout``, both revisions on the mended RTL, small groups' taps within the
+       tap width, nets in routing violations routed again
+     - revision A: full sign-off with ``--record``, SIGNOFF PASS, insertion 4.009, skew 0.281;
+       revision B: full sign-off with ``--record``, SIGNOFF FAIL on electrical (11 pins over the
+       slew limit at ss, worst 0.936 ns), north-east band 60.0%, insertion 4.473, skew 0.716
+     - +0.627 (A), +0.203 (B), sign-off
+     - 0
+     - +0.066 (A), +0.071 (B), sign-off
+     - none short on either; B's fullest spot 147% at the corner
+     - 0 on both, B after one round of routing the nets in violations again at each step
+     - 656,583 (A), 672,121 (B), sign-off
 
-The routed layouts of the last runs are in ``layout.png`` (revision A, run 31's signed-off layout)
-and ``layout_b.png`` (revision B, run 32's signed-off layout), both on release 1.3's outline and
-drawn without the power grid. The placement rows count cells without taps and time the placement
+The routed layouts of the last runs are in ``layout.png`` (revision A, run 33's signed-off layout)
+and ``layout_b.png`` (revision B, run 33's layout), both on release 1.3's outline and drawn without
+the power grid. The placement rows count cells without taps and time the placement
 with ideal clocks.
