@@ -16,10 +16,11 @@ netlist and scan chains, so everything below holds for both unless a
 paragraph says otherwise. The outline, pins and feeds below are those of
 release 1.3, whose outline is derived again from the frozen netlist (see
 Changes from release 1.2). The clock arrivals under Clocks and resets come
-from the recorded sign-off of both revisions in release 1.4 (run record
-Release 1.4: both revisions laid out again on the mended RTL), and the
-timing models' figures from the views of release 1.3's release run, which
-release 1.4's views have not yet replaced. The other figures come from release 1.0's
+from the recorded sign-off of both revisions in release 1.4, and the timing
+models' figures from the views made on release 1.4's release run, whose
+layouts are those of run record Release 1.4: both revisions laid out again
+on the mended RTL. Revision B's layout is not signed off (the README,
+Status). The other figures come from release 1.0's
 layouts (runs 13, 16 and 19) unless a paragraph names a later run.
 
 Changes from release 1.3
@@ -29,7 +30,9 @@ Release 1.4 mends five faults of the RTL and lays both revisions out again.
 The outline, the pins and their order, the feeds and the SRAM places do not
 change. The netlist has 100 flops fewer, so the scan chains are shorter, and
 the clock trees are built again: the arrivals under Clocks and resets and
-the timing models are new. Software on the host reads tau in TIMING and in
+the timing models are new. Against release 1.3, clk_dsp arrives about 0.14
+ns later at ss on revision A and 0.39 ns later on revision B, and clk_sys
+0.30 ns earlier on revision A and 0.07 ns later on revision B. Software on the host reads tau in TIMING and in
 reports as signed (the specification, section Pilot tracker, Channel
 state).
 
@@ -51,10 +54,10 @@ the west edge and the south edge stay where they were. For the top level:
   to 1,183.54 um.
 - Each revision has two east and two west supply feeds fewer.
 
-The timing models and abstracts are release 1.3's, made on the release
-run's layouts. Against release 1.2, clk_dsp arrives about 0.13 ns later at
-ss on revision A and 0.33 ns later on revision B, and clk_sys 0.10 ns later
-on revision A (Clocks and resets, Hand-off views).
+Release 1.3's timing models and abstracts were made on its release run's
+layouts. Against release 1.2, clk_dsp arrived about 0.13 ns later at ss on
+revision A and 0.33 ns later on revision B, and clk_sys 0.10 ns later on
+revision A.
 
 Outline and abutment
 ====================
@@ -346,7 +349,7 @@ pins reach the flops straight, and in the periods that the top level gives
 the clocks. Clock insertion and the arcs of the other ports are the same in
 both, since the scan flops keep their data and scan arcs in either mode.
 
-.. list-table:: Functional model figures, at the smallest input slew (ns), release 1.3
+.. list-table:: Functional model figures, at the smallest input slew (ns), release 1.4
    :header-rows: 1
 
    * - corner
@@ -357,40 +360,40 @@ both, since the scan flops keep their data and scan arcs in either mode.
      - clk_sys minimum period
    * - ss_100C_1v60
      - A
-     - 3.40 to 3.91
-     - 11.03
-     - 2.30 to 2.80
-     - 8.19
+     - 3.54 to 4.06
+     - 10.86
+     - 2.00 to 2.46
+     - 8.14
    * - ss_100C_1v60
      - B
-     - 3.49 to 4.24
-     - 11.00
-     - 2.02 to 2.74
-     - 8.63
+     - 3.56 to 4.57
+     - 11.22
+     - 2.24 to 2.70
+     - 8.85
    * - tt_025C_1v80
      - A
-     - 1.89 to 2.18
-     - 5.99
-     - 1.30 to 1.57
-     - 4.21
+     - 1.96 to 2.26
+     - 5.74
+     - 1.14 to 1.37
+     - 4.19
    * - tt_025C_1v80
      - B
-     - 1.93 to 2.31
-     - 5.86
-     - 1.13 to 1.56
-     - 4.47
+     - 2.00 to 2.52
+     - 5.96
+     - 1.26 to 1.46
+     - 4.54
    * - ff_n40C_1v95
      - A
-     - 1.27 to 1.46
-     - 4.00
-     - 0.87 to 1.05
-     - 2.76
+     - 1.30 to 1.51
+     - 3.80
+     - 0.77 to 0.91
+     - 2.74
    * - ff_n40C_1v95
      - B
-     - 1.28 to 1.50
-     - 3.85
-     - 0.76 to 1.02
-     - 2.91
+     - 1.33 to 1.64
+     - 3.88
+     - 0.85 to 0.96
+     - 2.95
 
 The insertion runs from the earliest to the latest clock arrival that the
 model gives for either edge. The shift models give the same figures. The
@@ -404,7 +407,7 @@ drives the trunk's hub close by. On revision B the driver adds 0.32 ns to
 clk_sys. The models leave the driver out, so the top level's own clock
 driver adds its delay on top of the model's insertion. Less that driver
 (0.24 and 0.32 ns as measured in release 1.0), sign-off's mean arrival at
-clk_sys in release 1.3 is about 2.55 ns at ss on revision A and 2.30 ns on
+clk_sys in release 1.4 is about 2.25 ns at ss on revision A and 2.37 ns on
 revision B, inside each model's range.
 
 The SPEF files are extracted by OpenROAD from the final DEF with the kit's
@@ -477,13 +480,13 @@ model replaced by the slow one, and on revision A's views held against an
 outline with the notch edge moved north (obstructions in the notch, sample
 pins below the edge, sample wires ending short of it).
 
-Both revisions' views of release 1.3's release run pass every item. Each
+Both revisions' views of release 1.4's release run pass every item. Each
 abstract has 129 pins and 51 obstructions, none of them in the notch, and
 every model has all 127 signal pins of the abstract. The routed sample
 wires end 0.34 um north of the notch top edge, at y = 854.42 um in revision
 A and 955.06 um in revision B.
 
-.. list-table:: View check slack (ns), release 1.3
+.. list-table:: View check slack (ns), release 1.4
    :header-rows: 1
 
    * - corner
@@ -494,40 +497,40 @@ A and 955.06 um in revision B.
      - shift, the block to scan_out[0]
    * - ss_100C_1v60
      - A
-     - 5.075
-     - 6.308
-     - 31.966
-     - 24.001
+     - 6.318
+     - 6.502
+     - 31.899
+     - 22.824
    * - ss_100C_1v60
      - B
-     - 4.996
-     - 6.651
-     - 32.102
-     - 22.858
+     - 6.026
+     - 6.497
+     - 32.383
+     - 21.931
    * - tt_025C_1v80
      - A
-     - 4.707
-     - 7.972
-     - 31.156
-     - 26.700
+     - 5.328
+     - 8.108
+     - 31.132
+     - 26.060
    * - tt_025C_1v80
      - B
-     - 4.708
-     - 8.177
-     - 31.212
-     - 26.059
+     - 5.232
+     - 8.096
+     - 31.373
+     - 25.573
    * - ff_n40C_1v95
      - A
-     - 4.505
-     - 8.660
-     - 30.787
-     - 27.823
+     - 4.893
+     - 8.758
+     - 30.802
+     - 27.417
    * - ff_n40C_1v95
      - B
-     - 4.483
-     - 8.798
-     - 30.822
-     - 27.424
+     - 4.813
+     - 8.744
+     - 30.944
+     - 27.129
 
 The top level of the check clocks the filter 4.0 ns after its clock pin at
 every corner, about the block's port register arrival at ss (Clocks and

@@ -7,7 +7,11 @@ ports with input that the interface specification allows, and lays both
 revisions of Mouflon-TRK out again on the mended netlist. The outline, the
 pins, the SRAM places, the constraints and their limits, the number of
 scan chains and the margins are those of release 1.3. Revision A signs off with
-``--record``; revision B does not (Figures and what is open). The release run has not finished.
+``--record``; revision B does not (Figures and what is open). The release run
+from a fresh clone of commit ``89feda5`` built both recorded layouts byte
+for byte and gave SIGNOFF PASS on revision A with the release bars, with
+every own check of revision A, the comparison of the revisions and the
+views' check passing.
 
 What changed for the host
 =========================

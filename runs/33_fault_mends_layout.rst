@@ -178,6 +178,26 @@ revision A (523,568 um2 after the scan swap) and 45.97% on revision B, under the
 since the mends took 100 flops out; the specification's RTL freeze section keeps the frozen outline
 for a netlist down to 38%.
 
+The release run
+---------------
+
+``make signoff SIGNOFF_FLAGS=--release`` from a fresh clone of commit ``89feda5``, then ``make views
+check-views``, took 93 and 96 minutes at 8 cores beside other runs. It built both layouts byte for
+byte as recorded (final DEF md5 ``b3f469be`` on revision A, ``bbb0d5b3`` on revision B).
+
+.. code-block:: text
+
+   SIGNOFF PASS mouflon_trk: 31 passed; not applicable: frozen, levels, faults
+   SIGNOFF FAIL mouflon_trk_b (not signed off): 30 passed; failed: electrical, record; not applicable: levels, faults
+   FAIL  check-floorplan-b
+   pass  check-floorplan, check-scan, check-x, check-x-netlist, sram-pin-slew, check-scan-b,
+         check-x-netlist-b, sram-pin-slew-b, compare-revisions, compare-revisions-bad
+
+Revision B's record check failed too, because that commit still held release 1.3's figures for
+revision B; its recorded figures were committed after it. The views of both revisions pass their
+check: the functional models give clk_dsp insertion at ss of 3.54 to 4.06 ns on revision A and 3.56
+to 4.57 ns on revision B, and the check's slack into ``smp_data[0]`` at ss is 6.318 and 6.026 ns.
+
 Left open
 ---------
 
@@ -190,5 +210,5 @@ Left open
 - Power and cell area: 1.3% and 1.2% over release 1.2 on revision A, 4.7% and 1.6% on revision B,
   against 1%.
 - The cell count: 61,311 placed cells on revision A against the planned 38,000.
-- Not run in this record: the release bars, the own checks other than the floorplan check, and the
-  views; they belong to the release run.
+- Not tried: a slew repair after routing for revision B, and the cause of revision B's wide
+  north-edge leaf trees.

@@ -376,7 +376,9 @@ both modes. Overflow is what global routing reported, and DRC is the detailed ro
        tap width, nets in routing violations routed again
      - revision A: full sign-off with ``--record``, SIGNOFF PASS, insertion 4.009, skew 0.281;
        revision B: full sign-off with ``--record``, SIGNOFF FAIL on electrical (11 pins over the
-       slew limit at ss, worst 0.936 ns), north-east band 60.0%, insertion 4.473, skew 0.716
+       slew limit at ss, worst 0.936 ns), north-east band 60.0%, insertion 4.473, skew 0.716;
+       release run from a fresh clone of ``89feda5``: SIGNOFF PASS on A with the release bars,
+       B fails, views and their check pass
      - +0.627 (A), +0.203 (B), sign-off
      - 0
      - +0.066 (A), +0.071 (B), sign-off

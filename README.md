@@ -15,9 +15,9 @@ with pilots in one half of the band, the pull-in gap after a host's clear,
 a TRACK write racing an update, and a pull-in from a t after the symbol
 start) and lays both revisions out again on the mended netlist, on release
 1.3's outline of 2,531.84 by 1,708.16 um (`runs/33_fault_mends_layout.rst`).
-Revision A signs off with `--record`; revision B's sign-off fails on the
-slew limit, and its north-east band is over its limit (Status). The release
-run of this release has not finished.
+Revision A signs off, with `--record` and then with the release bars;
+revision B does not: its sign-off fails on the slew limit, and its
+north-east band is over its limit (Status).
 
 The block holds two revisions. Revision A is for the current stepping.
 Revision B is for the next one, whose filter grows by a second subband path:
@@ -41,9 +41,9 @@ today's lock fails. The release notes are in `doc/release.rst`.
 Release 1.4's targets, on the outline of 2,531.84 by 1,708.16 um. The
 figures come from sign-off with `--record` of both revisions
 (`runs/signoff.csv`, run record `runs/33_fault_mends_layout.rst`):
-revision A's layout is that of commit `67028be`'s flow, which the commits up
-to `049b01b` leave byte for byte the same, and revision B's that of commit
-`ef635e0`'s flow. Release 1.3's figures
+both layouts are those of commit `89feda5`'s flow, which the release run
+built again byte for byte from a fresh clone (revision A's is also that of
+commit `67028be`'s flow). Release 1.3's figures
 are in the release notes. Slack that involves an SRAM rests on the kit's
 typical-only view with a 10% derate and is an estimate, and so are power and
 IR drop, where each SRAM counts as 2.5 mW.
@@ -67,8 +67,8 @@ IR drop, where each SRAM counts as 2.5 mW.
 | cycles per channel update, per acquisition hypothesis | at most 2,304 | 2,304, 2,304 | the same RTL | met |
 | testbench coverage | at least 99.5% of lines and 99.4% of branches | 99.69% of lines, 99.64% of branches | the same RTL and testbench | met |
 | mutants | at least 26 of 30 and 14 of 20 | 26 of 30, 16 of 20 | the same | met |
-| sign-off | SIGNOFF PASS, own checks, the comparison of the revisions | SIGNOFF PASS with `--record`, 30 checks; the floorplan check passes | SIGNOFF FAIL with `--record`: electrical, 11 pins over the slew limit, 30 checks passed; the floorplan check fails on the north-east band | met on A, open on B |
-| release run | `make signoff SIGNOFF_FLAGS=--release` from a fresh clone, then the views | not finished | not finished | open |
+| sign-off | SIGNOFF PASS, own checks, the comparison of the revisions | SIGNOFF PASS with `--record`, 30 checks; every own check passes | SIGNOFF FAIL with `--record`: electrical, 11 pins over the slew limit, 30 checks passed; the floorplan check fails on the north-east band | met on A, open on B |
+| release run | `make signoff SIGNOFF_FLAGS=--release` from a fresh clone, then the views | SIGNOFF PASS with the release bars, 31 checks; own checks pass; views and their check pass | SIGNOFF FAIL: electrical, and record, since the clone held release 1.3's figures for revision B; the floorplan check fails; the comparison passes; views and their check pass | open on B, from a fresh clone of `89feda5` |
 
 Synthesis gives 42,909 cells with the bank gates, mostly for the flops of
 the packet port and the tracker (`runs/place_twiddle_width.rst`); half the
@@ -86,11 +86,18 @@ Release 1.4's layouts are made. Revision A signs off with `--record`
 one check, electrical (11 signal pins over the 0.75 ns slew limit at ss),
 and its floorplan check fails on its north-east band, at 60.0% against
 60%; both stand in `signoff/pending` with their figures, and revision B is
-not signed off. The release run of release 1.4 has not finished. The RTL is frozen (the specification, section RTL freeze),
+not signed off. The release run (`make signoff SIGNOFF_FLAGS=--release` from a fresh
+clone of commit `89feda5`) took 93 minutes at 8 cores beside other runs,
+built both recorded layouts byte for byte, and gave SIGNOFF PASS on
+revision A with the release bars and every own check of revision A
+passing; revision B failed as recorded, and its record check too, since
+the commit held release 1.3's figures for it. The views of both revisions
+and their check pass (96 minutes with them). The RTL is frozen (the specification, section RTL freeze),
 and each change since goes in with the fault that it mends; the five of this
 release are in commits `3bc74db` and `842f157`. The frozen outline is a
 locked goal of sign-off: die_area_um2, the bounding box, at most 4,338,600
-um2. The testbench's run files and package stand in the locked files beside
+um2. Every ECO script in `eco/` serves revision B's layout of this release,
+so none is kept for an earlier layout. The testbench's run files and package stand in the locked files beside
 the limits, and sign-off's lock check compares them; its top module, case
 generator and case files are the project's.
 
@@ -241,7 +248,8 @@ design, bench, coverage, mutants), revision A's flow through placement, the
 floorplan check on the placed layout and on a seeded bad one, the
 equivalence proof, sign-off's early run and the four-state check after reset
 with its bad case, and ends with one line that counts them. It took
-5 minutes 16 seconds on a clean clone of commit `747971c`, at 8 threads.
+6 minutes 29 seconds on a clean clone of commit `60f7a1a`, at 8 threads,
+while a release run used 8 more.
 `.ci/run` installs what they need and calls it.
 
 | command | what it does |
@@ -249,7 +257,7 @@ with its bad case, and ends with one line that counts them. It took
 | `make place` | synthesis, floorplan, scan flop swap, power grid, placement and scan chains |
 | `make gds` | revision A, every stage to the GDS (`make balance` is the clock balance on the routed layout, between routing and fill) |
 | `make revision-b` | revision B, the ECO's stages on revision A's final layout, to the GDS |
-| `make signoff` | both revisions from a clean checkout, the sign-off command on each, then the project's own checks on both (64 minutes at 8 cores in release 1.3's release run; `SIGNOFF_FLAGS=--release` adds the release bars, and `--record` must run on its own) |
+| `make signoff` | both revisions from a clean checkout, the sign-off command on each, then the project's own checks on both (93 minutes at 8 cores, beside other runs, in release 1.4's release run; `SIGNOFF_FLAGS=--release` adds the release bars, and `--record` must run on its own) |
 | `make views`, `make check-views` | the hand-off views of both revisions and their check |
 | `make compare-revisions` | the comparison of the two final layouts |
 | `make cell-causes` | revision A's cells by the step that added them |
