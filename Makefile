@@ -114,7 +114,8 @@ build/route/route.odb: build/groute/groute.odb build/route/inputs.sha
 
 # clk_dsp taps balanced on the routed layout, in two rounds and a last one of sizes alone, each on
 # OpenRCX's extraction of the last with the kit's slow rules and contact resistances, then setup and
-# hold repaired to their margins on the balanced layout's extraction
+# hold repaired to their margins on the balanced layout's extraction, and last the drivers of nets
+# near the slew limit sized up on the repaired layout's extraction
 BALANCE_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 BALANCE_CUT_OHMS := mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38
 # $(call balance_round,DIR,IN_DB,ROUND,OUT_DB[,FOLDER[,SCRIPT[,MODE]]]), paths from FOLDER (revision
@@ -132,12 +133,13 @@ define balance_round
 endef
 balance: build/balance/balance.odb
 build/balance/inputs.sha: FORCE
-	$(call stamp,flow/balance.tcl flow/balance_hold.tcl flow/route_violations.tcl flow/write_def.tcl flow/extract_spef.tcl $(FLOW_COMMON))
+	$(call stamp,flow/balance.tcl flow/balance_hold.tcl flow/routed_slew.tcl flow/eco_steps.tcl flow/route_violations.tcl flow/write_def.tcl flow/extract_spef.tcl $(FLOW_COMMON))
 build/balance/balance.odb: build/route/route.odb build/balance/inputs.sha
 	$(call balance_round,build/balance,build/route/route.odb,round1,build/balance/round1.odb)
 	$(call balance_round,build/balance,build/balance/round1.odb,round2,build/balance/round2.odb)
 	$(call balance_round,build/balance,build/balance/round2.odb,round3,build/balance/round3.odb,,,sizes)
-	$(call balance_round,build/balance,build/balance/round3.odb,hold,$@,,flow/balance_hold.tcl)
+	$(call balance_round,build/balance,build/balance/round3.odb,hold,build/balance/hold.odb,,flow/balance_hold.tcl)
+	$(call balance_round,build/balance,build/balance/hold.odb,slew,$@,,flow/routed_slew.tcl)
 
 # fill, then the final database, DEF and netlist
 final: build/final/mouflon_trk.def

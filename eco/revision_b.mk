@@ -75,12 +75,13 @@ $(REVB)/route/route.odb: $(REVB)/groute/groute.odb $(REVB)/route/inputs.sha
 
 revb-balance: $(REVB)/balance/balance.odb
 $(REVB)/balance/inputs.sha: FORCE
-	$(call stamp,flow/balance.tcl flow/balance_hold.tcl flow/route_violations.tcl flow/write_def.tcl flow/extract_spef.tcl $(FLOW_COMMON))
+	$(call stamp,flow/balance.tcl flow/balance_hold.tcl flow/routed_slew.tcl flow/eco_steps.tcl flow/route_violations.tcl flow/write_def.tcl flow/extract_spef.tcl $(FLOW_COMMON))
 $(REVB)/balance/balance.odb: $(REVB)/route/route.odb $(REVB)/balance/inputs.sha
 	$(call balance_round,build/balance,build/route/route.odb,round1,build/balance/round1.odb,$(REVB))
 	$(call balance_round,build/balance,build/balance/round1.odb,round2,build/balance/round2.odb,$(REVB))
 	$(call balance_round,build/balance,build/balance/round2.odb,round3,build/balance/round3.odb,$(REVB),,sizes)
-	$(call balance_round,build/balance,build/balance/round3.odb,hold,build/balance/balance.odb,$(REVB),flow/balance_hold.tcl)
+	$(call balance_round,build/balance,build/balance/round3.odb,hold,build/balance/hold.odb,$(REVB),flow/balance_hold.tcl)
+	$(call balance_round,build/balance,build/balance/hold.odb,slew,build/balance/balance.odb,$(REVB),flow/routed_slew.tcl)
 
 revb-final: $(REVB)/final/mouflon_trk.def
 $(REVB)/final/inputs.sha: FORCE

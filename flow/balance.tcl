@@ -18,6 +18,7 @@
 # so that its changes are gauged on the wires of the last's.
 
 source flow/common.tcl
+source flow/eco_steps.tcl
 
 # The last round changes sizes alone (BALANCE_MODE sizes), so that it makes no net and joins no pin
 # to another net: the rounds before it time the nets that they make or join without wire, and the
@@ -26,16 +27,7 @@ source flow/common.tcl
 # it change.
 set sizes_only [expr {[info exists ::env(BALANCE_MODE)] && $::env(BALANCE_MODE) eq "sizes"}]
 
-read_db $::env(BALANCE_IN)
-read_corner_views
-set ::clock_tree_built 1
-read_modes
-set_wire_values
-set_routing_layers -signal $signal_layers -clock $clock_layers
-foreach {layer adjustment} $routing_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-read_spef $::env(BALANCE_SPEF)
+open_balance_layout
 set db [ord::get_db]
 set block [ord::get_db_block]
 set report_file $::env(BALANCE_REPORT)
@@ -366,45 +358,11 @@ utl::info FLW 93 [format "%d pads off, %d on, %d resized; taps' middles now %.3f
     $removed $added $resized [tcl::mathfunc::min {*}$middles] [tcl::mathfunc::max {*}$middles] \
     [tcl::mathfunc::min {*}$all_after] [tcl::mathfunc::max {*}$all_after]]
 
-# Only the changed cells move; every other cell keeps its place for the legalizer.
-set held {}
-foreach inst [$block getInsts] {
-  if {![dict exists $changed $inst] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst [$inst getLocation]
-  }
-}
-set_placement_padding -masters $padded_cells -left 1 -right 1
-detailed_placement
-set moved 0
-foreach {inst location} $held {
-  $inst setPlacementStatus PLACED
-  if {[$inst getLocation] ne $location} {
-    incr moved
-  }
-}
-if {$moved} {
-  error "$moved cells that the balance did not change were moved by the legalizer"
-}
-global_connect
+place_changed_cells $changed
 
-set nets [lmap name [dict keys $touched_nets] {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} continue
-  set net
-}]
+set nets [existing_nets [dict keys $touched_nets]]
 utl::info FLW 94 "[llength $nets] clock nets routed again"
-if {[llength $nets]} {
-  global_route -start_incremental
-  foreach net $nets {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -end_incremental
-  detailed_route_first [lmap net $nets {$net getName}] \
-      -output_drc [file rootname $report_file].drc -bottom_routing_layer met1 -top_routing_layer met4
-}
+route_nets_again $nets [file rootname $report_file].drc
 foreach name $trunk {
   set inst [$block findInst $name]
   if {$inst ne "NULL"} {

@@ -11,18 +11,9 @@
 # changed.
 
 source flow/common.tcl
-source flow/route_violations.tcl
+source flow/eco_steps.tcl
 
-read_db $::env(BALANCE_IN)
-read_corner_views
-set ::clock_tree_built 1
-read_modes
-set_wire_values
-set_routing_layers -signal $signal_layers -clock $clock_layers
-foreach {layer adjustment} $routing_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-read_spef $::env(BALANCE_SPEF)
+open_balance_layout
 set db [ord::get_db]
 set block [ord::get_db_block]
 set report_file $::env(BALANCE_REPORT)
@@ -34,18 +25,6 @@ proc slack_line {} {
   join [lmap scene {slow fast shift_slow shift_fast} {
     format "%s setup %.3f hold %.3f" $scene [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]
   }] ", "
-}
-
-# each signal net's pins, to find the nets that the repairs change
-proc net_pins {} {
-  set pins {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
-    dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {
-      list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
-    }]]
-  }
-  return $pins
 }
 
 set before [slack_line]
@@ -60,10 +39,7 @@ set clock_pins [format "clk_dsp clock pins at ss: %d, %.3f to %.3f ns, mean %.3f
     [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
 utl::info FLW 99 $clock_pins
 
-set masters {}
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
+set masters [cell_masters]
 set pins_before [net_pins]
 
 # Sign-off holds every register's clock pin to 150 ps of slew at tt. On revision B a clk_sys leaf
@@ -108,17 +84,7 @@ if {$left} {
 
 # The clock trees' cells, those that drive a clock net, are held as the tree step and the balance
 # left them.
-set held_clock {}
-foreach inst [$block getInsts] {
-  if {[$inst isDoNotTouch]} continue
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-      $inst setDoNotTouch 1
-      lappend held_clock $inst
-      break
-    }
-  }
-}
+set held_clock [hold_cells {}]
 utl::info FLW 97 "[llength $held_clock] clock tree cells held besides those held already"
 
 if {[worst -max {slow shift_slow}] < $setup_margin} {
@@ -132,75 +98,22 @@ foreach inst $held_clock {
 }
 
 # the cells that the repairs added or resized, and the nets to route again
-set changed {}
-set touched_nets {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-    continue
-  }
-  dict set changed $inst 1
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] in {SIGNAL CLOCK}} {
-      dict set touched_nets [[$iterm getNet] getName] 1
-    }
-  }
-}
-dict for {name pins} [net_pins] {
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
-    dict set touched_nets $name 1
-  }
-}
+set changed [changed_cells $masters]
+set touched_nets [changed_nets $changed $pins_before]
 set removed [llength [lmap name [dict keys $masters] {
   if {[$block findInst $name] ne "NULL"} continue
   set name
 }]]
-utl::info FLW 96 "[dict size $changed] cells added or resized, $removed removed, [dict size $touched_nets] nets to route again"
+utl::info FLW 96 "[dict size $changed] cells added or resized, $removed removed, [llength $touched_nets] nets to route again"
 
-if {[dict size $touched_nets]} {
-  # Only the changed cells move; every other cell keeps its place for the legalizer.
-  set held {}
-  foreach inst [$block getInsts] {
-    if {![dict exists $changed $inst] && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend held $inst [$inst getLocation]
-    }
-  }
-  set_placement_padding -masters $padded_cells -left 1 -right 1
-  detailed_placement
-  set moved 0
-  foreach {inst location} $held {
-    $inst setPlacementStatus PLACED
-    if {[$inst getLocation] ne $location} {
-      incr moved
-    }
-  }
-  if {$moved} {
-    error "$moved cells that the repairs did not change were moved by the legalizer"
-  }
-  global_connect
-  set nets [lmap name [dict keys $touched_nets] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} continue
-    set net
-  }]
-  global_route -start_incremental
-  foreach net $nets {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -end_incremental
-  detailed_route_first [lmap net $nets {$net getName}] \
-      -output_drc [file rootname $report_file].drc -bottom_routing_layer met1 -top_routing_layer met4
-  route_violations_again [file rootname $report_file].drc
-  check_antennas -report_file [file rootname $report_file].antenna
+if {[llength $touched_nets]} {
+  place_and_route_changes $changed $touched_nets [file rootname $report_file]
 }
 
 set file [open $report_file w]
 puts $file "on the extraction before the repairs: $before"
 puts $file $clock_pins
-puts $file "[dict size $changed] cells added or resized, $removed removed, [dict size $touched_nets] nets routed again"
+puts $file "[dict size $changed] cells added or resized, $removed removed, [llength $touched_nets] nets routed again"
 foreach inst [dict keys $changed] {
   puts $file [format "  %-60s %s" [$inst getName] [[$inst getMaster] getName]]
 }
