@@ -16,7 +16,7 @@ mouflon_trk,timed_endpoints,46860
 mouflon_trk,wire_length_um,3.46038e+06
 mouflon_trk_b,bench_hypothesis_cycles,2304
 mouflon_trk_b,bench_symbol_cycles,2304
-mouflon_trk_b,cell_area_um2,672121
+mouflon_trk_b,cell_area_um2,672151
 mouflon_trk_b,core_area_um2,4.2785e+06
 mouflon_trk_b,die_area_um2,4.32479e+06
 mouflon_trk_b,excepted_endpoints,3532
@@ -24,8 +24,8 @@ mouflon_trk_b,exceptions,10
 mouflon_trk_b,hold_slack_ns,0.07133
 mouflon_trk_b,max_delays_ns,93.3105
 mouflon_trk_b,period_ns,12.207
-mouflon_trk_b,power_mw,112.134
-mouflon_trk_b,setup_slack_ns,0.202757
+mouflon_trk_b,power_mw,112.137
+mouflon_trk_b,setup_slack_ns,0.204222
 mouflon_trk_b,synth_cells,42909
 mouflon_trk_b,timed_endpoints,46860
-mouflon_trk_b,wire_length_um,3.62266e+06
+mouflon_trk_b,wire_length_um,3.62245e+06
