@@ -18,9 +18,9 @@ release 1.3, whose outline is derived again from the frozen netlist (see
 Changes from release 1.2). The clock arrivals under Clocks and resets come
 from the recorded sign-off of both revisions in release 1.4, and the timing
 models' figures from the views made on release 1.4's release run, whose
-layouts are those of run record Release 1.4: both revisions laid out again
-on the mended RTL. Revision B's layout is not signed off (the README,
-Status). The other figures come from release 1.0's
+layouts are those of run records Release 1.4: both revisions laid out again
+on the mended RTL (revision A) and Release 1.4: slew on the routed layout
+(revision B). Both layouts are signed off. The other figures come from release 1.0's
 layouts (runs 13, 16 and 19) unless a paragraph names a later run.
 
 Changes from release 1.3
@@ -390,7 +390,7 @@ both, since the scan flops keep their data and scan arcs in either mode.
      - 2.74
    * - ff_n40C_1v95
      - B
-     - 1.33 to 1.64
+     - 1.33 to 1.65
      - 3.88
      - 0.85 to 0.96
      - 2.95
@@ -505,7 +505,7 @@ A and 955.06 um in revision B.
      - B
      - 6.026
      - 6.497
-     - 32.383
+     - 32.379
      - 21.931
    * - tt_025C_1v80
      - A
@@ -517,7 +517,7 @@ A and 955.06 um in revision B.
      - B
      - 5.232
      - 8.096
-     - 31.373
+     - 31.371
      - 25.573
    * - ff_n40C_1v95
      - A
@@ -529,7 +529,7 @@ A and 955.06 um in revision B.
      - B
      - 4.813
      - 8.744
-     - 30.944
+     - 30.943
      - 27.129
 
 The top level of the check clocks the filter 4.0 ns after its clock pin at

@@ -6,12 +6,14 @@ Release 1.4 mends five faults of the RTL that were seen at the block's
 ports with input that the interface specification allows, and lays both
 revisions of Mouflon-TRK out again on the mended netlist. The outline, the
 pins, the SRAM places, the constraints and their limits, the number of
-scan chains and the margins are those of release 1.3. Revision A signs off with
-``--record``; revision B does not (Figures and what is open). The release run
-from a fresh clone of commit ``89feda5`` built both recorded layouts byte
-for byte and gave SIGNOFF PASS on revision A with the release bars, with
-every own check of revision A, the comparison of the revisions and the
-views' check passing.
+scan chains and the margins are those of release 1.3. Both revisions sign
+off with ``--record``; revision B's own floorplan check fails on its
+north-east band (Figures and what is open). The release run from a fresh
+clone of commit ``74608d2`` built both recorded layouts byte for byte and
+gave SIGNOFF PASS on both revisions with the release bars, with every own
+check but revision B's floorplan check, the comparison of the revisions and
+the views' check passing. An earlier release run, from commit ``89feda5``,
+had failed revision B on the slew limit.
 
 What changed for the host
 =========================
@@ -54,17 +56,22 @@ What changed in the layout
 - The balance's clock slew step leaves the SRAMs' clock pins out, since
   sign-off's limit is on registers and the buffers beside the SRAMs are
   held; on revision B it had stopped on one of them.
+- A last step after the balance's repairs sizes up the driver of every
+  signal net with a pin over 0.70 ns of slew at ss on OpenRCX's extraction,
+  and routes the changed nets again without priority. On revision B it
+  sized 15 drivers and cleared the 11 pins over sign-off's 0.75 ns limit
+  that the first layout of this release had; revision A's layout does not
+  change with it (run record Release 1.4: slew on the routed layout).
 
 Figures and what is open
 ========================
 
 Revision A signs off with ``--record``: setup +0.627 ns, hold +0.066 ns,
 107.84 mW on the workload, 656,583 um2 of cells, clk_dsp insertion 4.009 ns
-and skew 0.281 ns at ss. Revision B does not sign off: its sign-off fails
-on 11 signal pins over the 0.75 ns slew limit at ss (worst 0.936 ns), its
-north-east band at placement stands at 60.0% against 60%, and its setup
-slack is +0.203 ns, under the 0.3 ns asked; insertion is 4.473 ns and skew
-0.716 ns. clk_dsp insertion on both revisions, revision B's skew and notch
+and skew 0.281 ns at ss. Revision B signs off with ``--record``: setup
++0.204 ns, under the 0.3 ns asked, hold +0.071 ns, 112.14 mW, 672,151 um2,
+insertion 4.473 ns and skew 0.714 ns; its north-east band at placement
+stands at 60.0% against 60%. clk_dsp insertion on both revisions, revision B's skew and notch
 corner, power and cell area on both, the starting utilization on both and
 the planned cell count are over their targets (the README, Status; run
 record Release 1.4: both revisions laid out again on the mended RTL).

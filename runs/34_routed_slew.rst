@@ -2,8 +2,8 @@ Release 1.4: slew on the routed layout, and revision B signed off
 =================================================================
 
 Run 33 left revision B's layout of the mended netlist with 11 signal pins over sign-off's 0.75 ns
-slew limit at ss, on five nets (run 33 counted six), and no step after routing that repaired slew. This record adds such a
-step as the balance's last round and signs revision B off. Figures are sign-off's unless marked as
+slew limit at ss, on five nets (run 33 counted six), and no step after routing that repaired slew.
+This record adds such a step as the balance's last round and signs revision B off. Figures are sign-off's unless marked as
 the flow's, at 8 layout threads.
 
 The five nets
@@ -152,3 +152,27 @@ Revision B's placement is unchanged, so its north-east band still holds 60.0% of
 placement against at most 60%. A trial of the placement with the placer's target density capped at
 0.60 (it raises its target to 0.635 for routability) brought the north-east band to 59.5% but took
 the elbow band to 60.0%, so it was not kept; the band stays open.
+
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release`` from a fresh clone of commit ``74608d2``, then ``make views
+check-views``, at 8 cores (a landing-check run shared the machine for its first 7 minutes). Both
+final DEFs came out byte for byte as recorded: revision A's md5 ``b3f469be…``, revision B's
+``fb32e6e5…``.
+
+::
+
+  SIGNOFF PASS mouflon_trk: 31 passed; not applicable: frozen, levels, faults
+  SIGNOFF PASS mouflon_trk_b: 32 passed; not applicable: levels, faults
+  FAIL  check-floorplan-b, see build/check/check-floorplan-b.log
+  pass  check-scan-b
+  pass  check-x-netlist-b
+  pass  sram-pin-slew-b
+  pass  compare-revisions
+  signoff rc 2 6413 s
+  views rc 0 6600 s
+
+Every own check of revision A passed, as did the bad-input comparison. The views' check passed on
+both revisions; revision B's models changed only in the last digit of a few figures (the clk_dsp
+insertion at ff now reaches 1.65 ns, and the scan input's view-check slack moved by up to 4 ps).

@@ -385,8 +385,20 @@ both modes. Overflow is what global routing reported, and DRC is the detailed ro
      - none short on either; B's fullest spot 147% at the corner
      - 0 on both, B after one round of routing the nets in violations again at each step
      - 656,583 (A), 672,121 (B), sign-off
+   * - ``34_routed_slew``, drivers of nets near the slew limit sized up after the balance's hold
+       repair, changed nets routed without priority
+     - revision B: full sign-off with ``--record``, SIGNOFF PASS (31 checks), no pin over the slew
+       limit, north-east band 60.0% (placement unchanged); revision A's final DEF unchanged;
+       release run from a fresh clone of ``74608d2``: SIGNOFF PASS on both with the release bars,
+       own checks pass but B's floorplan check, views and their check pass
+     - +0.204 (B), sign-off
+     - 0
+     - +0.071 (B), sign-off
+     - as run 33
+     - 0 on both; B's step left none after routing its 41 nets
+     - 672,151 (B), sign-off
 
-The routed layouts of the last runs are in ``layout.png`` (revision A, run 33's signed-off layout)
-and ``layout_b.png`` (revision B, run 33's layout), both on release 1.3's outline and drawn without
-the power grid. The placement rows count cells without taps and time the placement
-with ideal clocks.
+The routed layouts of the last runs are in ``layout.png`` (revision A, run 33's signed-off layout,
+which run 34 builds again byte for byte) and ``layout_b.png`` (revision B, run 34's signed-off
+layout), both on release 1.3's outline and drawn without the power grid. The placement rows count
+cells without taps and time the placement with ideal clocks.

@@ -14,10 +14,11 @@ block's ports (the TRACK registers' ignored bits, the timing discriminator
 with pilots in one half of the band, the pull-in gap after a host's clear,
 a TRACK write racing an update, and a pull-in from a t after the symbol
 start) and lays both revisions out again on the mended netlist, on release
-1.3's outline of 2,531.84 by 1,708.16 um (`runs/33_fault_mends_layout.rst`).
-Revision A signs off, with `--record` and then with the release bars;
-revision B does not: its sign-off fails on the slew limit, and its
-north-east band is over its limit (Status).
+1.3's outline of 2,531.84 by 1,708.16 um (`runs/33_fault_mends_layout.rst`),
+with a last step after routing that sizes up the drivers of nets near the
+slew limit (`runs/34_routed_slew.rst`). Both revisions sign off with
+`--record`; revision B's own floorplan check fails on its north-east band
+(Status).
 
 The block holds two revisions. Revision A is for the current stepping.
 Revision B is for the next one, whose filter grows by a second subband path:
@@ -40,35 +41,35 @@ today's lock fails. The release notes are in `doc/release.rst`.
 
 Release 1.4's targets, on the outline of 2,531.84 by 1,708.16 um. The
 figures come from sign-off with `--record` of both revisions
-(`runs/signoff.csv`, run record `runs/33_fault_mends_layout.rst`):
-both layouts are those of commit `89feda5`'s flow, which the release run
-built again byte for byte from a fresh clone (revision A's is also that of
-commit `67028be`'s flow). Release 1.3's figures
+(`runs/signoff.csv`, run records `runs/33_fault_mends_layout.rst` and
+`runs/34_routed_slew.rst`): revision A's layout is that of commits
+`89feda5` and `fba3a77`, which build it byte for byte, and revision B's is
+that of commit `fba3a77`'s flow. Release 1.3's figures
 are in the release notes. Slack that involves an SRAM rests on the kit's
 typical-only view with a 10% derate and is an estimate, and so are power and
 IR drop, where each SRAM counts as 2.5 mW.
 
 | target | specification | revision A | revision B | status |
 |---|---|---|---|---|
-| clk_dsp at ss, 1.60 V, 100 C, 5% OCV, 0.35 ns uncertainty | 12.207 ns, and at least 0.3 ns of setup slack | setup slack +0.627 ns (func) | +0.203 ns (func), under the 0.3 ns asked | met on A, open on B |
+| clk_dsp at ss, 1.60 V, 100 C, 5% OCV, 0.35 ns uncertainty | 12.207 ns, and at least 0.3 ns of setup slack | setup slack +0.627 ns (func) | +0.204 ns (func), under the 0.3 ns asked | met on A, open on B |
 | hold at ff, 0.05 ns uncertainty | positive in both modes | +0.066 ns | +0.071 ns | met |
 | samples, mark and packet streams | 4.3 ns and 10 ns port budgets | budget and slack checks pass | the same | met |
 | modes | func and shift, full scan, clock gating | 8 chains, 9,821 scan flops, 5 unit gates and 81 bank gates | the same chains, in revision A's order | met |
-| cell count | about 38,000 cells as placed, taps and fill aside; sign-off bounds synthesis at 1.5 times that, 57,000 | 42,909 synthesized (42,699 without buffers and ties), 61,311 placed | 60,210 placed | the bound is met; the plan is missed by 61% on A |
+| cell count | about 38,000 cells as placed, taps and fill aside; sign-off bounds synthesis at 1.5 times that, 57,000 | 42,909 synthesized (42,699 without buffers and ties), 61,311 placed | 60,211 placed | the bound is met; the plan is missed by 61% on A |
 | outline | L, bounding box about 3:2; locked goal die_area_um2 at most 4,338,600 | 2,531.84 by 1,708.16 um, 1.48:1, 4,324,788 um2 | the same box, notch 100.64 um taller | met |
 | starting utilization | 42% on A (at least 41.5%), about 47% on B (at least 46%) | 41.3% at the floorplan | 45.97% at the outline | missed by 0.2 point on A and 0.03 point on B; the frozen outline stays (the specification, section RTL freeze) |
 | band density at placement | at most 60%; fullest 100 um bin on B at most 72% | 53.8% north-east, 53.6% elbow | 60.0% north-east, 59.2% elbow; fullest bin 69.8% | open on B: the north-east band over its limit by less than 0.05 point |
 | global routing, detailed routing | no gcell edge short of free tracks; clean | none short in any route; clean | none short in any route; clean after routing the nets in violations again | met |
 | notch corner | at most 100% of what detailed routing can fill | no spot of the die over 100% | the corner is the fullest spot, 147% | open on B |
 | static IR drop | 3% per rail | 0.62% | 0.67% | met |
-| power on the workload at tt | at most 1% over release 1.2 (106.50 mW on A, 107.05 mW on B) | 107.84 mW, 25.45 mW of it clock | 112.13 mW, 28.82 mW of it clock | open on both |
-| cell area | at most 1% over release 1.2 (648,995 um2 on A, 661,706 um2 on B) | 656,583 um2 | 672,121 um2 | open on both |
-| clk_dsp insertion delay and skew at ss | at most 3.89 and 0.37 ns on A, 3.92 and 0.38 ns on B | 4.009 ns, 0.281 ns | 4.473 ns, 0.716 ns | open on both |
+| power on the workload at tt | at most 1% over release 1.2 (106.50 mW on A, 107.05 mW on B) | 107.84 mW, 25.45 mW of it clock | 112.14 mW, 28.83 mW of it clock | open on both |
+| cell area | at most 1% over release 1.2 (648,995 um2 on A, 661,706 um2 on B) | 656,583 um2 | 672,151 um2 | open on both |
+| clk_dsp insertion delay and skew at ss | at most 3.89 and 0.37 ns on A, 3.92 and 0.38 ns on B | 4.009 ns, 0.281 ns | 4.473 ns, 0.714 ns | open on both |
 | cycles per channel update, per acquisition hypothesis | at most 2,304 | 2,304, 2,304 | the same RTL | met |
 | testbench coverage | at least 99.5% of lines and 99.4% of branches | 99.69% of lines, 99.64% of branches | the same RTL and testbench | met |
 | mutants | at least 26 of 30 and 14 of 20 | 26 of 30, 16 of 20 | the same | met |
-| sign-off | SIGNOFF PASS, own checks, the comparison of the revisions | SIGNOFF PASS with `--record`, 30 checks; every own check passes | SIGNOFF FAIL with `--record`: electrical, 11 pins over the slew limit, 30 checks passed; the floorplan check fails on the north-east band | met on A, open on B |
-| release run | `make signoff SIGNOFF_FLAGS=--release` from a fresh clone, then the views | SIGNOFF PASS with the release bars, 31 checks; own checks pass; views and their check pass | SIGNOFF FAIL: electrical, and record, since the clone held release 1.3's figures for revision B; the floorplan check fails; the comparison passes; views and their check pass | open on B, from a fresh clone of `89feda5` |
+| sign-off | SIGNOFF PASS, own checks, the comparison of the revisions | SIGNOFF PASS with `--record`, 30 checks; every own check passes | SIGNOFF PASS with `--record`, 31 checks; the floorplan check fails on the north-east band, every other own check passes | met; B's own floorplan check open |
+| release run | `make signoff SIGNOFF_FLAGS=--release` from a fresh clone, then the views | SIGNOFF PASS with the release bars, 31 checks; own checks pass; views and their check pass | SIGNOFF PASS with the release bars, 32 checks; the floorplan check fails, the other own checks and the comparison pass; views and their check pass | met, from a fresh clone of `74608d2`; B's own floorplan check open |
 
 Synthesis gives 42,909 cells with the bank gates, mostly for the flops of
 the packet port and the tracker (`runs/place_twiddle_width.rst`); half the
@@ -81,18 +82,19 @@ and taps on OpenRCX's extraction (`runs/25_clock_balance.rst`).
 
 ## Status
 
-Release 1.4's layouts are made. Revision A signs off with `--record`
-(SIGNOFF PASS, 30 checks). Revision B's sign-off with `--record` fails on
-one check, electrical (11 signal pins over the 0.75 ns slew limit at ss),
-and its floorplan check fails on its north-east band, at 60.0% against
-60%; both stand in `signoff/pending` with their figures, and revision B is
-not signed off. The release run (`make signoff SIGNOFF_FLAGS=--release` from a fresh
-clone of commit `89feda5`) took 93 minutes at 8 cores beside other runs,
-built both recorded layouts byte for byte, and gave SIGNOFF PASS on
-revision A with the release bars and every own check of revision A
-passing; revision B failed as recorded, and its record check too, since
-the commit held release 1.3's figures for it. The views of both revisions
-and their check pass (96 minutes with them). The RTL is frozen (the specification, section RTL freeze),
+Release 1.4's layouts are made, and both revisions sign off with
+`--record`: revision A with 30 checks (SIGNOFF PASS, run 33) and revision B
+with 31 (SIGNOFF PASS, run 34, on the layout with the routed slew step).
+Revision B's own floorplan check fails on its north-east band, at 60.0%
+against 60%, which stands in `signoff/pending` with its figures; every
+other own check of both revisions passes. The release run (`make signoff
+SIGNOFF_FLAGS=--release` from a fresh clone of commit `74608d2`) took 107
+minutes at 8 cores, built both recorded layouts byte for byte (final DEF
+md5 `b3f469be…` and `fb32e6e5…`), and gave SIGNOFF PASS on both revisions
+with the release bars (31 checks on A and 32 on B, the record check among
+them); every own
+check passed but revision B's floorplan check. The views of both revisions
+and their check pass (110 minutes with them). The RTL is frozen (the specification, section RTL freeze),
 and each change since goes in with the fault that it mends; the five of this
 release are in commits `3bc74db` and `842f157`. The frozen outline is a
 locked goal of sign-off: die_area_um2, the bounding box, at most 4,338,600
@@ -128,7 +130,7 @@ Closed:
   check after reset.
 - Revision B's ECO (`eco/`, `make revision-b`), its sign-off configuration
   with a frozen table, and the comparison of the two final layouts
-  (`make compare-revisions`). Its sign-off passes every check but the slew limit (Open).
+  (`make compare-revisions`). Its sign-off passes with `--record`.
 - The 81 bank clock gates (the specification, section Clocks, resets and
   crossings), reviewed before their layout (`doc/design_review.rst`, G1 to
   G4), and `make clock-power`, which gives the clock power by part and the
@@ -141,8 +143,11 @@ Closed:
   point's fastest size, in two rounds and a third of sizes alone, and then
   extracts the balanced layout again, sizes up the clock drivers of register
   clock pins over 0.21 ns of slew at ss, and repairs hold to the 0.1 ns
-  margin and setup to its margin where it misses
-  (`runs/26_balance_hold.rst`, `runs/32_clock_slew_leaf_clusters.rst`).
+  margin and setup to its margin where it misses, and last, on the repaired
+  layout's extraction, sizes up the driver of each signal net with a pin
+  over 0.70 ns of slew at ss and routes the changed nets again
+  (`runs/26_balance_hold.rst`, `runs/32_clock_slew_leaf_clusters.rst`,
+  `runs/34_routed_slew.rst`).
 - The cell area by cause, band and slack (`make area-causes`,
   `make area-causes-b`) and by the step that added it (`make cell-causes`),
   and the crowded gcell edges at the notch's inner corner with the units
@@ -160,29 +165,38 @@ Open:
   and its second north-east column further from the hub, behind trunk
   chains of 1,594 and 1,598 um, and four taps at about 4.21 ns in the
   flow's measure set the aim that every other tap is padded to, against a
-  median tap of 4.06 ns (`runs/33_fault_mends_layout.rst`). On revision B insertion is 4.473 ns and skew 0.716 ns against 3.92 and
+  median tap of 4.06 ns (`runs/33_fault_mends_layout.rst`). On revision B
+  insertion is 4.473 ns and skew 0.714 ns against 3.92 and
   0.38 ns: its north-edge taps came out with leaf trees that reach from x =
   1,073 to 2,483 um and down into the north row, whose registers arrive over
   0.7 ns (the root's second north-edge tap from 4.229 to 4.941 ns in the
-  flow's measure), and the balance pads the other taps towards them. Why
-  revision B's north-edge columns reach so far was not found in this
-  release.
-- Revision B's sign-off fails on the slew limit: 11 signal pins over 0.75 ns
-  at ss, worst 0.936 ns, on six nets (one into an acquisition lane's
-  product register and one of the scan_en tree), and its setup slack of
-  +0.203 ns is under the 0.3 ns asked.
-  No step after routing repairs slew, and the step that routes nets near the
-  limit again left 40 of them within a tenth of it on the router's
-  extraction.
+  flow's measure), and the balance pads the other taps towards them. On
+  run 34's layout that tap (a clkbuf_8 at x = 1,952 um) drives 72 sinks
+  from x = 1,073 to 2,483 um, some in the channel between the symbol
+  buffers down to y = 1,237 um, through a tree whose first buffer stands
+  at x = 2,392 um, 440 um east of the tap, and whose westmost leaves hang
+  on a second-level buffer at x = 1,770 um; revision A's first buffer of
+  the same tap stands 7 um from it, and its sinks arrive within 0.05 ns in
+  the flow's measure.
+  The tree step put that buffer at x = 2,265 um, 370 um east of the tap,
+  and the repairs on the global routes moved both; why the tree step put
+  it there was not found. The north-edge columns are 1,300 um wide on both
+  revisions.
+- Revision B's setup slack is +0.204 ns, under the 0.3 ns asked; the
+  setup repair after the balance leaves 18 ends under its 0.3 ns margin on
+  the extraction.
 - Revision B's north-east band holds 60.0% of its area at placement against
   at most 60%, over by less than 0.05 point, with the elbow at 59.2% and the
   fullest bin at 69.8%. The cells that revision B keeps in the north strip
-  hold its bands near the limit (`runs/30_notch_corner_region.rst`).
+  hold its bands near the limit (`runs/30_notch_corner_region.rst`). A
+  placement with the placer's target density capped at 0.60 took the
+  north-east band to 59.5% and the elbow to 60.0% (`runs/34_routed_slew.rst`).
 - Revision B's notch corner asks for 147% of what detailed routing can fill,
   against the 100% aimed at (140% in release 1.3); detailed routing closes
   there only after the nets left in violations are routed again.
 - Power and cell area are 1.3% and 1.2% over release 1.2's on revision A
-  (107.84 mW, 656,583 um2), and 4.7% and 1.6% on revision B (112.13 mW, 672,121 um2), against 1%.
+  (107.84 mW, 656,583 um2), and 4.8% and 1.6% on revision B (112.14 mW,
+  672,151 um2), against 1%.
 - The cell count: the specification plans about 38,000 cells as placed,
   and revision A holds 61,311 (synthesis 42,909), 61% over. Sign-off's
   size check, which bounds the synthesized netlist at 1.5 times the plan,
@@ -199,6 +213,11 @@ Other weaknesses:
   change on it: on the mended netlist its routing needed the rounds that
   route nets in violations again, and its clock tree came out later than
   revision A's (`runs/33_fault_mends_layout.rst`).
+- The routed slew step sizes drivers only and does not measure the nets
+  again after routing them: a driver at its largest size, a net that its
+  new route makes slower, and clock nets (revision B's output of one bank
+  gate stands at 0.72 ns at ss) are left for sign-off to find
+  (`runs/34_routed_slew.rst`).
 - The balance evens out taps, gates and a gate's drive buffers, but not the
   group buffers behind a gate, so buffers that the repairs put into a gate's
   net can spread that gate's registers unseen
@@ -248,7 +267,7 @@ design, bench, coverage, mutants), revision A's flow through placement, the
 floorplan check on the placed layout and on a seeded bad one, the
 equivalence proof, sign-off's early run and the four-state check after reset
 with its bad case, and ends with one line that counts them. It took
-6 minutes 29 seconds on a clean clone of commit `60f7a1a`, at 8 threads,
+6 minutes 34 seconds on a clean clone of commit `74608d2`, at 8 threads,
 while a release run used 8 more.
 `.ci/run` installs what they need and calls it.
 
@@ -257,7 +276,7 @@ while a release run used 8 more.
 | `make place` | synthesis, floorplan, scan flop swap, power grid, placement and scan chains |
 | `make gds` | revision A, every stage to the GDS (`make balance` is the clock balance on the routed layout, between routing and fill) |
 | `make revision-b` | revision B, the ECO's stages on revision A's final layout, to the GDS |
-| `make signoff` | both revisions from a clean checkout, the sign-off command on each, then the project's own checks on both (93 minutes at 8 cores, beside other runs, in release 1.4's release run; `SIGNOFF_FLAGS=--release` adds the release bars, and `--record` must run on its own) |
+| `make signoff` | both revisions from a clean checkout, the sign-off command on each, then the project's own checks on both (107 minutes at 8 cores in release 1.4's release run from `74608d2`; `SIGNOFF_FLAGS=--release` adds the release bars, and `--record` must run on its own) |
 | `make views`, `make check-views` | the hand-off views of both revisions and their check |
 | `make compare-revisions` | the comparison of the two final layouts |
 | `make cell-causes` | revision A's cells by the step that added them |
