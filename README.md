@@ -17,8 +17,9 @@ start) and lays both revisions out again on the mended netlist, on release
 1.3's outline of 2,531.84 by 1,708.16 um (`runs/33_fault_mends_layout.rst`),
 with a last step after routing that sizes up the drivers of nets near the
 slew limit (`runs/34_routed_slew.rst`). Both revisions sign off with
-`--record`; revision B's own floorplan check fails on its north-east band
-(Status).
+`--record`, and with the release bars in the release run from a fresh
+clone of commit `74608d2`; revision B's own floorplan check fails on its
+north-east band (Status).
 
 The block holds two revisions. Revision A is for the current stepping.
 Revision B is for the next one, whose filter grows by a second subband path:
