@@ -794,6 +794,53 @@ proc tap_arrival {tap} {
   expr {([tcl::mathfunc::min {*}$arrivals] + [tcl::mathfunc::max {*}$arrivals]) / 2}
 }
 
+# The builder puts a root buffer of its own beside each tap, and the tap drives nothing else. Where
+# the latest tap is such a pair, the tap takes over the root buffer's loads and the next latest is
+# looked at, until the latest drives gates or has been merged already. A merge takes 0.2 to 0.3 ns
+# off the tap that every other tap is padded to, so the pads shrink too.
+proc merge_root {name} {
+  set tap_net [[output_iterm [$::block findInst $name]] getNet]
+  set loads [lmap iterm [$tap_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set iterm
+  }]
+  if {[llength $loads] != 1} {
+    return 0
+  }
+  set root [[lindex $loads 0] getInst]
+  if {[[$root getMaster] getName] ni $::clock_buffers || [regexp {^clock_} [$root getName]]} {
+    return 0
+  }
+  set root_net [[output_iterm $root] getNet]
+  [output_iterm $root] disconnect
+  odb::dbInst_destroy $root
+  set output [output_iterm [$::block findInst $name]]
+  $output disconnect
+  odb::dbNet_destroy $tap_net
+  $output connect $root_net
+  return 1
+}
+set merged {}
+while {1} {
+  estimate_parasitics -placement
+  set latest_name ""
+  set latest_arrival -1
+  dict for {name tap} $taps {
+    set arrival [tap_arrival $tap]
+    if {$arrival > $latest_arrival} {
+      set latest_arrival $arrival
+      set latest_name $name
+    }
+  }
+  if {$latest_name in $merged || [dict get $taps $latest_name direct] || ![merge_root $latest_name]} {
+    break
+  }
+  lappend merged $latest_name
+  dict set taps $latest_name net [[output_iterm [$block findInst $latest_name]] getNet]
+  utl::info FLW 103 [format "%s, the latest tap at %.3f ns, drives its leaf tree without the builder's root buffer" \
+      $latest_name $latest_arrival]
+}
+
 set pad_delay $clock_pad_delay
 set pads {}
 set added_pads {}
@@ -851,6 +898,18 @@ utl::info FLW 74 "clk_dsp trunk: [llength $pads] pads"
 # tap, since rounding up put taps up to 0.15 ns after it. A tap still early by more than a tenth of a
 # step takes the smaller size that brings it nearest the latest tap.
 estimate_parasitics -placement
+
+# A merged tap drives its tree's first level, so a smaller size must keep the edge there sharp.
+proc load_slew {inst} {
+  set slew 0.0
+  foreach iterm [[[output_iterm $inst] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    foreach vertex [[sta::db_to_sta_pin $iterm] vertices] {
+      set slew [expr {max($slew, [$vertex slew rise max] * 1e9, [$vertex slew fall max] * 1e9)}]
+    }
+  }
+  return $slew
+}
 set resized 0
 dict for {name tap} $taps {
   set inst [$block findInst $name]
@@ -862,7 +921,7 @@ dict for {name tap} $taps {
   foreach size $clock_tap_sizes {
     $inst swapMaster [$db findMaster $size]
     set error [expr {abs($latest - [tap_arrival $tap])}]
-    if {$error < $best_error} {
+    if {$error < $best_error && ($name ni $merged || [load_slew $inst] <= $clock_balance_slew)} {
       set best [$inst getMaster]
       set best_error $error
     }
