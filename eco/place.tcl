@@ -356,6 +356,117 @@ buffer_bare_ports
 # Tie cells stand beside their loads, as in revision A's placement.
 repair_tie_fanout
 
+# The inverter pairs above leave about 2,600 of the repairs' inverters (12,600 um2) in trees whose
+# first inverter also drives loads of its own. These trees are taken back after global placement, so
+# that the repair below buffers their nets for revision B's wires in the room that they held. Taken
+# back before it, they change the global placement itself, which then left the notch's inner corner at
+# 154% of what detailed routing can fill (147% with them) or a 100 um bin at 76%.
+# A load behind an even number of a tree's inverters moves onto the tree's input net, and the others
+# onto its first inverter, which stays for them. A tree with pins on both sides of the corner stays
+# whole, since its nets joined would run round the corner.
+proc is_repair_inverter {inst} {
+  global placed_masters pin_nets
+  if {![is_inverter $inst] || [dict exists $placed_masters [$inst getName]] || [$inst getPlacementStatus] in {LOCKED FIRM FIXED}} {
+    return 0
+  }
+  set output [output_net $inst]
+  expr {$output ne "NULL" && [[$inst findITerm A] getNet] ne "NULL" && ![llength [$output getBTerms]] && ![dict exists $pin_nets $output]}
+}
+
+proc move_load {iterm net} {
+  set load [$iterm getInst]
+  set kept [$load isDoNotTouch]
+  $load setDoNotTouch 0
+  $iterm disconnect
+  $iterm connect $net
+  $load setDoNotTouch $kept
+}
+
+set roots {}
+foreach inst [$block getInsts] {
+  if {![is_repair_inverter $inst]} {
+    continue
+  }
+  set source [driver_iterm [[$inst findITerm A] getNet]]
+  if {$source eq "" || ![is_repair_inverter [$source getInst]]} {
+    lappend roots $inst
+  }
+}
+
+set repeater_trees 0
+set repeater_inverters 0
+set corner_trees 0
+foreach root $roots {
+  set input [[$root findITerm A] getNet]
+  set first_output [output_net $root]
+  set direct {}
+  set inverted {}
+  set inverters [list $root]
+  set stack [list $root 1]
+  while {[llength $stack]} {
+    lassign [lrange $stack end-1 end] inst odd
+    set stack [lrange $stack 0 end-2]
+    foreach iterm [[output_net $inst] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {[is_repair_inverter $load]} {
+        lappend inverters $load
+        lappend stack $load [expr {!$odd}]
+      } elseif {$odd} {
+        lappend inverted $iterm
+      } else {
+        lappend direct $iterm
+      }
+    }
+  }
+  if {[llength $inverters] == 1 && [llength $inverted]} {
+    continue
+  }
+
+  # pins round the notch's corner, as for the nets counted below
+  set below 0
+  set east 0
+  set source [driver_iterm $input]
+  set pins [concat $direct $inverted]
+  if {$source ne ""} {
+    lappend pins $source
+  }
+  foreach iterm $pins {
+    set box [[$iterm getInst] getBBox]
+    if {[$box xMax] <= $strip_x && [$box yMin] < $strip_y} {
+      set below 1
+    } elseif {[$box xMin] >= $strip_x} {
+      set east 1
+    }
+  }
+  if {$below && $east} {
+    incr corner_trees
+    continue
+  }
+
+  foreach iterm $direct {
+    move_load $iterm $input
+  }
+  foreach iterm $inverted {
+    if {[$iterm getNet] ne $first_output} {
+      move_load $iterm $first_output
+    }
+  }
+  if {[llength $inverted]} {
+    set inverters [lrange $inverters 1 end]
+  }
+  foreach inst $inverters {
+    set output [output_net $inst]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr repeater_inverters
+  }
+  incr repeater_trees
+}
+utl::info FLW 82 "$repeater_inverters inverters of $repeater_trees repeater trees taken back, $corner_trees trees round the notch's corner kept"
+
 estimate_parasitics -placement
 repair_design_with_case_ports -max_wire_length $max_wire_length
 set_placement_padding -masters $padded_cells -left 1 -right 1
