@@ -520,6 +520,11 @@ foreach net [$block getNets] {
 }
 utl::info FLW 86 "$corner_nets nets round the notch's corner, $long_corner_nets over $corner_span_limit um of pin span, the longest $longest_net with [format %.0f $longest] um"
 
+# The strip's blockage serves this step's placement alone. Left in the database, it made the setup
+# repair after the clock tree move nearly every cell out of the strip, taps and leaf buffers too, up
+# to 240 um down into the channels between the SRAMs, away from the registers that they clock.
+odb::dbBlockage_destroy $edge_blockage
+
 estimate_parasitics -placement
 report_worst_slack -max > build/place/timing.rpt
 report_tns >> build/place/timing.rpt
