@@ -3,12 +3,12 @@
 # The balance moves the clock at registers by up to 0.3 ns (balance.tcl), and on revision A it took
 # sign-off's hold slack from +0.067 to +0.025 ns, where nothing repaired it. This step times the
 # balanced layout on OpenRCX's extraction (BALANCE_SPEF, the kit's slow rules, as the balance reads
-# it), in both modes at both corners. Where setup misses the setup margin, the cells of the failing
-# paths are repaired up to it; ends under the hold margin are repaired up to that, keeping the setup
-# margin. The clock tree's cells are held. The added and resized cells alone move, and only the nets
-# whose pins changed, and those of the resized cells, are routed again. The report gives the slack and
-# clk_dsp's clock pin arrivals on the extraction before the repairs, and the cells that the repairs
-# changed.
+# it), in both modes at both corners. Where setup misses the setup margin, runs of buffers on the late
+# paths are taken out and the cells of the failing paths are repaired up to it; ends under the hold
+# margin are repaired up to that, keeping the setup margin. The clock tree's cells are held. The
+# added and resized cells alone move, and only the nets whose pins changed, and those of the resized
+# cells, are routed again. The report gives the slack and clk_dsp's clock pin arrivals on the
+# extraction before the repairs, and the cells that the repairs changed.
 
 source flow/common.tcl
 source flow/eco_steps.tcl
@@ -87,7 +87,56 @@ if {$left} {
 set held_clock [hold_cells {}]
 utl::info FLW 97 "[llength $held_clock] clock tree cells held besides those held already"
 
+# Repairs on the global routes left runs of buffers 100 to 250 um apart on some long nets, each
+# taking 0.2 to 0.3 ns at ss, and the setup repair takes them out only one at a time, which never
+# pays. So the inner buffers of each run of three or more that drive one load each (antenna diodes
+# aside) are taken out together before the repair, which then sizes and buffers the joined nets. The
+# runs are taken from paths up to a tenth of a nanosecond over the margin, since this step's new
+# routes took up to 0.06 ns from such paths on revision B.
+proc load_count {net} {
+  set diode [[ord::get_db] findMaster $::diode_cell]
+  llength [lmap iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getInst] getMaster] eq $diode} continue
+    set iterm
+  }]
+}
+proc late_buffer_chains {slack} {
+  set chains {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max $slack -sort_by_slack] {
+    set runs {}
+    set run {}
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} continue
+      set inst [get_cells -of_objects $pin]
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      if {[regexp {__(clk)?buf_\d+$} [get_property $inst ref_name]] && ![[sta::sta_to_db_inst $inst] isDoNotTouch]
+          && [$net getSigType] eq "SIGNAL" && [load_count $net] == 1} {
+        lappend run $inst
+        continue
+      }
+      lappend runs $run
+      set run {}
+    }
+    lappend runs $run
+    foreach run $runs {
+      if {[llength $run] >= 3} {
+        foreach buffer [lrange $run 1 end-1] {
+          dict set chains [get_full_name $buffer] 1
+        }
+      }
+    }
+  }
+  dict keys $chains
+}
+
 if {[worst -max {slow shift_slow}] < $setup_margin} {
+  set chains [late_buffer_chains [expr {$setup_margin + 0.1}]]
+  utl::info FLW 102 "[llength $chains] buffers taken out of runs on paths near or under the setup margin"
+  if {[llength $chains]} {
+    remove_buffers [get_cells $chains]
+  }
   repair_setup_failing_paths $setup_margin
 }
 if {[worst -min {slow fast shift_slow shift_fast}] < $hold_margin} {
