@@ -50,8 +50,8 @@ $(REVB)/place/place.def: $(REVB)/place/place.odb flow/write_def.tcl
 	  > /dev/null || (tail -20 $(REVB)/place/place_def.log; exit 1)
 
 # Clock trees and repair, routing and fill are the flow's own steps. Those that repair timing run
-# through eco/flow_step.tcl, which keeps the repairs from rebuilding logic that the ECO must keep, and
-# routing is followed by the ECO's own second routing of the nets near the slew limit.
+# through eco/flow_step.tcl, which keeps the repairs from rebuilding logic that the ECO must keep and
+# keeps the first detailed routes.
 revb-cts: $(REVB)/cts/cts.odb
 $(REVB)/cts/inputs.sha: FORCE
 	$(call stamp,flow/cts.tcl flow/clock_trunk.tcl eco/flow_step.tcl $(FLOW_COMMON))
@@ -68,9 +68,9 @@ $(REVB)/groute/groute.odb: $(REVB)/cts/cts.odb $(REVB)/groute/inputs.sha
 
 revb-route: $(REVB)/route/route.odb
 $(REVB)/route/inputs.sha: FORCE
-	$(call stamp,flow/route.tcl flow/route_violations.tcl eco/flow_step.tcl eco/reroute.tcl $(FLOW_COMMON))
+	$(call stamp,flow/route.tcl flow/route_violations.tcl eco/flow_step.tcl $(FLOW_COMMON))
 $(REVB)/route/route.odb: $(REVB)/groute/groute.odb $(REVB)/route/inputs.sha
-	$(call revb_layout,eco/flow_step.tcl,build/route/route.log,REVISION_B_STEP=flow/route.tcl REVISION_B_AFTER=eco/reroute.tcl) \
+	$(call revb_layout,eco/flow_step.tcl,build/route/route.log,REVISION_B_STEP=flow/route.tcl) \
 	  > /dev/null || (tail -20 $(REVB)/route/route.log; exit 1)
 
 revb-balance: $(REVB)/balance/balance.odb

@@ -185,8 +185,10 @@ set antenna_margin 30
 # the half perimeter of its pins
 set detour_length 400000
 set detour_ratio 2.0
-# rounds of routing again the nets that are left in violations
+# rounds of routing again the nets that are left in violations, with the nets that have a pin within
+# the window of one
 set violation_rounds 3
+set violation_window 5.0
 
 # fill: plain filler cells only, since decap cells placed after routing can break spacing to wires
 set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
