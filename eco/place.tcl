@@ -313,6 +313,30 @@ foreach inst $kept_cells {
   $inst setPlacementStatus PLACED
 }
 
+# The placer moves port buffers towards their loads like any cell, and the sample pins' buffers,
+# displaced by the notch's new edge, went furthest: smp_mark's stood 721 um from its pin, whose net
+# then ran 537 to 963 um behind the driver that sign-off assumes at the port. A port's buffer goes
+# back beside its pin.
+set port_buffer_reach 50.0
+set moved_port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set buffer [[lindex [$net getITerms] 0] getInst]
+  if {![is_buffer $buffer] || [$buffer getPlacementStatus] in {LOCKED FIRM FIXED}} {
+    continue
+  }
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  lassign [$buffer getLocation] x y
+  if {abs($x - [$pin xMin]) + abs($y - [$pin yMin]) > [dbu $port_buffer_reach]} {
+    $buffer setLocation [$pin xMin] [$pin yMin]
+    incr moved_port_buffers
+  }
+}
+utl::info FLW 105 "$moved_port_buffers port buffers moved back beside their pins"
+
 # The nets from an SRAM pin register to its inv_16 also carry the register's scan output. Where the
 # next flop of the chain now stands further from the net's driver than the chain stitching allows,
 # the chain leaves through a buffer of its own beside that driver, as revision A's stitching does, so
