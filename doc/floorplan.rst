@@ -814,17 +814,14 @@ strip just east of them. The incremental placement put the loads above the new e
 went round the crowding at the corner. We found no placement that keeps such pairs together without
 filling the elbow further. So they are left to the routing: the repairs on the global routes keep
 40% of each slew limit in hand, and the routing step routes again every net whose wire runs far
-beyond its span (18 nets on the layout that went to sign-off).
+beyond its span (94 nets on revision B's present layout).
 
-That layout still failed sign-off's slew check on one net. A buffer beside the notch's west edge
-drove eight scan enable pins through 332 um of wire for 104 um of span, too short for the routing
-step's detour rule, and sign-off read 0.770 ns at ss against the 0.75 ns limit. The flow's timing
-never saw it, since the scan enable is a constant in each mode and its nets carry no transition.
-Revision B's routing step therefore ends with a step of its own (``eco/reroute.tcl``). It lifts the
-constants on ``scan_en`` and ``scan_mode``, extracts the routes, finds every net that comes within a
-tenth of the 0.75 ns limit, and routes those nets again ahead of all others. On that layout it found
-the scan enable net and one other. On the present layout the flow's detour rule routed 45 nets
-again, the new step 3 more, and one net stays at 0.70 ns on the flow's extraction. Sign-off's slew,
-load and fanout checks then passed (``--only electrical,frozen,slack``), with setup at +0.912 ns and
-hold at +0.090 ns. On the present layout, placed on revision A's placed cells, the detour rule routes
-39 nets again and the new step none, and sign-off gives +1.036 ns of setup and +0.081 ns of hold.
+A later layout failed sign-off's slew check on a net that the flow's timing never saw: a buffer
+beside the notch's west edge drove eight scan enable pins through 332 um of wire for 104 um of span,
+and sign-off read 0.770 ns at ss against the 0.75 ns limit, while the scan enable is a constant in
+each mode and its nets carry no transition. The balance's last step therefore lifts the constants on
+``scan_en`` and ``scan_mode``, reads the routed layout's extraction, and sizes up the driver of every
+net with a pin over 0.70 ns at ss. Revision B's routing step routes its detoured nets again, as
+revision A's does, but not its nets near the slew limit, which had left shorts at the notch's inner
+corner that rounds of routing again did not clear (run record Release 1.4: the figures of release
+1.3 restored on both revisions).

@@ -14,13 +14,6 @@ proc repair_timing {args} {
 # rotator's multiplier, so revision B's repair there takes all cells, as in release 1.0.
 set ::setup_repair_all_cells 1
 
-# Revision B's first detailed route has no violation, but routing its detoured nets again ahead of
-# the others left 24 shorts at the notch's inner corner, where its nets between the west leg and the
-# band over the notch turn, and rounds of routing the nets in violations again left 2 to 20 there.
-# So revision B keeps its first routes, and its nets near the slew limit are left to the routed slew
-# step after the balance, which sizes their drivers and routes them as any other nets.
-set ::reroute_detours 0
-
 source $::env(REVISION_B_STEP)
 
 if {[info exists ::env(REVISION_B_AFTER)]} {

@@ -26,11 +26,7 @@ foreach net [$block getNets] {
 detailed_route_first $clock_nets -output_drc build/route/drc.rpt -bottom_routing_layer met1 -top_routing_layer met4
 
 # A few nets leave the strips beside the SRAMs by long detours, and then break the slew limit at ss.
-# Their wires are taken up, and they are routed again ahead of all others, unless the step that
-# sources this one keeps its first routes (revision B's ECO does).
-if {![info exists ::reroute_detours]} {
-  set ::reroute_detours 1
-}
+# Their wires are taken up, and they are routed again ahead of all others.
 set detoured {}
 foreach net [$block getNets] {
   set wire [$net getWire]
@@ -43,7 +39,7 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 50 "[llength $detoured] nets with detours are routed again"
-if {$::reroute_detours && [llength $detoured]} {
+if {[llength $detoured]} {
   global_route -start_incremental
   foreach net $detoured {
     odb::dbWire_destroy [$net getWire]
