@@ -139,7 +139,9 @@ build/balance/balance.odb: build/route/route.odb build/balance/inputs.sha
 	$(call balance_round,build/balance,build/balance/round1.odb,round2,build/balance/round2.odb)
 	$(call balance_round,build/balance,build/balance/round2.odb,round3,build/balance/round3.odb,,,sizes)
 	$(call balance_round,build/balance,build/balance/round3.odb,hold,build/balance/hold.odb,,flow/balance_hold.tcl)
-	$(call balance_round,build/balance,build/balance/hold.odb,slew,$@,,flow/routed_slew.tcl)
+	$(call balance_round,build/balance,build/balance/hold.odb,slew,build/balance/slew.odb,,flow/routed_slew.tcl)
+	$(call balance_round,build/balance,build/balance/slew.odb,slew2,build/balance/slew2.odb,,flow/routed_slew.tcl)
+	$(call balance_round,build/balance,build/balance/slew2.odb,slew3,$@,,flow/routed_slew.tcl)
 
 # fill, then the final database, DEF and netlist
 final: build/final/mouflon_trk.def

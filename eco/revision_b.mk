@@ -81,7 +81,9 @@ $(REVB)/balance/balance.odb: $(REVB)/route/route.odb $(REVB)/balance/inputs.sha
 	$(call balance_round,build/balance,build/balance/round1.odb,round2,build/balance/round2.odb,$(REVB))
 	$(call balance_round,build/balance,build/balance/round2.odb,round3,build/balance/round3.odb,$(REVB),,sizes)
 	$(call balance_round,build/balance,build/balance/round3.odb,hold,build/balance/hold.odb,$(REVB),flow/balance_hold.tcl)
-	$(call balance_round,build/balance,build/balance/hold.odb,slew,build/balance/balance.odb,$(REVB),flow/routed_slew.tcl)
+	$(call balance_round,build/balance,build/balance/hold.odb,slew,build/balance/slew.odb,$(REVB),flow/routed_slew.tcl)
+	$(call balance_round,build/balance,build/balance/slew.odb,slew2,build/balance/slew2.odb,$(REVB),flow/routed_slew.tcl)
+	$(call balance_round,build/balance,build/balance/slew2.odb,slew3,build/balance/balance.odb,$(REVB),flow/routed_slew.tcl)
 
 revb-final: $(REVB)/final/mouflon_trk.def
 $(REVB)/final/inputs.sha: FORCE

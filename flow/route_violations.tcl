@@ -64,7 +64,9 @@ proc route_violations_again {report} {
     utl::info FLW 51 "round $round: [llength $violated] nets in and beside routing violations are routed again"
     global_route -start_incremental
     foreach net $violated {
-      odb::dbWire_destroy [$net getWire]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
     }
     global_route -end_incremental
     detailed_route -output_drc $report -bottom_routing_layer met1 -top_routing_layer met4

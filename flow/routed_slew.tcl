@@ -15,7 +15,12 @@
 # is over it or the driver has no larger size. A clock net's drivers are left to the balance and are
 # only reported. Where hold then falls under the hold margin, and under what it was before, the hold
 # repair runs with the sized cells and the clock tree held. Only the changed cells move, and only
-# their nets are routed again. On a layout with no pin over the limit the step changes nothing.
+# their nets are routed again. The new routes can be longer than the old, round the notch's corner
+# on revision B (one net that sizing had brought to 0.70 ns came to 1.20 ns), so the step runs three
+# times, each on the extraction of the last one's routes: on revision B 49, 27 and 11 pins were over
+# the step's limit, and none over sign-off's after the third. Routing the changed nets ahead of the
+# others instead pushed their neighbours round the corner, up to 1.74 ns. On a layout with no pin over
+# the limit the step changes nothing.
 
 source flow/common.tcl
 source flow/eco_steps.tcl
@@ -30,6 +35,8 @@ set report_file $::env(BALANCE_REPORT)
 set slew_limit 0.75
 set routed_slew_limit [expr {$slew_limit - 0.05}]
 set routed_slew_rounds 4
+set split_buffer sky130_fd_sc_hd__buf_8
+set split_reach 50.0
 
 # scan_en and scan_mode are constants in each mode (0 in func, 1 in shift, as the modes' constraints
 # set them), so the timer shows no slew on their nets. They are lifted while slew is measured.
@@ -144,11 +151,37 @@ for {set round 1} {$round <= $routed_slew_rounds} {incr round} {
   if {!$grown} break
 }
 set left 0
+set splits {}
 dict for {iterm slew} [pins_over $routed_slew_limit [file rootname $report_file]_left.slew] {
-  if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "CLOCK"} {
-    incr left
+  set net [$iterm getNet]
+  if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+    continue
+  }
+  incr left
+  if {$net eq "NULL" || ![$iterm isInputSignal]} {
+    continue
+  }
+  set driver [driver_iterm $net]
+  if {$driver eq "" || ([next_size [[$driver getInst] getMaster]] ne "" && ![[$driver getInst] isDoNotTouch])} {
+    continue
+  }
+  lassign [$driver getAvgXY] found dx dy
+  lassign [$iterm getAvgXY] found lx ly
+  if {abs($lx - $dx) + abs($ly - $dy) > [dbu $split_reach]} {
+    dict lappend splits [$net getName] $iterm
   }
 }
+
+# A driver at its largest size (a scan flop's sdfxtp_4 on revision B, whose far load across the
+# notch's corner stood at 0.753 ns at sign-off) keeps its near loads, and its loads over the limit
+# beyond split_reach get a buffer of their own beside it, which drives the long wire alone.
+dict for {name loads} $splits {
+  set driver [driver_iterm [[lindex $loads 0] getNet]]
+  lassign [$driver getAvgXY] found dx dy
+  insert_buffer -buffer_cell $split_buffer -load_pins [lmap iterm $loads {sta::db_to_sta_pin $iterm}] \
+      -location [list [microns $dx] [microns $dy]] -buffer_name slew_split -net_name slew_split
+}
+utl::info FLW 116 "[dict size $splits] nets whose driver has no larger size split by a buffer beside it"
 scan_ports_free 0
 set_max_transition $slew_limit [current_design]
 if {[dict size $clock_nets]} {
