@@ -30,9 +30,9 @@ Release 1.4 mends five faults of the RTL and lays both revisions out again.
 The outline, the pins and their order, the feeds and the SRAM places do not
 change. The netlist has 100 flops fewer, so the scan chains are shorter, and
 the clock trees are built again: the arrivals under Clocks and resets and
-the timing models are new. Against release 1.3, clk_dsp arrives about 0.14
-ns later at ss on revision A and 0.39 ns later on revision B, and clk_sys
-0.30 ns earlier on revision A and 0.07 ns later on revision B. Software on the host reads tau in TIMING and in
+the timing models are new. Against release 1.3, clk_dsp arrives about 0.15
+ns earlier at ss on revision A and 0.17 ns earlier on revision B, and clk_sys
+0.27 ns earlier on revision A and 0.04 ns later on revision B. Software on the host reads tau in TIMING and in
 reports as signed (the specification, section Pilot tracker, Channel
 state).
 
@@ -188,15 +188,15 @@ rail.
      - revision B, block
      - revision B, left to the top level
    * - VPWR
-     - 0.48%
-     - 2.52%
-     - 0.52%
-     - 2.48%
+     - 0.44%
+     - 2.56%
+     - 0.47%
+     - 2.53%
    * - VGND
+     - 0.61%
+     - 2.39%
      - 0.65%
      - 2.35%
-     - 0.68%
-     - 2.32%
 
 Clocks and resets
 =================
@@ -224,27 +224,26 @@ one revision is checked again for the other.
      - clk_sys, revision A
      - clk_sys, revision B
    * - ss_100C_1v60
-     - 4.01
-     - 4.47
-     - 2.49
-     - 2.69
+     - 3.72
+     - 3.92
+     - 2.52
+     - 2.66
    * - tt_025C_1v80
-     - 2.20
-     - 2.45
-     - 1.39
-     - 1.49
+     - 2.05
+     - 2.15
+     - 1.40
+     - 1.47
    * - ff_n40C_1v95
-     - 1.46
-     - 1.61
-     - 0.92
-     - 0.99
+     - 1.35
+     - 1.42
+     - 0.93
+     - 0.97
 
 The arrivals are the same in both modes. Sign-off's port skew at ss is
-0.10 ns for clk_dsp and 0.07 ns for clk_sys on revision A, and 0.40 and
-0.13 ns on revision B, whose latest port register is a sample capture
-register at 4.87 ns. The clk_sys arrival at ss has
+0.06 ns for clk_dsp and 0.07 ns for clk_sys on revision A, and 0.06 and
+0.09 ns on revision B. The clk_sys arrival at ss has
 moved between the recorded sign-offs, from 2.44 to 2.69 ns on revision A
-in release 1.2, 2.79 ns in release 1.3 and 2.49 ns now, with the tree
+in release 1.2, 2.79 ns in release 1.3 and 2.52 ns now, with the tree
 builder's own clk_sys tree of seven levels; what moves it is not known.
 
 Each reset pin is asynchronous, held low at least 40 ns, and released in
@@ -288,7 +287,7 @@ writes. ``make views-a`` and ``make views-b`` build one revision.
      - timing models of scan shift, one corner each
    * - ``mouflon_trk__ss_100C_1v60.spef`` and the same for the other two
        corners
-     - parasitics of every net (62,865 in revision A, 66,877 in revision B),
+     - parasitics of every net (62,669 in revision A, 61,976 in revision B),
        with the kit's maximum, nominal and minimum extraction rules
        respectively
    * - ``mouflon_trk.func.sdc``, ``mouflon_trk.shift.sdc``
@@ -300,7 +299,7 @@ writes. ``make views-a`` and ``make views-b`` build one revision.
        GDS has them on the pin datatype only and its wires end short of
        their outer ends
    * - ``mouflon_trk.pins.csv``
-     - the pin table: one row for each pin shape (317 in revision A, 309 in
+     - the pin table: one row for each pin shape (313 in revision A, 305 in
        revision B), with its pin, edge (north, west, notch top, east), layer
        and the x and y of its centre in um
 
@@ -360,43 +359,44 @@ both, since the scan flops keep their data and scan arcs in either mode.
      - clk_sys minimum period
    * - ss_100C_1v60
      - A
-     - 3.54 to 4.06
-     - 10.86
-     - 2.00 to 2.46
-     - 8.14
+     - 3.28 to 3.79
+     - 10.90
+     - 2.03 to 2.50
+     - 8.12
    * - ss_100C_1v60
      - B
-     - 3.56 to 4.57
-     - 11.22
-     - 2.24 to 2.70
-     - 8.85
+     - 3.37 to 4.12
+     - 11.10
+     - 2.18 to 2.58
+     - 7.76
    * - tt_025C_1v80
      - A
-     - 1.96 to 2.26
-     - 5.74
-     - 1.14 to 1.37
+     - 1.82 to 2.09
+     - 5.86
+     - 1.15 to 1.39
      - 4.19
    * - tt_025C_1v80
      - B
-     - 2.00 to 2.52
-     - 5.96
-     - 1.26 to 1.46
-     - 4.54
+     - 1.86 to 2.24
+     - 5.65
+     - 1.22 to 1.40
+     - 4.00
    * - ff_n40C_1v95
      - A
-     - 1.30 to 1.51
-     - 3.80
-     - 0.77 to 0.91
-     - 2.74
+     - 1.21 to 1.40
+     - 3.91
+     - 0.78 to 0.93
+     - 2.73
    * - ff_n40C_1v95
      - B
-     - 1.33 to 1.65
-     - 3.88
-     - 0.85 to 0.96
-     - 2.95
+     - 1.24 to 1.47
+     - 3.67
+     - 0.82 to 0.92
+     - 2.66
 
 The insertion runs from the earliest to the latest clock arrival that the
-model gives for either edge. The shift models give the same figures. The
+model gives for either edge. The shift models give the same insertion, and
+minimum periods up to 0.09 ns shorter. The
 figures are read from the models by ``scripts/model_figures.py``.
 
 The mean arrivals at the port registers under Clocks and resets are
@@ -407,7 +407,7 @@ drives the trunk's hub close by. On revision B the driver adds 0.32 ns to
 clk_sys. The models leave the driver out, so the top level's own clock
 driver adds its delay on top of the model's insertion. Less that driver
 (0.24 and 0.32 ns as measured in release 1.0), sign-off's mean arrival at
-clk_sys in release 1.4 is about 2.25 ns at ss on revision A and 2.37 ns on
+clk_sys in release 1.4 is about 2.28 ns at ss on revision A and 2.34 ns on
 revision B, inside each model's range.
 
 The SPEF files are extracted by OpenROAD from the final DEF with the kit's
@@ -497,40 +497,40 @@ A and 955.06 um in revision B.
      - shift, the block to scan_out[0]
    * - ss_100C_1v60
      - A
-     - 6.318
-     - 6.502
-     - 31.899
-     - 22.824
+     - 6.112
+     - 6.458
+     - 31.209
+     - 23.217
    * - ss_100C_1v60
      - B
-     - 6.026
-     - 6.497
-     - 32.379
-     - 21.931
+     - 6.233
+     - 6.518
+     - 31.902
+     - 23.041
    * - tt_025C_1v80
      - A
-     - 5.328
-     - 8.108
-     - 31.132
-     - 26.060
+     - 5.221
+     - 8.084
+     - 30.759
+     - 26.279
    * - tt_025C_1v80
      - B
-     - 5.232
-     - 8.096
-     - 31.371
-     - 25.573
+     - 5.280
+     - 8.118
+     - 31.127
+     - 26.160
    * - ff_n40C_1v95
      - A
-     - 4.893
-     - 8.758
-     - 30.802
-     - 27.417
+     - 4.823
+     - 8.743
+     - 30.562
+     - 27.566
    * - ff_n40C_1v95
      - B
-     - 4.813
-     - 8.744
-     - 30.943
-     - 27.129
+     - 4.853
+     - 8.767
+     - 30.793
+     - 27.484
 
 The top level of the check clocks the filter 4.0 ns after its clock pin at
 every corner, about the block's port register arrival at ss (Clocks and

@@ -6,14 +6,12 @@ Release 1.4 mends five faults of the RTL that were seen at the block's
 ports with input that the interface specification allows, and lays both
 revisions of Mouflon-TRK out again on the mended netlist. The outline, the
 pins, the SRAM places, the constraints and their limits, the number of
-scan chains and the margins are those of release 1.3. Both revisions sign
-off with ``--record``; revision B's own floorplan check fails on its
-north-east band (Figures and what is open). The release run from a fresh
-clone of commit ``74608d2`` built both recorded layouts byte for byte and
-gave SIGNOFF PASS on both revisions with the release bars, with every own
-check but revision B's floorplan check, the comparison of the revisions and
-the views' check passing. An earlier release run, from commit ``89feda5``,
-had failed revision B on the slew limit.
+scan chains and the margins are those of release 1.3. The first layouts
+of the mended netlist lost figures that release 1.3 had met, and the flow's
+mends of run record 35 bring them back. Both revisions sign off with
+``--record``, and every own check of both passes (Figures and what is
+open). The release run from a fresh clone is not yet made on these
+layouts; the views built from them pass their check.
 
 What changed for the host
 =========================
@@ -58,23 +56,49 @@ What changed in the layout
   held; on revision B it had stopped on one of them.
 - A last step after the balance's repairs sizes up the driver of every
   signal net with a pin over 0.70 ns of slew at ss on OpenRCX's extraction,
-  and routes the changed nets again without priority. On revision B it
-  sized 15 drivers and cleared the 11 pins over sign-off's 0.75 ns limit
-  that the first layout of this release had; revision A's layout does not
-  change with it (run record Release 1.4: slew on the routed layout).
+  splits a net whose driver has no larger size with a buffer beside the
+  driver, and routes the changed nets again without priority, in three
+  passes, each on the extraction of the last one's routes. Revision A's
+  layout does not change with it (run records Release 1.4: slew on the
+  routed layout, and the figures of release 1.3 restored on both
+  revisions).
+- The tree step lets the latest clk_dsp tap drive its leaf tree without
+  the tree builder's own root buffer, a stage that did no work, and so on
+  for the next latest tap until the latest drives gates or was merged. On
+  revision A every other tap was padded to that tap, and its insertion at
+  sign-off fell from 4.009 to 3.723 ns.
+- Revision B's placement destroys its north strip's soft blockage once it
+  has placed. Left in, it made the setup repair after the tree move the
+  strip's cells, the north-edge taps and leaf buffers among them, up to
+  240 um away from their registers.
+- Revision B's placement takes back the inverter trees that revision A's
+  repairs left after global placement, which brings its north-east band
+  from 60.0% to 59.2%, and puts every port buffer more than 50 um from its
+  pin back beside it (smp_mark's had stood 721 um away).
+- Where setup misses its margin after the balance, runs of three or more
+  single-load buffers on the late paths are taken out before the setup
+  repair, which took them out one at a time and stopped short.
+- The rounds that route nets left in violations again also take up every
+  net with a pin within 5 um of a violation, without priority. Revision B
+  no longer routes its nets near the slew limit again after its detailed
+  route (``eco/reroute.tcl``, which stays in the tree and runs at commit
+  ``8450c13``), since that left shorts at the notch's inner corner; the
+  routed slew step takes those nets.
 
 Figures and what is open
 ========================
 
-Revision A signs off with ``--record``: setup +0.627 ns, hold +0.066 ns,
-107.84 mW on the workload, 656,583 um2 of cells, clk_dsp insertion 4.009 ns
-and skew 0.281 ns at ss. Revision B signs off with ``--record``: setup
-+0.204 ns, under the 0.3 ns asked, hold +0.071 ns, 112.14 mW, 672,151 um2,
-insertion 4.473 ns and skew 0.714 ns; its north-east band at placement
-stands at 60.0% against 60%. clk_dsp insertion on both revisions, revision B's skew and notch
-corner, power and cell area on both, the starting utilization on both and
-the planned cell count are over their targets (the README, Status; run
-record Release 1.4: both revisions laid out again on the mended RTL).
+Revision A signs off with ``--record``: setup +0.664 ns, hold +0.078 ns,
+107.20 mW on the workload (24.94 mW of it clock), 647,532 um2 of cells,
+clk_dsp insertion 3.723 ns and skew 0.300 ns at ss, all within their
+targets. Revision B signs off with ``--record``: setup +0.554 ns, hold
++0.074 ns, 108.94 mW (26.29 mW of it clock), 666,552 um2,
+insertion 3.916 ns and skew 0.573 ns, with its north-east band at 59.2%
+at placement. Revision B's skew, its notch corner (146% of what detailed
+routing can fill), its power, the starting utilization on both
+revisions and the planned cell count are over their targets (the
+README, Status; run record Release 1.4: the figures of release 1.3
+restored on both revisions).
 
 =================
 Release 1.3 notes

@@ -397,8 +397,21 @@ both modes. Overflow is what global routing reported, and DRC is the detailed ro
      - as run 33
      - 0 on both; B's step left none after routing its 41 nets
      - 672,151 (B), sign-off
+   * - ``35_restored_figures``, latest taps without the builder's root buffer, revision B's strip
+       blockage removed after placement, inverter trees taken back, port buffers beside their
+       pins, buffer runs taken out before the setup repair, violation rounds with neighbours,
+       three passes of the routed slew step
+     - both revisions: full sign-off with ``--record``, SIGNOFF PASS (A 30 checks, B 31);
+       A insertion 3.723, skew 0.300; B insertion 3.916, skew 0.573; B's north-east band 59.2%
+     - +0.664 (A), +0.554 (B), sign-off
+     - 0
+     - +0.078 (A), +0.074 (B), sign-off
+     - none short on either; B's fullest spot 146% at the corner
+     - 0 on both, B after one round of routing the nets in and beside violations again in its
+       routing step and in the routed slew step's second pass
+     - 647,532 (A), 666,552 (B), sign-off
 
-The routed layouts of the last runs are in ``layout.png`` (revision A, run 33's signed-off layout,
-which run 34 builds again byte for byte) and ``layout_b.png`` (revision B, run 34's signed-off
-layout), both on release 1.3's outline and drawn without the power grid. The placement rows count
+The routed layouts of the last runs are in ``layout.png`` (revision A, run 35's signed-off layout)
+and ``layout_b.png`` (revision B, run 35's signed-off layout), both on release 1.3's outline and
+drawn without the power grid. The placement rows count
 cells without taps and time the placement with ideal clocks.
