@@ -235,7 +235,9 @@ A's final DEF has md5 ``47fddb17…``, revision B's ``0f7e8776…``.
 
 Revision A's own floorplan check passes as before (its placement does not change). Revision B's
 own floorplan check passes: north-east band 59.2% of 290,351 um2, elbow 58.6%, fullest 100 um bin
-68.6%, so its row leaves ``signoff/pending``.
+68.6%, so its row leaves ``signoff/pending``. The other own checks of both revisions were run on
+these layouts and pass: the scan shift, the four-state checks, the SRAM pin slew, and the comparison
+of the revisions with its bad case.
 
 The notch corner
 ----------------
