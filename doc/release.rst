@@ -10,8 +10,11 @@ scan chains and the margins are those of release 1.3. The first layouts
 of the mended netlist lost figures that release 1.3 had met, and the flow's
 mends of run record 35 bring them back. Both revisions sign off with
 ``--record``, and every own check of both passes (Figures and what is
-open). The release run from a fresh clone is not yet made on these
-layouts; the views built from them pass their check.
+open). The release run from a fresh clone of commit ``962a63e`` built both
+recorded layouts byte for byte and gave SIGNOFF PASS on both revisions
+with the release bars, with every own check, the comparison of the
+revisions and the views' check passing. Earlier release runs of release
+1.4, from commits ``89feda5`` and ``74608d2``, built its first layouts.
 
 What changed for the host
 =========================

@@ -239,6 +239,22 @@ own floorplan check passes: north-east band 59.2% of 290,351 um2, elbow 58.6%, f
 these layouts and pass: the scan shift, the four-state checks, the SRAM pin slew, and the comparison
 of the revisions with its bad case.
 
+The release run
+---------------
+
+``make signoff SIGNOFF_FLAGS=--release`` from a fresh clone of commit ``962a63e``, then ``make views
+check-views``, at 8 cores, took 111 and 115 minutes. Both final DEFs came out byte for byte as
+recorded: revision A's md5 ``47fddb17…``, revision B's ``0f7e8776…``.
+
+::
+
+  SIGNOFF PASS mouflon_trk: 31 passed; not applicable: frozen, levels, faults
+  SIGNOFF PASS mouflon_trk_b: 32 passed; not applicable: levels, faults
+  pass  check-floorplan, check-scan, check-x, check-x-netlist, sram-pin-slew, check-floorplan-b,
+        check-scan-b, check-x-netlist-b, sram-pin-slew-b, compare-revisions, compare-revisions-bad
+  signoff rc 0 6659 s
+  views rc 0 6886 s
+
 The notch corner
 ----------------
 

@@ -402,7 +402,9 @@ both modes. Overflow is what global routing reported, and DRC is the detailed ro
        pins, buffer runs taken out before the setup repair, violation rounds with neighbours,
        three passes of the routed slew step
      - both revisions: full sign-off with ``--record``, SIGNOFF PASS (A 30 checks, B 31);
-       A insertion 3.723, skew 0.300; B insertion 3.916, skew 0.573; B's north-east band 59.2%
+       A insertion 3.723, skew 0.300; B insertion 3.916, skew 0.573; B's north-east band 59.2%;
+       release run from a fresh clone of ``962a63e``: SIGNOFF PASS on both with the release bars,
+       every own check passes, views and their check pass
      - +0.664 (A), +0.554 (B), sign-off
      - 0
      - +0.078 (A), +0.074 (B), sign-off

@@ -66,7 +66,7 @@ IR drop, where each SRAM counts as 2.5 mW.
 | testbench coverage | at least 99.5% of lines and 99.4% of branches | 99.69% of lines, 99.64% of branches | the same RTL and testbench | met |
 | mutants | at least 26 of 30 and 14 of 20 | 26 of 30, 16 of 20 | the same | met |
 | sign-off | SIGNOFF PASS, own checks, the comparison of the revisions | SIGNOFF PASS with `--record`, 30 checks; every own check passes | SIGNOFF PASS with `--record`, 31 checks; every own check passes | met |
-| release run | `make signoff SIGNOFF_FLAGS=--release` from a fresh clone, then the views | not yet run on these layouts | not yet run on these layouts | open: the last release run, from a fresh clone of `74608d2`, built release 1.4's first layouts |
+| release run | `make signoff SIGNOFF_FLAGS=--release` from a fresh clone, then the views | SIGNOFF PASS with the release bars, 31 checks; own checks pass; views and their check pass | SIGNOFF PASS with the release bars, 32 checks; own checks and the comparison pass; views and their check pass | met, from a fresh clone of `962a63e` |
 
 Synthesis gives 42,909 cells with the bank gates, mostly for the flops of
 the packet port and the tracker (`runs/place_twiddle_width.rst`); half the
@@ -83,9 +83,13 @@ Release 1.4's layouts are made again with the flow's mends of run 35, and
 both revisions sign off with `--record`: revision A with 30 checks and
 revision B with 31 (SIGNOFF PASS each). Every own check of both
 revisions passes on these layouts, revision B's floorplan check among them,
-so `signoff/pending` is empty. The release run from a fresh clone
-(`make signoff SIGNOFF_FLAGS=--release`, then the views) is not yet made
-on these layouts; the views built from them pass their check.
+so `signoff/pending` is empty. The release run (`make signoff
+SIGNOFF_FLAGS=--release` from a fresh clone of commit `962a63e`) took 111
+minutes at 8 cores, built both recorded layouts byte for byte (final DEF
+md5 `47fddb17…` and `0f7e8776…`), and gave SIGNOFF PASS on both revisions
+with the release bars (31 checks on A and 32 on B, the record check among
+them), with every own check passing; the views of both revisions and their
+check pass (115 minutes with them).
 The RTL is frozen (the specification, section RTL freeze),
 and each change since goes in with the fault that it mends; the five of this
 release are in commits `3bc74db` and `842f157`. The frozen outline is a
@@ -255,7 +259,7 @@ design, bench, coverage, mutants), revision A's flow through placement, the
 floorplan check on the placed layout and on a seeded bad one, the
 equivalence proof, sign-off's early run and the four-state check after reset
 with its bad case, and ends with one line that counts them. It took
-6 minutes 34 seconds on a clean clone of commit `74608d2`, at 8 threads,
+6 minutes 51 seconds on a clean clone of commit `962a63e`, at 8 threads,
 while a release run used 8 more.
 `.ci/run` installs what they need and calls it.
 
@@ -264,7 +268,7 @@ while a release run used 8 more.
 | `make place` | synthesis, floorplan, scan flop swap, power grid, placement and scan chains |
 | `make gds` | revision A, every stage to the GDS (`make balance` is the clock balance on the routed layout, between routing and fill) |
 | `make revision-b` | revision B, the ECO's stages on revision A's final layout, to the GDS |
-| `make signoff` | both revisions from a clean checkout, the sign-off command on each, then the project's own checks on both (107 minutes at 8 cores in release 1.4's release run from `74608d2`; `SIGNOFF_FLAGS=--release` adds the release bars, and `--record` must run on its own) |
+| `make signoff` | both revisions from a clean checkout, the sign-off command on each, then the project's own checks on both (111 minutes at 8 cores in release 1.4's release run from `962a63e`; `SIGNOFF_FLAGS=--release` adds the release bars, and `--record` must run on its own) |
 | `make views`, `make check-views` | the hand-off views of both revisions and their check |
 | `make compare-revisions` | the comparison of the two final layouts |
 | `make cell-causes` | revision A's cells by the step that added them |
