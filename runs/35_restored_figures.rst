@@ -6,8 +6,9 @@ Release 1.4's first layouts of the mended netlist (run records 33 and 34) lost f
 B's setup (+0.204 ns against 0.3), its insertion and skew (4.473 and 0.714 ns), its power (112.14 mW)
 and its notch corner (147%), and revision B's north-east band failed its own floorplan check at
 60.0%. This record finds the causes, mends them in the flow, and lays both revisions out once more.
-Figures are the flow's own at ss at 8 layout threads, unless marked as sign-off's; trials ran at 4
-threads on copies of the release 1.4 databases.
+Figures are the flow's own at ss at 8 layout threads, unless marked as sign-off's or as a trial's.
+The trials ran on copies of release 1.4's databases or of the trial layout of revision B described
+under its routing, and each says which.
 
 Revision A's insertion
 ----------------------
@@ -31,9 +32,9 @@ balance's 0.3 ns. On revision A it merges one tap:
    FLW-0099 clk_dsp clock pins at ss: 8576, 3.787 to 4.060 ns, mean 3.910 ns
 
 The pads at the tree step fell from 241 to 181 and the clock pins' mean from 4.210 to 3.910 ns.
-Merging every tap (48 on revision A) gave a mean of 3.941 ns but took setup to +0.154 ns, since the
-repairs on the global routes then turned one net ahead of the pilot tracker's gate into a chain of
-ten small buffers; that variant was not kept.
+Merging every tap (48 on revision A), in a trial from release 1.4's placed revision A, gave a mean
+of 3.941 ns but took setup to +0.154 ns, since the repairs on the global routes then turned one net
+ahead of the pilot tracker's gate into a chain of ten small buffers; that variant was not kept.
 
 Revision B's north-edge taps
 ----------------------------
@@ -57,7 +58,8 @@ back does not reach (2,567 such inverters, 12,563 um2, over the die). After glob
 trees are now taken back, loads behind an even number of inverters onto the tree's input and the
 others onto its first inverter, except trees with pins on both sides of the notch's corner, and the
 repair then buffers the nets for revision B's wires (``eco/place.tcl``). Taken back before global
-placement, the trees changed the placement itself, and the corner rose to 154% or a bin to 76%.
+placement, in trials on release 1.4's revision B, the trees changed the placement itself, and the
+corner rose to 154% or a bin to 76%.
 
 .. code-block:: text
 
@@ -89,10 +91,11 @@ one such path lost 0.06 ns to the step's own new routes.
 Revision B's routing and its port buffers
 -----------------------------------------
 
-With these mends, revision B's first detailed route had no violation, but routing its 67 detoured
-nets again ahead of the others left 24 shorts at the notch's inner corner, between (1,250, 953) and
-(1,268, 962) um, the three rounds of routing the nets in violations again left 20, and the
-extraction refused the layout. Other ways were tried at 4 threads on that layout's global routes:
+On a trial layout of revision B with these mends, the first detailed route had no violation, but
+routing its 67 detoured nets again ahead of the others left 24 shorts at the notch's inner corner,
+between (1,250, 953) and (1,268, 962) um, the three rounds of routing the nets in violations again
+left 20, and the extraction refused the layout. Other ways were tried at 4 threads on that layout's
+global routes:
 
 .. list-table::
    :header-rows: 1
@@ -140,12 +143,22 @@ with a buf_8 beside the driver for its loads over the limit more than 50 um away
 
 .. code-block:: text
 
-   slew   FLW-0111 round 1: 49 pins over 0.7 ns at ss, 14 drivers sized up ... round 4: 4 pins, 0 sized
+   slew   FLW-0111 round 1: 49 pins over 0.7 ns at ss, 14 drivers sized up
+          FLW-0111 round 4: 4 pins over 0.7 ns at ss, 0 drivers sized up
           FLW-0116 1 nets whose driver has no larger size split by a buffer beside it
-   slew2  FLW-0111 round 1: 27 pins over 0.7 ns at ss, 7 drivers sized up ... round 3: 0 pins
+          FLW-0115 15 cells added or resized, 30 nets to route again
+   slew2  FLW-0111 round 1: 27 pins over 0.7 ns at ss, 7 drivers sized up
+          FLW-0111 round 3: 0 pins over 0.7 ns at ss, 0 drivers sized up
+          FLW-0115 7 cells added or resized, 14 nets to route again
           FLW-0051 round 1: 177 nets in and beside routing violations are routed again
-   slew3  FLW-0111 round 1: 11 pins over 0.7 ns at ss, 3 drivers sized up ... round 3: 0 pins
-          FLW-0115 3 cells added or resized, 6 nets to route again (no violation left)
+   slew3  FLW-0111 round 1: 11 pins over 0.7 ns at ss, 3 drivers sized up
+          FLW-0111 round 3: 0 pins over 0.7 ns at ss, 0 drivers sized up
+          FLW-0115 3 cells added or resized, 6 nets to route again
+          FLW-0051 round 1: 55 nets in and beside routing violations are routed again
+
+The first pass's routes came out clean. The router left 24 violations after the second pass's
+routes and 7 after the third's, and in each pass one round of routing the nets in and beside them
+again (177 and 55 nets) cleared them.
 
 Sign-off
 --------
@@ -258,13 +271,17 @@ recorded: revision A's md5 ``47fddb17…``, revision B's ``0f7e8776…``.
 The notch corner
 ----------------
 
-The four global routes of revision B's global-route step read 132, 134, 143 and 143% at the notch's
-inner corner (release 1.4: 137, 142, 142 and 147%; release 1.3: up to 140%). The rise from the
-second route to the third comes from the repairs between them, each of which adds a net or two on a
-gcell edge of 13 tracks there: without the repair of slew and length the last two routes read 140
-and 145%, without the setup repair 142 and 146%, and the antenna repair alone takes the last route
-from 134 to 143%. Routing all nets again after the repairs without timing gave 137 and 139%, but
-took setup to -0.404 ns, and once setup was repaired on those routes the corner came back to 144 to
-147%. A soft blockage of 60 um round the corner changed nothing, and a hard one is above. The nets
-that cross the corner are long two-pin nets between the west leg and the band over the notch, as run
-records 27 and 30 found, and the corner stays open.
+On this record's layout the four global routes of revision B's global-route step read 132, 137, 143
+and 146% at the notch's inner corner (release 1.4: 137, 142, 142 and 147%; release 1.3: up to 140%).
+The trials on the corner ran at 4 threads on a copy of the trial layout of revision B from the
+section on its routing (this record's clock, band and strip mends, before the port buffers were put
+back), built again from its placement, whose four routes read 132, 134, 143 and 143%. On that layout
+the rise from the second route to the third comes from the repairs between them, each of which adds
+a net or two on a gcell edge of 13 tracks there: without the repair of slew and length the last two
+routes read 140 and 145%, without the setup repair 142 and 146%, and the antenna repair alone takes
+the last route from 134 to 143%. Routing all nets again after the repairs without timing gave 137
+and 139%, but took setup to -0.404 ns, and once setup was repaired on those routes the corner came
+back to 144 to 147%. A soft blockage of 60 um round the corner changed nothing, in a trial whose
+layout and log were not kept, and a hard one is above. The nets that cross the corner are long
+two-pin nets between the west leg and the band over the notch, as run records 27 and 30 found, and
+the corner stays open.

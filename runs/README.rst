@@ -410,7 +410,7 @@ both modes. Overflow is what global routing reported, and DRC is the detailed ro
      - +0.078 (A), +0.074 (B), sign-off
      - none short on either; B's fullest spot 146% at the corner
      - 0 on both, B after one round of routing the nets in and beside violations again in its
-       routing step and in the routed slew step's second pass
+       routing step and in the routed slew step's second and third passes
      - 647,532 (A), 666,552 (B), sign-off
 
 The routed layouts of the last runs are in ``layout.png`` (revision A, run 35's signed-off layout)

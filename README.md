@@ -173,9 +173,9 @@ Open:
   in the last of its four global routes (132%, 137%, 143% and 146%),
   against the 100% aimed at and release 1.3's 140%. The repairs between the
   second and third route each add a net or two on the corner's gcell edges
-  of 13 tracks, and the antenna repair alone adds as much; routing all nets
-  again without timing brought it to 139% but setup to -0.404 ns, and soft
-  and hard blockages round the corner did not help
+  of 13 tracks, and the antenna repair alone adds as much. On a trial
+  layout routing all nets again without timing brought it to 139% but setup
+  to -0.404 ns, and soft and hard blockages round the corner did not help
   (`runs/35_restored_figures.rst`). Detailed routing closes there after
   the nets in and beside violations are routed again.
 - Revision B's power on the workload is 108.94 mW (26.29 mW of it clock),
@@ -201,7 +201,8 @@ Other weaknesses:
   (`runs/35_restored_figures.rst`).
 - The routed slew step runs a fixed three passes and does not measure the
   routes of its last pass: on revision B the third pass routed 6 nets
-  again, and sign-off then found no pin over the limit, but a layout whose
+  again and then 55 nets in and beside the 7 violations those left, and
+  sign-off then found no pin over the limit, but a layout whose
   last pass pushes a net round the corner is left for sign-off to find.
   Clock nets are left to the balance.
 - The buffer runs taken out before the balance's setup repair are taken
